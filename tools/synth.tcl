@@ -33,12 +33,19 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc $::env(SYNTH_SDC)
+# dep_clk reaches its pad through the input pad, the inverter and a 30 mA output pad, 4.4 ns after the departure flops'
+# clock pins at the slow corner. Synthesis times ideal clocks and would take the arr_clk group as out of reach without it.
+set_clock_latency -source 4.4 [get_clocks dep_clk]
 synthesize -stages $out/stages
 
 # reports
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
-report_checks -path_count 40 > $out/paths.txt
+report_checks -path_count 20 > $out/paths.txt
+foreach clock {core_clk arr_clk spi_sclk} {
+    report_checks -path_count 10 -to [all_registers -clock $clock -data_pins] >> $out/paths.txt
+}
+report_checks -path_count 10 -to [get_pins -hierarchical */u_mem/A_*] >> $out/paths.txt
 report_cell_usage -flat > $out/usage.txt
 write_netlist $out/$::env(SYNTH_TOP).v
 
