@@ -1,0 +1,131 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+.PHONY: FORCE floorplan grid global-place place placed-def picture \
+	ci-place check-floorplan check-floorplan-broken clean-flow
+
+include tools/synth.mk
+include tools/layout.mk
+
+FLOW_DIR := build/flow
+FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/nelson_qm/base
+FLOW_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/nelson_qm/base
+STAMPS := $(FLOW_DIR)/stamps
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= constraints/func.sdc
+
+# views for the project's own scripts
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_SIZES := 1024x16 1024x32 1024x64
+export LAYOUT_LEFS := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_VIEWS)/lef/bondpad_70x70.lef \
+	$(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+export LAYOUT_LIBS := $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# content stamps
+# A stamp holds the hashes of a stage's inputs and of the stage before it, and is
+# rewritten only when they differ, so a stage reruns on a change of content alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+define write_def
+	DB_IN=$(FLOW_RESULTS)/$(1).odb DEF_OUT=$(FLOW_RESULTS)/$(1).def \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(FLOW_LOGS)/$(1).def.log
+endef
+
+$(STAMPS)/netlist.sha256: $(LAYOUT_NETLIST) FORCE
+	$(call write_stamp,$(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc)) flow/config.mk tools/layout.mk)
+
+$(STAMPS)/floorplan.sha256: $(STAMPS)/netlist.sha256 FORCE
+	$(call write_stamp,$< flow/pad_ring.tcl flow/tracks.tcl flow/scan_swap.tcl)
+
+$(STAMPS)/macros.sha256: $(STAMPS)/floorplan.sha256 FORCE
+	$(call write_stamp,$< flow/macro_place.tcl flow/rows.tcl)
+
+$(STAMPS)/grid.sha256: $(STAMPS)/macros.sha256 FORCE
+	$(call write_stamp,$< flow/pdn.tcl)
+
+$(STAMPS)/global_place.sha256: $(STAMPS)/grid.sha256 FORCE
+	$(call write_stamp,$<)
+
+$(STAMPS)/detail_place.sha256: $(STAMPS)/global_place.sha256 FORCE
+	$(call write_stamp,$<)
+
+# netlist
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha256
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(LAYOUT_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth
+
+# floorplan, pads and scan flops
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha256 | $(FLOW_RESULTS)/1_synth.odb
+	$(LAYOUT_FLOW) do-2_1_floorplan
+	$(call write_def,2_1_floorplan)
+
+# macros, keep-out and rows
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/macros.sha256 | $(FLOW_RESULTS)/2_1_floorplan.odb
+	$(LAYOUT_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+# power grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/grid.sha256 | $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
+	$(LAYOUT_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call write_def,2_floorplan)
+
+# global placement
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha256 | $(FLOW_RESULTS)/2_floorplan.odb
+	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call write_def,3_3_place_gp)
+
+# detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha256 | $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call write_def,3_place)
+
+floorplan: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
+grid: $(FLOW_RESULTS)/2_floorplan.odb
+global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# placed design for the early sign-off run
+placed-def: $(FLOW_DIR)/nelson_qm.placed.def
+$(FLOW_DIR)/nelson_qm.placed.def: $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/3_place.def $@
+
+picture: $(FLOW_DIR)/layout_placed.png
+$(FLOW_DIR)/layout_placed.png: $(FLOW_RESULTS)/3_place.odb
+	DEF_IN=$(FLOW_RESULTS)/3_place.def IMAGE_OUT=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+# checks
+# The flow through global placement must leave every endpoint constrained, every
+# constraint matched, every macro legal and every supply pin connected.
+ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+	CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_STAGE=grid \
+	  $(LAYOUT_SCRIPT) scripts/ci_place.tcl 2>&1 | tee $(FLOW_LOGS)/ci_grid.log
+	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_STAGE=place CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc \
+	  CHECK_LOGS="$(wildcard $(FLOW_LOGS)/1_synth.log) $(wildcard $(FLOW_LOGS)/2_*.log) $(wildcard $(FLOW_LOGS)/3_[123]_*.log)" \
+	  $(LAYOUT_SCRIPT) scripts/ci_place.tcl 2>&1 | tee $(FLOW_LOGS)/ci_place.log
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
+
+# The broken case moves macros, pads and a cell, and the check must fail on it.
+check-floorplan-broken: $(FLOW_RESULTS)/3_place.odb
+	if CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk CHECK_PATCH=tests/cases/floorplan_broken.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_broken.log 2>&1; then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
+	for fault in "u_rm/u_mem has its pins on edge E" "pads on side W are" "instances in the keep-out" \
+	  "signal wire segments in the keep-out"; do \
+	  grep -F "$$fault" $(FLOW_LOGS)/check_floorplan_broken.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,60 @@
+export DESIGN_NAME = nelson_qm
+export DESIGN_NICKNAME = nelson_qm
+export PLATFORM = ihp-sg13g2
+
+FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_CONFIG_DIR)/..)
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_DIR = $(KIT_REF)/sg13g2_sram
+IO_DIR = $(KIT_REF)/sg13g2_io
+SRAM_MACROS = RM_IHPSG13_1P_1024x16_c2_bm_bist \
+              RM_IHPSG13_1P_1024x32_c2_bm_bist \
+              RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# netlist and constraints
+LAYOUT_NETLIST ?= $(PROJECT_DIR)/build/synth/nelson_qm.v
+LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES = $(LAYOUT_NETLIST)
+export SDC_FILE = $(LAYOUT_SDC)
+
+# kit views: the platform's pad files are replaced by the kit's own
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(IO_DIR)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(IO_DIR)/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                              $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                              $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                             $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# floorplan
+export DIE_AREA = 0 0 2280 2280
+export CORE_AREA = 415.2 415.8 1865.28 1867.32
+export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_CONFIG_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export DONT_BUFFER_PORTS = 1
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl

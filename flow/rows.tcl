@@ -1,0 +1,1 @@
+cut_rows -halo_width_x 10 -halo_width_y 10

@@ -1,0 +1,5 @@
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_db $::env(DB_IN)
+write_def $::env(DEF_OUT)

@@ -1,0 +1,464 @@
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) != ""} {
+  source $::env(CHECK_PATCH)
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+proc fail {message} {
+  puts "FAIL: $message"
+  incr ::failures
+}
+
+proc microns {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+proc macro_path {inst} {
+  string map {\\ "" . /} [$inst getName]
+}
+
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set grid [$tech getManufacturingGrid]
+set die [$block getDieArea]
+set die_x0 [microns [$die xMin]]
+set die_y0 [microns [$die yMin]]
+set die_x1 [microns [$die xMax]]
+set die_y1 [microns [$die yMax]]
+
+# targets
+set halo 10.0
+set keepout_side 250.0
+set utilization_target 53.0
+set utilization_window 1.5
+set edge_tolerance 1.0
+
+# pad order, west and east bottom to top, north and south west to east
+set pad_table {
+  W {VSS arr_data[0] arr_data[1] arr_data[2] arr_data[3] arr_data[4] arr_data[5] arr_data[6]
+     arr_data[7] arr_clk arr_frame arr_data[8] arr_data[9] arr_data[10] arr_data[11]
+     arr_data[12] arr_data[13] arr_data[14] arr_data[15] VDD}
+  E {dep_data[0] dep_data[1] dep_data[2] dep_data[3] dep_data[4] dep_data[5] dep_data[6]
+     dep_data[7] dep_frame dep_clk dep_data[8] dep_data[9] dep_data[10] dep_data[11]
+     dep_data[12] dep_data[13] dep_data[14] dep_data[15] IOVSS IOVDD}
+  N {IOVSS port_ready[0] port_ready[1] port_ready[2] port_ready[3] VDD VSS arr_hold core_clk
+     rst_n irq VDD VSS port_ready[4] port_ready[5] port_ready[6] port_ready[7] IOVDD IOVSS IOVDD}
+  S {VDD VSS scan_in[0] scan_in[1] scan_in[2] scan_in[3] test_mode scan_en IOVDD spi_sclk
+     spi_cs_n spi_mosi spi_miso IOVSS scan_out[0] scan_out[1] scan_out[2] scan_out[3] VDD VSS}
+}
+set supply_masters {
+  sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS
+}
+
+# pads
+set found {W {} E {} N {} S {}}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_IOPad* $master]} {
+    continue
+  }
+  if {[dict exists $supply_masters $master]} {
+    set label [dict get $supply_masters $master]
+  } else {
+    set net [[$inst findITerm pad] getNet]
+    set label [expr {$net == "NULL" ? "unconnected" : [$net getName]}]
+    if {[string match dep_* $label]} {
+      set wanted sg13g2_IOPadOut30mA
+    } elseif {[regexp {^(arr_hold|irq|spi_miso|scan_out)} $label]} {
+      set wanted sg13g2_IOPadOut16mA
+    } else {
+      set wanted sg13g2_IOPadIn
+    }
+    if {$master != $wanted} {
+      fail "pad of $label is $master, not $wanted"
+    }
+  }
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set distances [list W [expr {$x - $die_x0}] E [expr {$die_x1 - $x}] S [expr {$y - $die_y0}] N [expr {$die_y1 - $y}]]
+  set side [lindex [lsort -stride 2 -index 1 -real $distances] 0]
+  dict lappend found $side [list [expr {$side in {W E} ? $y : $x}] $label]
+}
+foreach side {W E N S} {
+  set order {}
+  foreach entry [lsort -real -index 0 [dict get $found $side]] {
+    lappend order [lindex $entry 1]
+  }
+  set expected [join [dict get $pad_table $side]]
+  if {[join $order] != $expected} {
+    fail "pads on side $side are\n  [join $order]\nnot\n  $expected"
+  } else {
+    puts "pads on side $side: [llength $order] in order"
+  }
+}
+
+# Returns the edge of the placed macro that its signal pins lie nearest to.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set sums {N 0 S 0 E 0 W 0}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] != "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      continue
+    }
+    dict incr sums N [expr {[$box yMax] - $y}]
+    dict incr sums S [expr {$y - [$box yMin]}]
+    dict incr sums E [expr {[$box xMax] - $x}]
+    dict incr sums W [expr {$x - [$box xMin]}]
+  }
+  lindex [lsort -stride 2 -index 1 -integer $sums] 0
+}
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    dict set macros [macro_path $inst] $inst
+  }
+}
+set rows {
+  u_core/u_act/u_mem north S
+  u_core/u_conn/u_mem north S
+  u_core/u_link0/u_mem south N
+  u_core/u_link1/u_mem south N
+  u_core/u_link2/u_mem south N
+  u_core/u_link3/u_mem south N
+  u_core/u_rm/u_mem southeast W
+}
+set boxes {}
+foreach {path row edge} $rows {
+  if {![dict exists $macros $path]} {
+    fail "macro $path is missing"
+    continue
+  }
+  set inst [dict get $macros $path]
+  set box [$inst getBBox]
+  set x0 [microns [$box xMin]]
+  set y0 [microns [$box yMin]]
+  set x1 [microns [$box xMax]]
+  set y1 [microns [$box yMax]]
+  dict set boxes $path [list $x0 $y0 $x1 $y1]
+  set pins [pin_edge $inst]
+  puts "macro $path: [$inst getOrient] at ($x0, $y0), pins on edge $pins"
+  if {$pins != $edge} {
+    fail "macro $path has its pins on edge $pins, not $edge"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    fail "macro $path lies off the manufacturing grid"
+  }
+  if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+    fail "macro $path reaches outside the core"
+  }
+  switch $row {
+    north {
+      if {abs($y1 - $core_y1) > $edge_tolerance} {
+        fail "macro $path is not in the north row"
+      }
+    }
+    south {
+      if {abs($y0 - $core_y0) > $edge_tolerance} {
+        fail "macro $path is not in the south row"
+      }
+    }
+    southeast {
+      if {abs($y0 - $core_y0) > $edge_tolerance || abs($x1 - $core_x1) > $edge_tolerance} {
+        fail "macro $path is not in the southeast corner"
+      }
+    }
+  }
+}
+set west_to_east {
+  {u_core/u_act/u_mem u_core/u_conn/u_mem}
+  {u_core/u_link0/u_mem u_core/u_link1/u_mem u_core/u_link2/u_mem u_core/u_link3/u_mem u_core/u_rm/u_mem}
+}
+foreach order $west_to_east {
+  set previous ""
+  foreach path $order {
+    if {![dict exists $boxes $path]} {
+      continue
+    }
+    if {$previous != "" && [lindex [dict get $boxes $path] 0] < [lindex [dict get $boxes $previous] 2]} {
+      fail "macro $path is not east of $previous"
+    }
+    set previous $path
+  }
+}
+set paths [dict keys $boxes]
+foreach first $paths {
+  foreach second $paths {
+    if {[string compare $first $second] >= 0} {
+      continue
+    }
+    lassign [dict get $boxes $first] ax0 ay0 ax1 ay1
+    lassign [dict get $boxes $second] bx0 by0 bx1 by1
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {max($gap_x, $gap_y) < 2 * $halo - 0.001} {
+      fail "macros $first and $second are [format %.2f [expr {max($gap_x, $gap_y)}]] um apart, closer than two halos"
+    }
+  }
+}
+
+# keep-out
+set keepout [list [expr {$core_x1 - $keepout_side}] [expr {$core_y1 - $keepout_side}] $core_x1 $core_y1]
+lassign $keepout kx0 ky0 kx1 ky1
+
+proc covers {box area} {
+  lassign $area x0 y0 x1 y1
+  expr {[microns [$box xMin]] <= $x0 + 0.001 && [microns [$box yMin]] <= $y0 + 0.001 &&
+        [microns [$box xMax]] >= $x1 - 0.001 && [microns [$box yMax]] >= $y1 - 0.001}
+}
+
+proc overlaps {x0 y0 x1 y1 area} {
+  lassign $area ax0 ay0 ax1 ay1
+  expr {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0}
+}
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [covers [$blockage getBBox] $keepout]} {
+    set placement_blocked 1
+  }
+}
+if {!$placement_blocked} {
+  fail "no placement blockage covers the keep-out"
+}
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach layer $routing_layers {
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] == $layer && [covers $box $keepout]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    fail "no $layer routing blockage covers the keep-out"
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[overlaps [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $keepout]} {
+    if {$intruders < 5} {
+      puts "  in the keep-out: [$inst getName]"
+    }
+    incr intruders
+  }
+}
+if {$intruders > 0} {
+  fail "$intruders instances in the keep-out"
+}
+
+# signal wires
+set top_layers {}
+set in_keepout 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr {$layer == $bottom ? [[$via getTopLayer] getName] : $bottom}]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$previous == ""} {
+        set previous $point
+        continue
+      }
+      lassign $previous px py
+      lassign $point x y
+      if {$layer ni $routing_layers} {
+        dict set top_layers $layer 1
+      } elseif {[overlaps [microns [expr {min($px, $x)}]] [microns [expr {min($py, $y)}]] \
+          [microns [expr {max($px, $x) + 1}]] [microns [expr {max($py, $y) + 1}]] $keepout]} {
+        if {$in_keepout < 5} {
+          puts "  wire in the keep-out: [$net getName] on $layer"
+        }
+        incr in_keepout
+      }
+      set previous $point
+    }
+  }
+}
+if {$in_keepout > 0} {
+  fail "$in_keepout signal wire segments in the keep-out"
+}
+if {[dict size $top_layers] > 0} {
+  fail "signal wires on [dict keys $top_layers]"
+}
+
+# routing layer settings of the flow
+set stream [open $::env(CHECK_CONFIG)]
+set config [read $stream]
+close $stream
+foreach setting {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![regexp -line "^export $setting\\s*=\\s*(\\S+)" $config -> layer]} {
+    fail "$setting is not set in the flow configuration"
+  } elseif {$layer ni $routing_layers} {
+    fail "$setting is $layer, outside Metal1 to Metal5"
+  } else {
+    puts "$setting = $layer"
+  }
+}
+
+# utilization over the core less macros, halos and the keep-out
+proc union_area {boxes} {
+  set xs {}
+  foreach box $boxes {
+    lappend xs [lindex $box 0] [lindex $box 2]
+  }
+  set xs [lsort -real -unique $xs]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set left [lindex $xs $i]
+    set right [lindex $xs [expr {$i + 1}]]
+    set spans {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $left && $x1 >= $right} {
+        lappend spans [list $y0 $y1]
+      }
+    }
+    set covered 0.0
+    set top -1e9
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y1 <= $top} {
+        continue
+      }
+      set covered [expr {$covered + $y1 - max($y0, $top)}]
+      set top $y1
+    }
+    set area [expr {$area + $covered * ($right - $left)}]
+  }
+  return $area
+}
+set blocked_boxes [list $keepout]
+dict for {path box} $boxes {
+  lassign $box x0 y0 x1 y1
+  lappend blocked_boxes [list [expr {max($x0 - $halo, $core_x0)}] [expr {max($y0 - $halo, $core_y0)}] \
+    [expr {min($x1 + $halo, $core_x1)}] [expr {min($y1 + $halo, $core_y1)}]]
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set free_area [expr {$core_area - [union_area $blocked_boxes]}]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] != "CORE" || [regexp {fill|decap|antenna} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  incr cells
+}
+set utilization [expr {100.0 * $cell_area / $free_area}]
+puts [format "utilization: %d cells, %.0f um2 over %.0f um2 free of %.0f um2 core: %.1f%% against %.1f%%" \
+  $cells $cell_area $free_area $core_area $utilization $utilization_target]
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) == 1 &&
+    abs($utilization - $utilization_target) > $utilization_window} {
+  fail [format "utilization %.1f%% is more than %.1f points from %.1f%%" $utilization $utilization_window $utilization_target]
+}
+
+# scan flops and chains
+set plain 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_sdf} $master]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^sg13g2_df} $master]} {
+    incr plain
+  }
+}
+puts "scan flops: [llength $scan_flops], plain flops: $plain"
+if {$plain > 0} {
+  fail "$plain flops are not scan flops"
+}
+
+# Follows scan data from a net through buffers and scan flops, and returns the chain length.
+proc chain_length {net} {
+  set length 0
+  set seen {}
+  while {$net != "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_sdf} $master] && $pin == "SCD"} {
+        incr length
+        set output [$inst findITerm Q]
+        set next [$output getNet]
+        break
+      } elseif {[regexp {^sg13g2_(buf|dly)} $master] && $pin == "A"} {
+        set next [[$inst findITerm X] getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return $length
+}
+set chains {}
+for {set i 0} {$i < 4} {incr i} {
+  set pad [$block findInst u_pad_scan_in_$i]
+  if {$pad == "NULL"} {
+    fail "pad u_pad_scan_in_$i is missing"
+    continue
+  }
+  lappend chains [chain_length [[$pad findITerm p2c] getNet]]
+}
+if {[lsearch -not -exact $chains 0] < 0} {
+  puts "scan chains: not stitched yet"
+} else {
+  set longest [tcl::mathfunc::max {*}$chains]
+  set shortest [tcl::mathfunc::min {*}$chains]
+  puts "scan chains: lengths $chains"
+  if {$shortest == 0 || ($longest - $shortest) > 0.05 * $longest} {
+    fail "scan chain lengths $chains differ by more than 5%"
+  }
+}
+
+# supply connections
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "supply net $net is not connected throughout: $message"
+  }
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: pass"
