@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
-.PHONY: FORCE floorplan grid global-place place placed-def picture \
+.DELETE_ON_ERROR:
+.PHONY: FORCE floorplan grid global-place place placed-def place-timing picture \
 	ci-place check-floorplan check-floorplan-broken clean-flow
 
 include tools/synth.mk
@@ -24,6 +25,9 @@ export LAYOUT_LEFS := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/le
 export LAYOUT_LIBS := $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+export LAYOUT_FAST_LIBS := $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 
 # content stamps
 # A stamp holds the hashes of a stage's inputs and of the stage before it, and is
@@ -97,6 +101,13 @@ place: $(FLOW_RESULTS)/3_place.odb
 placed-def: $(FLOW_DIR)/nelson_qm.placed.def
 $(FLOW_DIR)/nelson_qm.placed.def: $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.def $@
+
+# placed timing, slow corner for setup and fast for hold
+place-timing: $(FLOW_DIR)/place_timing.rpt
+$(FLOW_DIR)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb
+	DB_IN=$(FLOW_RESULTS)/3_place.odb SDC_IN=$(FLOW_RESULTS)/3_place.sdc \
+	  $(LAYOUT_SCRIPT) flow/report_timing.tcl > $@
+	grep -A1 -E "^(worst slack|tns)" $@ || grep -E "slack|tns" $@ | head -4
 
 picture: $(FLOW_DIR)/layout_placed.png
 $(FLOW_DIR)/layout_placed.png: $(FLOW_RESULTS)/3_place.odb

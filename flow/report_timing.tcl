@@ -1,0 +1,21 @@
+define_corners slow fast
+foreach lib $::env(LAYOUT_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LAYOUT_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_db $::env(DB_IN)
+read_sdc $::env(SDC_IN)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+report_design_area
