@@ -1,0 +1,252 @@
+Nelson-QM design review
+=======================
+
+The Nelson-QM plan was reviewed against the requirements before design work
+began. Concrete cases were worked through the plan step by step, its budgets
+were computed again, and only faults with a failing case were kept. The plan
+now carries every fix below, and no requirement was eased.
+
+The table names no people. A row closes only when its test or run has run
+and passed, so every row is open until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Grants travel only on departure descriptors. After reset the sweep
+       leaves 4,096 free buffers and no cell queued, so no port is picked, no
+       grant reaches the cell-memory chip and no arrival ever comes. Later,
+       each drop removes a buffer from circulation for good.
+     - serious
+     - A grant is given in every slot while the outstanding count is below
+       ``POOL_SIZE`` and the free list is not empty, in a grant-only
+       descriptor when no cell departs (60 ns on the bus within the 84.9 ns
+       slot).
+     - bench runs startup and drops, with one port offered twice its rate
+     - open
+   * - R2
+     - With the arrival write pointer at 21 and the read pointer at 19, an
+       interface reset alone clears the Gray write pointer, which changes
+       five bits at once. The core then counts 13 entries and enqueues stale
+       descriptors, linking their buffers twice. An engine reset alone
+       makes the departure FIFO show 25 entries of 16. After the sweep, grants
+       still held by the cell-memory chip are handed out again.
+     - serious
+     - Each FIFO resets as one unit. Every engine or interface reset flushes
+       both FIFOs, sweeps the tables and sends a grant reset, which the
+       cell-memory chip answers with a marker. Arrivals before the marker are
+       discarded and counted.
+     - reset_pin and reset_soft, with the model checking that no buffer is
+       held twice
+     - open
+   * - R3
+     - The macro allows no operation in the cycle before and after
+       ``A_BIST_EN`` changes, and the running slot leaves no such gap. March
+       C- also ends with every word at zero, so after BIST the free list is a
+       loop on buffer 0 and every grant is buffer 0.
+     - serious
+     - A BIST start holds the engine, ``A_MEN`` and ``A_BIST_MEN`` are low
+       around each change of ``A_BIST_EN``, the sweep runs after the march,
+       and the host loads the setup again.
+     - bist, with setup and traffic after the march checked by the model
+     - open
+   * - R4
+     - A reset synchronizer clocked by ``spi_sclk`` holds the frame logic in
+       reset for the first two edges of the first frame after reset, so two
+       bits are lost and the frame is misread.
+     - serious
+     - The frame logic is cleared asynchronously while ``rst_n`` is low or
+       ``spi_cs_n`` is high. The request to the core is held in a register
+       that ``spi_cs_n`` does not clear.
+     - reset_pin, with an SPI access in the first frame after reset
+     - open
+   * - R5
+     - At 71% load, ten connections of 0.1 Mcells/s on one port have 0 or 1
+       cell queued at any time. A fair share over queued connections is then
+       the full target rate or a division by zero, where 0.141 Mcells/s is
+       right.
+     - serious
+     - The active count is the number of the port's connections with an
+       arrival in the interval, each counted once through a 6-bit interval
+       tag in the spare bits of ``u_act``.
+     - rm_rewrite, with known rates against the model
+     - open
+   * - R6
+     - The south row held four link banks and an unturned ``u_rm``, 1,364 um
+       of macros and 1,424 um with halos. That fits the core of about
+       1.46 mm at a FIFO depth of 16 by 36 um only, and not the core of about
+       1.39 mm at depth 8.
+     - serious
+     - ``u_rm`` is turned in the southeast corner with its pins facing west.
+       DEF R90 would face them east, so the orientation is R270. Halos are
+       10 um, and the minimum core side of 1.35 mm is stated.
+     - the placed floorplan and ``scripts/check_floorplan``
+     - open
+   * - R7
+     - The input pad passes a falling ``arr_clk`` edge 0.6 ns later than a
+       rising one. A departure launched on the falling edge takes that delay
+       on the data side, and with 5% derate on two pad delays of about 4 ns
+       it leaves about 0.2 ns of setup with the figures of Nelson-QM plan,
+       Departure bus.
+     - serious
+     - Data is launched on the rising edge and the inverted clock is
+       forwarded, which leaves about 1.5 ns of setup and 2.6 ns of hold.
+     - sign-off timing of the departure ports in func and bist
+     - open
+   * - R8
+     - The workload runs with pacing off, so a pacer that restarts at each
+       service (9 slots or 81 cycles, 10.47 Mcells/s) would still pass.
+     - serious
+     - The pacer keeps a due time that advances by the interval, and a run
+       paced at the OC-12 interval must show at least 11.30 Mcells/s.
+     - paced
+     - open
+   * - R9
+     - At depth 12 the pointers count modulo 24, and the wrap from Gray
+       11100 to 00000 changes three bits.
+     - minor
+     - Only even depths are allowed, and the pointers count through the
+       middle 2 x DEPTH codes of the reflected Gray code.
+     - the FIFO's Gray-code assertion and fifo_full
+     - open
+   * - R10
+     - A port with no arrivals or no active connection divides by zero. An
+       underloaded port (CCR 1.0 Mcells/s, input 0.1 Mcells/s) gives an ER of
+       14.1 Mcells/s, ten times the port rate.
+     - minor
+     - Divisors are at least one, results saturate, and ER is bounded by the
+       port's target rate.
+     - rm_rewrite, with a port that has no arrivals and ER bounded
+     - open
+   * - R11
+     - ``sg13g2_IOPadOut30mA`` allows 2.63 pF (slow) to 9.69 pF (fast) and
+       2.5 ns of transition, below the 10 pF board load of the departure bus.
+     - minor
+     - The departure pad pins are listed as board loads with the reason,
+       and are held to the range of the pad's tables, which reach 30 pF.
+     - ``[[timing.macro_pin]]`` in ``signoff/nelson_qm.toml`` and the
+       sign-off electrical check
+     - open
+   * - R12
+     - Stitching by location can put a rising-edge flop right before a
+       falling-edge one, and the pair then shifts as one bit.
+     - minor
+     - Falling-edge flops stand at the head of a chain or behind a lockup
+       latch.
+     - the scan shift simulation, not built yet
+     - open
+   * - R13
+     - The standard cells' fast corner is ``fast_1p32V_m40C`` and the SRAMs'
+       is ``fast_1p32V_m55C``, so a flow that looks for the cells' corner
+       name finds no SRAM view.
+     - minor
+     - The flow's fast corner loads the SRAMs' ``fast_1p32V_m55C`` view.
+     - the flow's fast corner, and hold at the fast corner in sign-off
+     - open
+
+Further findings
+----------------
+
+A second reading of the plan against the interface found F1 to F6, and each
+fix is already part of the Nelson-QM interface. Deriving the budgets of the
+plan found F7 and F8, whose fixes are not part of any check yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The host rewrites a live connection to change its limit, with head,
+       tail and depth read a few slots earlier. An enqueue in between is
+       undone, because the write restores the old tail and depth, and the
+       new cell's buffer drops out of the queue.
+     - serious
+     - While the engine is not held, a conn write changes only bits 63:39
+       (limit, pairing and paired port).
+     - reset_pin, reset_soft and regmap
+     - open
+   * - F2
+     - ``rst_n`` falls in a cycle that presents a write. An asynchronous
+       reset changes ``A_MEN``, ``A_WEN`` or the address before the clock
+       edge or inside its hold time, and corrupts a row of a table that is
+       meant to survive the reset.
+     - serious
+     - The core domain reset is asserted and released on ``core_clk``
+       edges.
+     - by construction, and the recovery and removal checks of sign-off
+       timing
+     - open
+   * - F3
+     - Two resets follow each other closely. The marker that answers the
+       first grant reset arrives after the second one was sent, ends its
+       discard phase early and lets arrivals in old grants through, so a
+       buffer can be held twice.
+     - serious
+     - The grant reset and the marker carry an epoch (1 to 15), and only a
+       marker of the current epoch ends the discard phase.
+     - reset_soft
+     - open
+   * - F4
+     - No limit was agreed on the descriptors that the sender may begin after
+       ``arr_hold``. Its own synchronizer delays its view of the pin, so
+       descriptors in flight meet a full FIFO, are lost and leak their
+       buffers.
+     - serious
+     - The sender may begin at most two descriptors after it sees
+       ``arr_hold``, and ``arr_hold`` is asserted at three free entries.
+     - fifo_full
+     - open
+   * - F5
+     - A port held off for 100 intervals is due 100 times over when
+       ``port_ready`` rises, and sends a burst at the slot rate that overruns
+       its line.
+     - minor
+     - The due time becomes max(due, now - interval) + interval, so lateness
+       is carried forward by at most one interval.
+     - holdoff
+     - open
+   * - F6
+     - Interval numbers in a 6-bit tag repeat. A connection idle for exactly
+       one full cycle of numbers still holds the current number, and its
+       next arrival is not counted as active.
+     - minor
+     - Tag 0 means not recent, the numbers run from 1 to 63, a scrub clears
+       stale tags within 1,024 slots, and ``AVG_INTERVAL`` is at least 1,024
+       slots.
+     - rm_rewrite
+     - open
+   * - F7
+     - The constraints put 5 pF on ``arr_hold``, ``irq``, ``spi_miso`` and
+       ``scan_out``, but ``sg13g2_IOPadOut16mA`` allows 2.10 pF at the slow
+       corner. The sign-off electrical check fails on these pads as it did on
+       the departure pads in R11. The interface gives no load for them.
+     - minor
+     - The board load of these outputs is stated, and if it stays above the
+       limit their pad pins are listed as board loads, held to the pad's
+       tables, which reach 15 pF.
+     - the sign-off electrical check
+     - open
+   * - F8
+     - Every macro joins the grid with Metal5 straps across its Metal4
+       supply pins. Turned to R270, the pins of ``u_rm`` run east to west,
+       parallel to the horizontal Metal5 straps, so no strap crosses them
+       and the macro stays unpowered.
+     - serious
+     - ``u_rm`` gets vertical TopMetal1 straps with stacked vias down to
+       Metal4, crossing it more than 45.5 um from its pin edge so that they
+       reach ``VDDARRAY!`` as well as ``VDD!`` and ``VSS!``.
+     - the sign-off grid check and the IR drop
+     - open

@@ -1,0 +1,611 @@
+Nelson-QM plan
+==============
+
+Nelson-QM is the queue manager of a two-chip ATM switch core for eight OC-12
+ports. The companion cell-memory chip stores the 53-byte cells and sends a
+six-word descriptor for every arriving cell. Nelson-QM keeps one linked queue
+per connection over 4,096 cell buffers, schedules departures per output port at
+the OC-12 cell rate, computes explicit rates for ABR connections and sends a
+six-word descriptor for every departing cell. The split between queue manager
+and cell memory follows the article "Three-chip set gets to core of ATM
+switch".
+
+The chip ``nelson_qm`` is built flat in IHP SG13G2 with seven SRAM macros,
+about 31,000 standard cells and 80 pads, and its core runs at 106 MHz. It is
+laid out and signed off as one level because its tightest paths, from the pads
+to their registers and from the macro outputs to theirs, would otherwise cross
+a partition edge. Behaviour at the pins, the SPI port and the registers is
+specified in the Nelson-QM interface. Figures are taken at the slow corner
+(1.08 V, 125 C) unless another corner is named.
+
+
+Units
+-----
+
+Every unit is one SystemVerilog module in its own file. Macros, clock gates,
+clock muxes, the clock inverter and synchronizers are reached only through
+their wrappers.
+
+===================================== ============ ===========================================================
+Unit (instance)                       Clock        Function
+===================================== ============ ===========================================================
+``qm_arr_rx`` (u_arr_rx)              arr_clk      captures the arrival bus behind the pads, assembles
+                                                   descriptors, drives ``arr_hold``
+``qm_desc_fifo`` (u_arr_fifo)         arr_clk,     arrival FIFO, 64 bits a descriptor, storage in the
+                                      core_clk     arr_clk domain
+``qm_desc_fifo`` (u_dep_fifo)         core_clk,    departure FIFO, 66 bits a descriptor, storage in the
+                                      arr_clk      core_clk domain
+``qm_dep_tx`` (u_dep_tx)              arr_clk      sends departure descriptors from registers launched on
+                                                   rising arr_clk
+``qm_queue_engine`` (u_engine)        core_clk     slot sequencer, enqueue, dequeue, drops, free list,
+                                                   grants, same-slot bypass, sweep, grant reset
+``qm_scheduler`` (u_scheduler)        core_clk     per-port round robin over the active lists, pacing,
+                                                   port-ready hold-off
+``qm_rate_unit`` (u_rate)             core_clk     depth, arrivals and active count per port, target rate,
+                                                   fair share and load factor with ``qm_divider`` (u_divider)
+``qm_rm_rewrite`` (u_rm_rewrite)      core_clk     ER, CI and NI of backward RM cells, EFCI marking
+``qm_spi_slave`` (u_spi)              spi_sclk     mode 0 shift register and frame decode
+``qm_regs`` (u_regs)                  core_clk     register map, memory access requests, interrupt
+``qm_bist`` (u_bist)                  core_clk     March C- on all seven macros through their BIST ports
+``qm_reset_ctrl``                     all          reset synchronizers, holds, FIFO resets
+``qm_sram_1024xW`` (W = 16, 32, 64)   core_clk     macro wrappers with A_DLY tied high, the output register
+                                                   at the macro, BIST compare and a sticky fail flag
+``qm_sync``                           any          two-flop synchronizer for levels and toggles
+``qm_reset_sync``                     any          asynchronous or clocked assertion, clocked release,
+                                                   test-mode bypass
+``qm_clock_gate``                     any          ``sg13g2_slgcp_1`` with ``scan_en`` as test enable
+``qm_clock_mux``                      any          ``sg13g2_mux2_2`` test clock mux
+``qm_clock_inv``                      arr_clk      ``sg13g2_inv_4`` that forms ``dep_clk``
+``qm_core`` (u_core)                  all          core logic without pads, parameter ``DESC_FIFO_DEPTH``
+``nelson_qm``                         all          pad ring and ``u_core``
+===================================== ============ ===========================================================
+
+``DESC_FIFO_DEPTH`` sets the depth of both FIFOs in descriptors. It is 16 in
+the plan, and any even value from 8 to 16 is allowed. The FIFO pointers count
+through the middle 2 x DEPTH codes of the reflected Gray code of
+ceil(log2(2 x DEPTH)) bits. Because that code is symmetric, the two ends of
+this range differ in the top bit alone, so the wrap changes one bit at every
+allowed depth. Each FIFO resets as one unit, and its read side stays empty
+until both of its domains are out of reset.
+
+
+Memories
+--------
+
+All seven macros are single-port 1024-word macros with a BIST port and bit
+masks. Each sits in a wrapper whose output register is placed at the macro's
+pin row and is the only load on ``A_DOUT``. A read issued in cycle k is usable
+from that register in cycle k+2.
+
+============================ ================================== ===== ================================================
+Instance                     Macro                              Bits  Contents
+============================ ================================== ===== ================================================
+``u_link0`` .. ``u_link3``   RM_IHPSG13_1P_1024x16_c2_bm_bist   16    next buffer (12 bits) and cell flags (kind,
+                                                                      CLP, EFCI) of buffers with buffer[11:10] = bank
+``u_conn``                   RM_IHPSG13_1P_1024x64_c2_bm_bist   64    head, tail, depth, port and limit of each
+                                                                      connection, paired forward connection and its port
+``u_rm``                     RM_IHPSG13_1P_1024x32_c2_bm_bist   32    CCR and MCR of each connection's latest
+                                                                      forward RM cell
+``u_act``                    RM_IHPSG13_1P_1024x16_c2_bm_bist   16    active lists (next connection of the same
+                                                                      port, 10 bits) and the 6-bit interval tag
+============================ ================================== ===== ================================================
+
+The free list is threaded through the link table. The bit masks let the next
+pointer and the flags of a link entry, the tag and the next pointer of an act
+row, and the queue fields and setup fields of a conn row be written
+separately. Each link bank registers its output at the bank, and the bank
+select follows in the next cycle, so no multiplexer sits between a macro and
+its register.
+
+
+Queue engine and slot
+---------------------
+
+The engine works in slots of 9 core cycles, with one arrival and one departure
+a slot. The table gives the macro accesses of a slot. The RTL may move an
+access within the slot as long as each macro sees at most one access a cycle,
+every access of a slot ends inside it and cycle 8 stays free for the host.
+
+===== ============================ ================================ ============================== ==============================
+Cycle u_conn                       u_link bank                      u_act                          u_rm
+===== ============================ ================================ ============================== ==============================
+0     read departing connection    read free head (grant pop)       read next of the picked
+                                                                    port's head
+1     read arriving connection                                      read tag of the arriving       write CCR and MCR of a forward
+                                                                    connection                     RM arrival
+2                                  read next of the departing head  tag scrub read                 read CCR of the paired forward
+                                                                                                   connection
+3                                  write flags of the arriving
+                                   buffer
+4     write departing connection   write next of the arriving tail  write tag (bit mask)
+5     write arriving connection    push the departed buffer         tag scrub write (bit mask)
+6                                  push a dropped buffer            append the departing
+                                                                    connection again
+7                                                                   append a newly active
+                                                                    connection
+8     host access                  host access                      host access                    host access
+===== ============================ ================================ ============================== ==============================
+
+At 106 MHz a slot lasts 84.9 ns, which gives 106 / 9 = 11.78 Mcells/s in each
+direction. Eight OC-12 ports at 1.4128 Mcells/s each need 11.30 Mcells/s, so
+the slot leaves a margin of 4.2%.
+
+When the arriving and the departing connection are the same, the dequeue is
+done first and the enqueue sees its result, including a queue of one cell.
+A free list of zero, one or two entries and an active list of one entry are
+forwarded between the accesses of a slot in the same way. After every reset or hold the engine sweeps all
+tables in 128 slots (1,152 cycles). Each slot writes eight rows of each macro
+in cycles 0 to 7, so that 4 banks x 8 rows x 128 slots cover the 4,096 link
+entries and 8 x 128 cover the 1,024 rows of the other tables. Cycle 8 remains
+open to the host during the sweep.
+
+A backward RM cell reads the CCR of its paired forward connection in cycle 2.
+The value is usable in cycle 4, the RM rewrite takes three cycles, and the
+departure descriptor is pushed in cycle 7. This meets the limit of 8 core
+cycles from the pick.
+
+A departure descriptor takes 6 words of 10 ns, or 60 ns, on the departure
+bus. That is 71% of a slot, so the departure FIFO drains faster than the
+engine fills it, and a grant-only descriptor in every slot still fits. On the
+arrival side the cell-memory chip can send a descriptor every 60 ns while the
+engine takes one every 84.9 ns, and ``arr_hold`` closes the gap.
+
+
+Pacing
+------
+
+Each port has a due time that advances by its pacing interval at every
+departure. For OC-12 the interval is 106 MHz / 1.4128 Mcells/s = 75.03 core
+cycles, held as 19,207 / 256 in ``PACE_INTERVAL``. This gives 1.41282 Mcells/s
+a port and 11.3025 Mcells/s for eight ports, 0.02% above the 11.30 Mcells/s
+that the paced run must show. One slot of rounding over a window of n
+intervals is an error of 9 / (75.03 x n), so the paced run must measure each
+port over at least 1,000 departures to resolve that margin.
+
+The due time becomes max(due, now - interval) + interval at each departure.
+Round robin serves a due port before any other port is served twice, so a due
+port waits for at most seven other ports and the next slot boundary. It is
+never more than 8 slots (72 cycles) late, which is less than one interval of
+75.03 cycles, so the max() term never discards time while all ports are
+ready. After a long hold-off it limits the catch-up of a port to one extra
+cell. In any window of n intervals after ``port_ready`` rises, a port sends at
+most n + 1 cells.
+
+A cell that was picked before the synchronized ``port_ready`` fell still
+departs. The pick follows the pin by at most two synchronizer cycles and one
+slot, the push follows within 8 cycles, the FIFO crossing takes about two
+``arr_clk`` cycles, and at most one descriptor is ahead of it on the bus,
+which adds up to about 260 ns. A departure of the port that starts on the bus
+more than 300 ns after ``port_ready`` falls at the pin is therefore an error.
+
+
+Rate unit
+---------
+
+Per port, the rate unit counts the arrivals in the averaging interval, the
+active connections and the live depth. At the end of each interval it runs
+one round of 16 divisions, the fair share (24 bits over 11) and the
+reciprocal load factor (28 bits over 20) for each of the eight ports, on one
+divider that produces a quotient bit a cycle. At about 30 cycles a division
+the round takes under 500 cycles, against the 1,000 cycles that the
+specification allows and the shortest interval of 1,024 slots (9,216 cycles).
+
+The active count uses the 6-bit interval tag in ``u_act``. Interval numbers
+run from 1 to 63, and 0 marks a connection without a recent arrival. The scrub
+visits one connection a slot in the free ``u_act`` cycles and clears a tag that
+differs from the current number, so every stale tag is cleared within 1,024
+slots, which is at most one interval. A stale tag therefore never survives the
+63 intervals it would need to match the current number again.
+
+
+Timing budgets
+--------------
+
+Core clock and SRAM reads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core period is 9.43 ns with a setup uncertainty of 3% (0.283 ns) and 5%
+on-chip variation on cells and nets. The kit's slow Liberty gives a clock to
+output delay of 7.17, 7.31 and 7.33 ns for the 1024x16, 1024x32 and 1024x64
+macros, at a clock slew of 0.11 ns and a load of 5 fF. The table gives the
+read budget of the widest macro.
+
+======================================== ==========
+Item                                     ns
+======================================== ==========
+period                                   9.43
+clock to output, 7.33 x 1.05             -7.70
+setup uncertainty                        -0.28
+setup of a scan flop (sg13g2_sdfrbpq_1)  -0.34
+left for wire, clock skew and derate     1.11
+======================================== ==========
+
+About 1.1 ns cannot carry logic, so every macro output goes straight into a
+register placed at the macro's pin row, and the bank select of the link table
+follows in the next cycle. The macro inputs have setup times under 0.9 ns and
+more than 5 ns of margin, but hold times of up to 1.05 ns on data and mask. The SRAM clock pins may therefore be tapped a few hundred picoseconds
+ahead of the surrounding registers, which adds to the read budget and to the
+hold margin of the inputs at the same time.
+
+Arrival bus
+~~~~~~~~~~~
+
+Arrival data is valid from 3.0 ns before to 1.5 ns after the rising edge of
+``arr_clk`` at the pads. With a 10 ns period the input delay is 10.0 - 3.0 =
+7.0 ns at most and 1.5 ns at least, against the clock at its pin. The input pad
+passes a rising edge in 0.16 ns and a falling edge in 0.75 ns. With L the
+insertion delay from the ``arr_clk`` pad cell to the capture registers, the
+setup slack is about 1.7 + 0.95 L ns and the hold slack about 1.6 - 1.05 L ns
+(hold time -0.2 ns, uncertainty 50 ps). The capture registers stand directly
+behind the west pads on a short branch, and L must stay below about 1.4 ns.
+
+Departure bus
+~~~~~~~~~~~~~
+
+Departure data is launched on the rising edge of ``arr_clk``, and ``dep_clk``
+is ``arr_clk`` inverted by ``u_dep_clk_inv``, so the forwarded rising edge
+lies in the middle of each word. The receiver needs data 3.0 ns before and
+1.5 ns after that edge at the pads, which gives output delays of 3.0 ns and
+-1.5 ns against ``dep_clk`` at its pin, with a 10 pF board load on every
+departure pad. The table lists the pad and cell delays used.
+
+=================================================== ==========
+Delay (slow corner)                                 ns
+=================================================== ==========
+``sg13g2_IOPadIn``, rising (0.24 ns slew, 48 fF)    0.16
+``sg13g2_IOPadIn``, falling                         0.75
+``sg13g2_IOPadOut30mA`` into 10 pF, rising          4.11
+``sg13g2_IOPadOut30mA`` into 10 pF, falling         3.91
+launching register, clock to output                 0.45
+clock inverter                                      0.10
+=================================================== ==========
+
+The clock path from the pad to the east branch is common to data and clock,
+but the forwarded edge is a falling edge at the input pad and arrives 0.6 ns
+later than the rising edge that launches the data. That difference is a
+credit for setup and a cost for hold.
+
+The setup slack is 5.0 + 0.75 + 0.95 x (0.10 + 4.11) - 0.3 - 3.0 -
+(0.16 + 1.05 x (0.45 + 4.11)) = 1.5 ns, and the hold slack is 10.0 + 0.16 +
+0.95 x (0.45 + 3.91) - (5.0 + 0.75 + 1.05 x (0.10 + 4.11)) - 1.5 - 0.05 =
+2.6 ns.
+
+The 10 pF load is above the output pad's own capacitance limit, which is
+2.63 pF in the slow Liberty. The tables reach 30 pF, so the pad pins are
+listed as board loads in the sign-off configuration and held to the tables.
+
+Arrival hold
+~~~~~~~~~~~~
+
+``arr_hold`` is asserted while three or fewer arrival FIFO entries are free,
+and the sender may begin two more descriptors after it sees ``arr_hold`` at a
+rising edge. Take the descriptor whose sixth word, sampled at edge e, leaves
+three entries free. The next descriptor may already be on the bus, and the one
+after it begins after edge e + 6. If the sender sees ``arr_hold`` by that
+edge, the descriptor in flight and two more fill the three free entries.
+``arr_hold`` must therefore be launched no later than edge e + 4, which keeps
+one cycle for the pad, the board and the sender's sampling.
+
+When ``arr_hold`` falls, DEPTH - 4 descriptors remain queued, or one fewer
+as seen through the pointer synchronizer. That is at least 250 ns of work at
+depth 8. The next descriptor needs about 120 ns to
+arrive (pad, the sender's synchronizer, six words and the FIFO's pointer
+synchronizer), so a depth of 8 does not lower the throughput.
+
+SPI
+~~~
+
+The SPI clock runs at 20 MHz at most (50 ns). ``spi_mosi`` and ``spi_cs_n``
+are sampled on the rising edge and have half a period of setup and hold at
+the pins. ``spi_miso`` is launched from a falling-edge register and reaches
+its pad about 5.4 ns after the falling edge (input pad 0.75 ns, tree about
+0.5 ns, register 0.45 ns and ``sg13g2_IOPadOut16mA`` into 5 pF 3.4 ns, plus
+5%). That leaves about 19.6 ns of the half period for the board and the
+master's setup.
+
+A read request reaches the core when the address is complete, and the read
+data is loaded for bit 31 after eight turnaround bits, 400 ns later. The
+core needs about five cycles (47 ns) to synchronize the request and load its
+read register.
+
+
+Clocks
+------
+
+===================== ============== =========== ==================================================
+Clock                 Source         Period      Loads
+===================== ============== =========== ==================================================
+``core_clk``          north pad      9.43 ns     engine, scheduler, rate unit, registers, BIST, FIFO
+                                     (40 ns in   core sides, every SRAM clock pin (A_CLK and
+                                     test)       A_BIST_CLK)
+``arr_clk``           west pad       10 ns       west branch for the arrival side, trunk to an east
+                                                 branch for the departure side and ``dep_clk``
+``dep_clk``           east pad,      10 ns       generated clock on the output port, ``arr_clk``
+                      output                     inverted
+``spi_sclk``          south pad      50 ns       SPI shift logic
+===================== ============== =========== ==================================================
+
+``core_clk``, ``arr_clk`` and ``spi_sclk`` are asynchronous to each other. Every
+crossing goes through a FIFO, a two-flop synchronizer or a held register
+qualified by a synchronized toggle. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps.
+
+======== ============= ============ =====================================================
+Mode     ``test_mode`` ``scan_en``  Clocks
+======== ============= ============ =====================================================
+func     0             0            all four at their own periods
+bist     0             0            as func, with the BIST driving the macros' BIST ports
+shift    1             1            ``core_clk`` at 40 ns on every register
+capture  1             0            ``core_clk`` at 40 ns on every register
+======== ============= ============ =====================================================
+
+The test clock muxes ``u_arr_clk_mux`` and ``u_spi_clk_mux`` sit at the roots
+of ``arr_clk`` and ``spi_sclk`` and select the ``core_clk`` pad while
+``test_mode`` is high. ``u_dep_clk_inv`` is fed from the muxed ``arr_clk`` at
+the east branch. Clock gates (``sg13g2_slgcp_1`` in ``qm_clock_gate``) cover
+the FIFO entries and wide register groups, and take ``scan_en`` as their test
+enable so that every gated register shifts.
+
+The ``core_clk`` tree covers the central band and reaches the pin rows of all
+seven macros. The ``arr_clk`` west branch is kept short for the arrival
+budget, and its east branch clocks the departure FIFO read side, ``qm_dep_tx``
+and the clock inverter. ``spi_sclk`` has a small tree near the south pads.
+
+
+Resets
+------
+
+========================= ================================ ================================== ======================
+Domain                    Asserted                         Released                           In test mode
+========================= ================================ ================================== ======================
+core_clk domain           on a ``core_clk`` edge after     on a ``core_clk`` edge              ``rst_n`` directly
+                          ``rst_n`` falls
+arr_clk domain            at once by ``rst_n``, on an      on an ``arr_clk`` edge              ``rst_n`` directly
+                          edge by the interface hold
+SPI frame logic           at once while ``rst_n`` is low   when ``spi_cs_n`` falls             unchanged
+                          or ``spi_cs_n`` is high
+FIFOs                     when either side resets or a     when both sides are released        ``rst_n`` directly
+                          hold is set
+========================= ================================ ================================== ======================
+
+The core domain reset is asserted on a clock edge so that no SRAM input
+changes between edges. An asynchronous assertion could drop ``A_MEN`` or change
+an address in the middle of a write and corrupt the row. The outputs that must
+follow ``rst_n`` at once (``arr_hold``, ``irq`` and the departure bus) are
+forced by the pin directly. The SPI request to the core is held in a register
+that ``spi_cs_n`` does not clear, so a frame that starts right after
+``rst_n`` rises is served. That request reaches the core at least 2 us after
+the frame starts, long after the core leaves reset.
+
+The engine hold, the interface hold and the BIST reach the engine as levels
+through synchronizers, and every one of them flushes both FIFOs, sweeps the
+tables and sends a grant reset. The behaviour that results is specified in
+Nelson-QM interface, Resets.
+
+
+Pads
+----
+
+The 80 pads are 62 signal and 18 supply pads, 20 a side. Inputs use
+``sg13g2_IOPadIn``, the departure bus and ``dep_clk`` use
+``sg13g2_IOPadOut30mA``, and the other outputs use ``sg13g2_IOPadOut16mA``.
+Each bus clock sits in the middle of its bus. West and east sides are listed
+from bottom to top, north and south sides from west to east.
+
+====== ================================================================================================
+Side   Pads
+====== ================================================================================================
+west   VSS, arr_data[0..7], arr_clk, arr_frame, arr_data[8..15], VDD
+east   dep_data[0..7], dep_frame, dep_clk, dep_data[8..15], IOVSS, IOVDD
+north  IOVSS, port_ready[0..3], VDD, VSS, arr_hold, core_clk, rst_n, irq, VDD, VSS, port_ready[4..7],
+       IOVDD, IOVSS, IOVDD
+south  VDD, VSS, scan_in[0..3], test_mode, scan_en, IOVDD, spi_sclk, spi_cs_n, spi_mosi, spi_miso,
+       IOVSS, scan_out[0..3], VDD, VSS
+====== ================================================================================================
+
+Core VDD has five pads (one west, two north, two south), and core VSS the
+same. IOVDD and IOVSS have four each (one east, two north, one south). The
+pads nearest the northeast corner are supply pads where the count allows,
+because no signal can enter the core through the keep-out.
+
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The die is square and pad-limited. Twenty 80 um pads and two 180 um corner
+cells make a side of 1,960 um, and the 70 um bond pads and the 70 um seal ring
+offset on both ends bring it to 2,240 um. Inside the pad cells 1,600 um
+remain for the power ring channel and the core. A gap between neighbouring
+pads for I/O fillers enlarges the die slightly, and the layout scripts set the
+final figure.
+
+The macro sizes come from the kit's LEF views. Every signal pin of these
+macros lies on Metal2 on the bottom edge (y = 0 in R0), and the macros block
+Metal1 to Metal4.
+
+==================== ======================== =========== ========================
+Macro                Width x height (um)      Count       Area (mm2)
+==================== ======================== =========== ========================
+1024x16              236.80 x 336.46          5           0.398
+1024x32              416.64 x 336.46          1           0.140
+1024x64              784.48 x 336.46          1           0.264
+==================== ======================== =========== ========================
+
+The south row sets the smallest core. Four link banks and the turned ``u_rm``
+are 4 x 236.80 + 336.46 = 1,283.7 um wide, and one 10 um halo at each core
+edge and between neighbours adds 60 um, so the core side must be at least
+1.35 mm. The north row needs 236.80 + 784.48 + 250 + 30 = 1,301.3 um, and the
+east edge 416.64 + 250 + 30 = 696.6 um.
+
+Utilization
+~~~~~~~~~~~
+
+The standard-cell area must be 53% of the core area left by the macros, their
+halos and the keep-out, within 1.5 points on the routed chip. With core side
+S, cell area C and blocked area B,
+
+   S = sqrt(B + C / 0.53)
+
+The macros cover 0.8025 mm2, the 10 um halo rings 0.0976 mm2 (counted in full)
+and the keep-out 0.0625 mm2, so B = 0.963 mm2. The cell area below is an
+estimate that assumes an average of 19.5 um2 a cell (one cell in five a scan
+flop of about 60 um2, the rest about 9.5 um2). Depth 8 removes 8 x (64 + 66)
+= 1,040 storage flops with their read multiplexers, about 0.08 mm2. The
+synthesized cell area replaces these figures at RTL freeze, when the outline
+is fixed.
+
+=================== ================ ================ ============
+``DESC_FIFO_DEPTH`` Cells (estimate) C (mm2)          S (mm)
+=================== ================ ================ ============
+16                  31,000           0.60             1.45
+8                   about 29,000     0.52             1.40
+=================== ================ ================ ============
+
+Both are above the 1.35 mm that the macros need. A core of 1.45 mm leaves a
+channel of 75 um on each side for the core ring inside the 1,600 um.
+
+Regions
+~~~~~~~
+
+The macros sit along the core edges with their pin rows facing a central
+logic band.
+
+============================= ============================ ================================================
+Region                        Orientation                  Contents
+============================= ============================ ================================================
+north row                     R0, pins down                ``u_act`` at the west edge, ``u_conn`` east of it
+northeast corner              none                         250 x 250 um keep-out, a placement blockage
+                                                           and a routing blockage on Metal1 to Metal5
+south row                     MX, pins up                  ``u_link0`` to ``u_link3`` from the west edge
+southeast corner              R270, pins west              ``u_rm``
+central band, west            none                         ``qm_arr_rx`` and the arrival FIFO beside the
+                                                           west pads
+central band, middle          none                         engine, scheduler and rate unit
+central band, east            none                         RM rewrite beside ``u_rm``, departure FIFO and
+                                                           ``qm_dep_tx`` between the keep-out and ``u_rm``
+central band, south           none                         SPI, registers and BIST near the south pads
+============================= ============================ ================================================
+
+The requirement for ``u_rm`` is that its pins face west toward the logic. DEF
+R90 turns a cell counterclockwise, which moves the bottom-edge pin row to the
+east side, so the orientation that faces the pins west is R270. ``u_rm`` is
+416.64 um tall once turned and reaches 80 um above the south row. Together
+with the keep-out above it, it pushes the departure logic toward the middle of
+the east edge.
+
+Signals of the north and south pads reach the band through the channels
+between macros and over the macros on Metal5. The departure pads beside
+``u_rm`` and the pads that face the keep-out are reached along the channel
+between core and pads. Every macro and pad is placed by scripts that find it
+by query.
+
+
+Power
+-----
+
+The core ring is on TopMetal1 and TopMetal2 and is fed from the ten core
+supply pads. The rows have Metal1 rails, and the core has Metal5 straps and
+TopMetal1 and TopMetal2 straps. Each macro has Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) that run across the macro from its pin edge.
+``VDDARRAY!`` starts 45.5 um from the pin edge, so a strap must cross the
+array part to reach all three. Metal5 is horizontal, and Metal5 straps cross
+the vertical pins of the R0 and MX macros. Turned to R270, the pins of
+``u_rm`` run east to west, parallel to Metal5, so its grid is joined by
+vertical TopMetal1 straps with stacked vias down to Metal4. Signals route on
+Metal1 to Metal5 only, and the Metal5 strap pitch must leave tracks for the
+signals that cross the macros.
+
+The static IR drop must stay within 3% on each of VDD and VSS, which is
+36 mV at the 1.2 V typical supply. The chip is signed off flat, so the whole
+3% belongs to this level.
+
+
+Test
+----
+
+Scan
+~~~~
+
+Four chains run from ``scan_in[3:0]`` to ``scan_out[3:0]`` with lengths
+within 5% of each other. Scan flops are swapped in after the floorplan and
+stitched by location after global placement, by the project's own scripts.
+In shift every register is clocked from the ``core_clk`` pad through the test
+clock muxes, so a lockup latch joins two clock trees where a chain passes
+from one to the other. The falling-edge register of ``spi_miso`` stands at the
+head of a chain, because a falling-edge flop right behind a rising-edge flop
+would pass a bit through both in one shift cycle. No chain ends on the first stage of a synchronizer.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- on all seven macros at once through their BIST ports,
+one operation a cycle. March C- has ten operations a word (w0, then r0 w1,
+r1 w0, r0 w1 and r1 w0, then r0), so 1,024 words take 10,240 cycles. The
+engine holds when the BIST starts and stops its accesses within 2 cycles.
+``A_BIST_EN`` rises 4 cycles after the start, and ``A_MEN`` and
+``A_BIST_MEN`` are low in the cycle before and after each change of
+``A_BIST_EN``, as the macro datasheet requires. With these guard cycles and
+the 2-cycle read latency of the last compare, the BIST takes about 10,260
+cycles, and about 11,400 with the sweep that follows. Both are well under the
+limit of 40,000 cycles. The march leaves every word at zero, so connection
+setup and the RM table must be loaded again after a BIST.
+
+
+Verification
+------------
+
+The self-checking testbench drives the chip's pads only. It acts as the
+cell-memory chip and an SPI master, checks every departure against a
+reference model written from the specification, and runs in the simulator
+of the sign-off flow within 40 s for all runs together.
+
+============== ======================================================= ==========================================
+Run            Stimulus                                                Must show
+============== ======================================================= ==========================================
+workload       all eight ports loaded and ready, pacing off            ``FIGURE mcells_per_s`` of at least 11.7,
+                                                                       the lower of accepted arrivals and
+                                                                       departures in the steady state
+paced          all eight ports at ``PACE_INTERVAL`` 19,207             at least 11.30 Mcells/s of departures,
+                                                                       over at least 1,000 departures a port
+bist           BIST started in mid-traffic, setup reloaded,            ``FIGURE bist_cycles`` below 40,000, every
+               traffic again                                           macro passing, model-checked traffic
+reset_pin      ``rst_n`` pulse in mid-traffic                          SPI access served in the first frame,
+                                                                       ``arr_hold`` high in the first arr_clk
+                                                                       cycle, no buffer held twice
+reset_soft     engine hold, interface hold and ``spi_cs_n`` each       an access in the first cycle after each,
+               alone in mid-traffic                                    no buffer held twice
+startup        reset with no traffic                                   grant-only descriptors up to
+                                                                       ``POOL_SIZE`` outstanding
+drops          small limits, one port offered twice its rate           drops counted as the model counts them,
+                                                                       traffic still flowing after many drops
+same_slot      enqueue and dequeue of one connection in one slot       order and contents at depths 1 and 2
+               at depth 1 and 2
+rm_rewrite     known rates and CCRs, a port without arrivals,          FS, LR, A, I and ER, CI, NI, EFCI exact,
+               more than 64 intervals of 1,024 slots                   ER bounded by TR, no stale tag counted
+holdoff        one port's ``port_ready`` low for many cell times       no departure of that port starting more
+                                                                       than 300 ns after the pin falls, at most
+                                                                       n + 1 cells in n intervals after it rises
+fifo_full      all ports held off, arrivals flooded                    ``arr_hold`` with room for two more, no
+                                                                       loss, then overflow on a third
+regmap         every register and all seven tables                     reset values, masks, W1C, clear on
+                                                                       write, refusals, the conn write mask
+============== ======================================================= ==========================================
+
+The tag wrap in rm_rewrite needs 64 intervals of the shortest length, about
+590,000 core cycles, so that a tag stored 63 intervals earlier would match
+again without the scrub.
+
+The project's own checks cover the targets that sign-off does not measure.
+
+============================ ===================================================================
+Check                        Holds the design to
+============================ ===================================================================
+``scripts/check_floorplan``  utilization within 1.5 points of 53%, an empty keep-out, pads on
+                             their sides in order, macro rows and orientations, signal layers
+                             Metal1 to Metal5, four chains within 5%
+scan shift simulation        a pattern shifted through every chain and out unchanged
+four-state reset check       no control output unknown after reset, in a four-state simulation
+============================ ===================================================================
