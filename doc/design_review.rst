@@ -156,7 +156,7 @@ Further findings
 
 A second reading of the plan against the interface found F1 to F6, and each
 fix is already part of the Nelson-QM interface. Deriving the budgets of the
-plan found F7 and F8, whose fixes are not part of any check yet.
+plan found F7 and F8, whose fixes have not been checked yet.
 
 .. list-table::
    :header-rows: 1
