@@ -48,7 +48,10 @@ The 18 supply pads are five core VDD, five core VSS, four IOVDD and four
 IOVSS. The pad order on each side is given in the plan (Pads).
 
 The three input clocks are asynchronous to each other. ``port_ready`` and
-``rst_n`` are synchronized on chip, so they may change at any time. In
+``rst_n`` are synchronized on chip, so they may change at any time. The
+cell-memory chip synchronizes ``arr_hold``, and the host treats ``irq`` as
+asynchronous, so neither has a setup or hold requirement. ``arr_hold``,
+``irq``, ``spi_miso`` and ``scan_out`` drive at most 2 pF on the board. In
 operation ``test_mode`` and ``scan_en`` must be held low.
 
 
@@ -97,7 +100,9 @@ Word Bits    Field
 ==== ======= ==========================================================
 
 Reserved fields are ignored. A marker carries no cell; its buffer and
-connection fields are ignored.
+connection fields are ignored. The cell-memory chip must use only buffers
+that were granted to it and not yet returned. Nelson-QM does not check this,
+and a buffer used twice corrupts the queues.
 
 Departure bus
 ~~~~~~~~~~~~~
@@ -189,7 +194,11 @@ ports after the port it served last, a port that
 - has at least one cell queued,
 - and finds room in the departure FIFO.
 
-It sends the head cell of the port's first active connection, and moves that
+A port whose ``port_ready`` falls is picked no more than 12 core cycles
+after the fall (three for the synchronizer and one slot), so at most one of
+its cells leaves after that; descriptors already in the departure FIFO are
+still sent. The scheduler sends the head cell of the port's first active
+connection, and moves that
 connection to the end of the port's list if it still has cells. So the
 connections of one port share it cell by cell, and every connection's cells
 leave in arrival order.
@@ -292,7 +301,10 @@ Bits    Field
 31:0    data: write data on spi_mosi, read data on spi_miso
 ======= ======================================================
 
-A write takes effect when the 48th bit has been sampled. A frame that ends
+At the pads, ``spi_mosi`` and ``spi_cs_n`` must be valid from 10 ns before
+to 10 ns after each rising edge of ``spi_sclk``, and ``spi_miso`` is valid
+from 0 to 15 ns after each falling edge, which leaves a 20 MHz master 10 ns
+of setup. A write takes effect when the 48th bit has been sampled. A frame that ends
 early is ignored, and a frame that goes on past 48 bits is ignored from bit
 49 on. The register of a read is sampled during the turnaround, after the
 address is complete. ``spi_cs_n`` must be high for at least 100 ns between
@@ -314,11 +326,11 @@ Address Name           Type Reset       Fields
 ======= ============== ==== =========== ====================================================
 0x00    ID             RO   0x4E514D01  chip identity and version
 0x01    CONTROL        RW   0           [0] engine_hold, [1] interface_hold
-0x02    BIST_CONTROL   WO   0           [0] start: writing 1 starts the memory BIST
+0x02    BIST_CONTROL   WO   0           [0] start: writing 1 starts the memory BIST; reads zero
 0x03    STATUS         RO   -           see below
 0x04    IRQ_STATUS     W1C  0           [0] bist_done, [1] engine_running, [2] overflow, [3] drop
 0x05    IRQ_ENABLE     RW   0           same bits as IRQ_STATUS
-0x06    BIST_CYCLES    RO   0           [16:0] core cycles of the last BIST, start to done
+0x06    BIST_CYCLES    RO   0           [16:0] core cycles of the last march, start to done
 0x07    POOL_SIZE      RW   64          [12:0] granted but unreturned buffers allowed (0 to 4,096)
 0x08    AVG_INTERVAL   RW   11,776      [19:0] averaging interval in slots; values below 1,024 act as 1,024
 0x09    DEPTH_TH1      RW   4,095       [12:0] first target-rate threshold
@@ -330,20 +342,20 @@ Address Name           Type Reset       Fields
 0x10    MEM_ADDR       RW   0           [9:0] row, [18:16] table (see Memory access)
 0x11    MEM_WDATA0     RW   0           write data bits 31:0
 0x12    MEM_WDATA1     RW   0           write data bits 63:32
-0x13    MEM_CMD        RW   0           write: [0] read, [1] write; read: [0] busy, [1] refused
+0x13    MEM_CMD        RW   0           write: [0] read, [1] write (both or neither: ignored); read: [0] busy, [1] refused
 0x14    MEM_RDATA0     RO   0           read data bits 31:0
 0x15    MEM_RDATA1     RO   0           read data bits 63:32
-0x18    CNT_ARRIVALS   RC   0           cells queued
-0x19    CNT_DROPS      RC   0           cells dropped at the queue limit
-0x1A    CNT_DISCARDS   RC   0           arrivals discarded while waiting for a marker
-0x1B    CNT_DEPARTURES RC   0           cells departed
-0x1C    CNT_GRANTS     RC   0           buffers granted
+0x18    CNT_ARRIVALS   CW   0           cells queued
+0x19    CNT_DROPS      CW   0           cells dropped at the queue limit
+0x1A    CNT_DISCARDS   CW   0           arrivals discarded while waiting for a marker
+0x1B    CNT_DEPARTURES CW   0           cells departed
+0x1C    CNT_GRANTS     CW   0           buffers granted
 0x1D    OUTSTANDING    RO   0           [12:0] granted but unreturned buffers
 0x1E    FREE_COUNT     RO   0           [12:0] buffers on the free list
 0x1F    EPOCH          RO   0           [3:0] epoch of the last grant reset
 ======= ============== ==== =========== ====================================================
 
-RC counters are 32 bits, wrap, and are cleared by a write of any value and
+CW counters are 32 bits, wrap, and are cleared by a write of any value and
 by a pin reset. They keep counting across engine and interface holds.
 
 STATUS:
@@ -356,8 +368,8 @@ Bits  Name           Meaning
 2     discarding     a grant reset is waiting for its marker
 3     held           the engine is held (CONTROL, BIST or reset)
 4     bist_running   the memory BIST runs
-5     bist_done      the last BIST has finished (cleared by a new start)
-6     overflow       a descriptor was lost at a full arrival FIFO (sticky until an interface reset)
+5     bist_done      the last march has finished (cleared by a new start); the sweep follows
+6     overflow       a descriptor was lost at a full arrival FIFO (sticky; cleared by rst_n or interface_hold)
 14:8  bist_fail      one bit per table: 8 to 11 link0 to link3, 12 conn, 13 rm, 14 act
 ===== ============== ==========================================================
 
@@ -424,8 +436,9 @@ allowed; a forward RM cell that arrives later overwrites it.
 Resets
 ------
 
-Four things reset part of the chip. None of them erases the rm table or the
-port, limit and pairing fields of the conn table.
+Five things reset part of the chip. Except for the BIST, whose march leaves
+every word at zero, none of them erases the rm table or the port, limit and
+pairing fields of the conn table.
 
 ================= ======================================================= ==========================================
 Reset             What is reset                                           What survives
@@ -455,7 +468,10 @@ On a grant reset the cell-memory chip must forget its unused grants and
 answer with a marker that carries the grant reset's epoch, after any
 arrivals it had already queued. Grants that follow the grant reset are new.
 Cells that were queued are lost. After a BIST the conn and rm tables hold
-zero, so connections must be set up again.
+zero, so connections must be set up again. The sweep that follows a hold
+overwrites the link and act tables and the head, tail and depth fields of
+the conn table, so writes to them while the engine is held serve only to
+test the tables.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -494,6 +510,6 @@ SPI write to conn of a live connection             only limit and pairing are wr
 BIST start during traffic                          the engine holds at once; queued cells are lost; sweep after the march
 BIST start while a BIST runs                       ignored
 engine_hold and interface_hold both set            the engine resumes when both are clear
-marker of another epoch                            ignored
+marker of another epoch, or a second marker        ignored
 arrival of a connection on a port being changed    port changes need the engine held, so this cannot occur
 ================================================== ==============================================================
