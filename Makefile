@@ -53,7 +53,7 @@ $(STAMPS)/macros.sha256: $(STAMPS)/floorplan.sha256 FORCE
 	$(call write_stamp,$< flow/macro_place.tcl flow/rows.tcl)
 
 $(STAMPS)/grid.sha256: $(STAMPS)/macros.sha256 FORCE
-	$(call write_stamp,$< flow/pdn.tcl)
+	$(call write_stamp,$< flow/pdn.tcl flow/pad_straps.tcl)
 
 $(STAMPS)/global_place.sha256: $(STAMPS)/grid.sha256 FORCE
 	$(call write_stamp,$<)

@@ -58,3 +58,4 @@ export GPL_TIMING_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
+export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/pad_straps.tcl

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of every rail beneath it, so metal5 straps are kept to the macros.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
-  -core_offsets 6.0 -connect_to_pads
+  -core_offsets 20.0 -connect_to_pads -starts_with GROUND
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
