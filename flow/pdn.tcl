@@ -26,7 +26,7 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # upright macros, metal4 supply pins crossed by metal5
 define_pdn_grid -macro -default -name sram_grid -orient {R0 MX MY R180} -halo {5 5 5 5} \
   -voltage_domains CORE -grid_over_pg_pins
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.2 -pitch 15.12 -offset 4.0
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.2 -pitch 30.24 -offset 4.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
