@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE floorplan grid global-place place placed-def place-timing picture \
+.PHONY: FORCE floorplan grid global-place place placed-def early place-timing picture \
 	ci-place check-floorplan check-floorplan-broken clean-flow
 
 include tools/synth.mk
@@ -101,6 +101,9 @@ place: $(FLOW_RESULTS)/3_place.odb
 placed-def: $(FLOW_DIR)/nelson_qm.placed.def
 $(FLOW_DIR)/nelson_qm.placed.def: $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.def $@
+
+early: $(FLOW_DIR)/nelson_qm.placed.def
+	signoff run signoff/nelson_qm.toml -j $(LAYOUT_THREADS) --early $< --out build/signoff/nelson_qm.early
 
 # placed timing, slow corner for setup and fast for hold
 place-timing: $(FLOW_DIR)/place_timing.rpt
