@@ -54,35 +54,35 @@ module qm_regs (
   output logic irq
 );
 
-  localparam logic [6:0] ADDR_ID = 7'h00;
-  localparam logic [6:0] ADDR_CONTROL = 7'h01;
-  localparam logic [6:0] ADDR_BIST_CONTROL = 7'h02;
-  localparam logic [6:0] ADDR_STATUS = 7'h03;
-  localparam logic [6:0] ADDR_IRQ_STATUS = 7'h04;
-  localparam logic [6:0] ADDR_IRQ_ENABLE = 7'h05;
-  localparam logic [6:0] ADDR_BIST_CYCLES = 7'h06;
-  localparam logic [6:0] ADDR_POOL_SIZE = 7'h07;
-  localparam logic [6:0] ADDR_AVG_INTERVAL = 7'h08;
-  localparam logic [6:0] ADDR_DEPTH_TH1 = 7'h09;
-  localparam logic [6:0] ADDR_DEPTH_TH2 = 7'h0A;
-  localparam logic [6:0] ADDR_DEPTH_TH3 = 7'h0B;
-  localparam logic [6:0] ADDR_EFCI_TH = 7'h0C;
-  localparam logic [6:0] ADDR_CI_TH = 7'h0D;
-  localparam logic [6:0] ADDR_NI_TH = 7'h0E;
-  localparam logic [6:0] ADDR_MEM_ADDR = 7'h10;
-  localparam logic [6:0] ADDR_MEM_WDATA0 = 7'h11;
-  localparam logic [6:0] ADDR_MEM_WDATA1 = 7'h12;
-  localparam logic [6:0] ADDR_MEM_CMD = 7'h13;
-  localparam logic [6:0] ADDR_MEM_RDATA0 = 7'h14;
-  localparam logic [6:0] ADDR_MEM_RDATA1 = 7'h15;
-  localparam logic [6:0] ADDR_CNT_ARRIVALS = 7'h18;
-  localparam logic [6:0] ADDR_CNT_DROPS = 7'h19;
-  localparam logic [6:0] ADDR_CNT_DISCARDS = 7'h1A;
-  localparam logic [6:0] ADDR_CNT_DEPARTURES = 7'h1B;
-  localparam logic [6:0] ADDR_CNT_GRANTS = 7'h1C;
-  localparam logic [6:0] ADDR_OUTSTANDING = 7'h1D;
-  localparam logic [6:0] ADDR_FREE_COUNT = 7'h1E;
-  localparam logic [6:0] ADDR_EPOCH = 7'h1F;
+  localparam logic [4:0] ADDR_ID = 5'h00;
+  localparam logic [4:0] ADDR_CONTROL = 5'h01;
+  localparam logic [4:0] ADDR_BIST_CONTROL = 5'h02;
+  localparam logic [4:0] ADDR_STATUS = 5'h03;
+  localparam logic [4:0] ADDR_IRQ_STATUS = 5'h04;
+  localparam logic [4:0] ADDR_IRQ_ENABLE = 5'h05;
+  localparam logic [4:0] ADDR_BIST_CYCLES = 5'h06;
+  localparam logic [4:0] ADDR_POOL_SIZE = 5'h07;
+  localparam logic [4:0] ADDR_AVG_INTERVAL = 5'h08;
+  localparam logic [4:0] ADDR_DEPTH_TH1 = 5'h09;
+  localparam logic [4:0] ADDR_DEPTH_TH2 = 5'h0A;
+  localparam logic [4:0] ADDR_DEPTH_TH3 = 5'h0B;
+  localparam logic [4:0] ADDR_EFCI_TH = 5'h0C;
+  localparam logic [4:0] ADDR_CI_TH = 5'h0D;
+  localparam logic [4:0] ADDR_NI_TH = 5'h0E;
+  localparam logic [4:0] ADDR_MEM_ADDR = 5'h10;
+  localparam logic [4:0] ADDR_MEM_WDATA0 = 5'h11;
+  localparam logic [4:0] ADDR_MEM_WDATA1 = 5'h12;
+  localparam logic [4:0] ADDR_MEM_CMD = 5'h13;
+  localparam logic [4:0] ADDR_MEM_RDATA0 = 5'h14;
+  localparam logic [4:0] ADDR_MEM_RDATA1 = 5'h15;
+  localparam logic [4:0] ADDR_CNT_ARRIVALS = 5'h18;
+  localparam logic [4:0] ADDR_CNT_DROPS = 5'h19;
+  localparam logic [4:0] ADDR_CNT_DISCARDS = 5'h1A;
+  localparam logic [4:0] ADDR_CNT_DEPARTURES = 5'h1B;
+  localparam logic [4:0] ADDR_CNT_GRANTS = 5'h1C;
+  localparam logic [4:0] ADDR_OUTSTANDING = 5'h1D;
+  localparam logic [4:0] ADDR_FREE_COUNT = 5'h1E;
+  localparam logic [4:0] ADDR_EPOCH = 5'h1F;
   localparam logic [31:0] CHIP_ID = 32'h4E51_4D01;
 
   // spi request, one pulse per frame
@@ -111,9 +111,13 @@ module qm_regs (
   assign write_request = request && spi_req_write;
   assign read_request = request && !spi_req_write;
 
-  function automatic logic writes(input logic [6:0] address);
-    return write_request && spi_req_addr == address;
-  endfunction
+  logic [31:0] global_write;
+
+  always_comb begin
+    for (int address = 0; address < 32; address++) begin
+      global_write[address] = write_request && spi_req_addr == {2'b00, 5'(address)};
+    end
+  end
 
   // global registers
   logic [3:0] irq_status;
@@ -143,48 +147,48 @@ module qm_regs (
       ci_th <= 13'd4095;
       ni_th <= 13'd4095;
     end else begin
-      if (writes(ADDR_CONTROL)) begin
+      if (global_write[ADDR_CONTROL]) begin
         engine_hold <= spi_req_wdata[0];
         interface_hold <= spi_req_wdata[1];
       end
 
-      bist_start <= writes(ADDR_BIST_CONTROL) && spi_req_wdata[0];
+      bist_start <= global_write[ADDR_BIST_CONTROL] && spi_req_wdata[0];
 
       // events win over a clear in the same cycle
       bist_done_last <= bist_done;
       overflow_last <= overflow;
-      if (writes(ADDR_IRQ_STATUS)) begin
+      if (global_write[ADDR_IRQ_STATUS]) begin
         irq_status <= (irq_status & ~spi_req_wdata[3:0]) | irq_events;
       end else begin
         irq_status <= irq_status | irq_events;
       end
-      if (writes(ADDR_IRQ_ENABLE)) begin
+      if (global_write[ADDR_IRQ_ENABLE]) begin
         irq_enable <= spi_req_wdata[3:0];
       end
       irq <= |(irq_status & irq_enable);
 
-      if (writes(ADDR_POOL_SIZE)) begin
+      if (global_write[ADDR_POOL_SIZE]) begin
         pool_size <= spi_req_wdata[12:0];
       end
-      if (writes(ADDR_AVG_INTERVAL)) begin
+      if (global_write[ADDR_AVG_INTERVAL]) begin
         avg_interval <= spi_req_wdata[19:0];
       end
-      if (writes(ADDR_DEPTH_TH1)) begin
+      if (global_write[ADDR_DEPTH_TH1]) begin
         depth_th1 <= spi_req_wdata[12:0];
       end
-      if (writes(ADDR_DEPTH_TH2)) begin
+      if (global_write[ADDR_DEPTH_TH2]) begin
         depth_th2 <= spi_req_wdata[12:0];
       end
-      if (writes(ADDR_DEPTH_TH3)) begin
+      if (global_write[ADDR_DEPTH_TH3]) begin
         depth_th3 <= spi_req_wdata[12:0];
       end
-      if (writes(ADDR_EFCI_TH)) begin
+      if (global_write[ADDR_EFCI_TH]) begin
         efci_th <= spi_req_wdata[12:0];
       end
-      if (writes(ADDR_CI_TH)) begin
+      if (global_write[ADDR_CI_TH]) begin
         ci_th <= spi_req_wdata[12:0];
       end
-      if (writes(ADDR_NI_TH)) begin
+      if (global_write[ADDR_NI_TH]) begin
         ni_th <= spi_req_wdata[12:0];
       end
     end
@@ -222,7 +226,7 @@ module qm_regs (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counters[index] <= 32'd0;
-      end else if (writes(ADDR_CNT_ARRIVALS + 7'(index))) begin
+      end else if (global_write[int'(ADDR_CNT_ARRIVALS) + index]) begin
         counters[index] <= 32'(count_events[index]);
       end else if (count_events[index]) begin
         counters[index] <= counters[index] + 1'b1;
@@ -243,7 +247,7 @@ module qm_regs (
   logic command;
   logic refuse_now;
 
-  assign command = writes(ADDR_MEM_CMD) && |spi_req_wdata[1:0] && !mem_busy;
+  assign command = global_write[ADDR_MEM_CMD] && |spi_req_wdata[1:0] && !mem_busy;
   assign refuse_now = mem_table == 3'd7 || bist_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,14 +263,14 @@ module qm_regs (
       mem_req <= 1'b0;
       mem_write <= 1'b0;
     end else begin
-      if (writes(ADDR_MEM_ADDR)) begin
+      if (global_write[ADDR_MEM_ADDR]) begin
         mem_table <= spi_req_wdata[18:16];
         mem_row <= spi_req_wdata[9:0];
       end
-      if (writes(ADDR_MEM_WDATA0)) begin
+      if (global_write[ADDR_MEM_WDATA0]) begin
         mem_wdata0 <= spi_req_wdata;
       end
-      if (writes(ADDR_MEM_WDATA1)) begin
+      if (global_write[ADDR_MEM_WDATA1]) begin
         mem_wdata1 <= spi_req_wdata;
       end
 
@@ -296,7 +300,7 @@ module qm_regs (
   assign read_port = spi_req_addr[5:3];
 
   always_comb begin
-    case (spi_req_addr)
+    case (spi_req_addr[4:0])
       ADDR_ID: global_value = CHIP_ID;
       ADDR_CONTROL: global_value = {30'd0, interface_hold, engine_hold};
       ADDR_STATUS: global_value = {17'd0, bist_fail, 1'b0, overflow, bist_done, bist_running, held, discarding, sweeping, running};
@@ -346,7 +350,11 @@ module qm_regs (
     if (!rst_n) begin
       spi_rdata <= 32'd0;
     end else if (read_request) begin
-      spi_rdata <= spi_req_addr[6] ? port_value : global_value;
+      case (spi_req_addr[6:5])
+        2'b00: spi_rdata <= global_value;
+        2'b01: spi_rdata <= 32'd0;
+        default: spi_rdata <= port_value;
+      endcase
     end
   end
 
