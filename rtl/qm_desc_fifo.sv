@@ -135,10 +135,10 @@ module qm_desc_fifo #(
 
   // one bit per pointer step
   /* verilator lint_off SYNCASYNCNET */
-  // the checks sample the resets to skip the first edge after release
-  wr_gray_step: assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
+  // the checks stay off until the reset is known and released
+  wr_gray_step: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
     ((wr_gray ^ $past(wr_gray)) & ((wr_gray ^ $past(wr_gray)) - 1'b1)) == '0);
-  rd_gray_step: assert property (@(posedge rd_clk) disable iff (!rd_rst_n)
+  rd_gray_step: assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
     ((rd_gray ^ $past(rd_gray)) & ((rd_gray ^ $past(rd_gray)) - 1'b1)) == '0);
   /* verilator lint_on SYNCASYNCNET */
 

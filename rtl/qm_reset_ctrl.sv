@@ -84,10 +84,10 @@ module qm_reset_ctrl (
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       flush <= 1'b1;
-      core_fifo_reset <= 1'b0;
+      core_fifo_reset <= 1'b1;
     end else begin
       flush <= flush ? (flush_request || !flush_ack) : (flush_request && !flush_ack);
-      core_fifo_reset <= flush_ack;
+      core_fifo_reset <= flush_ack || (core_fifo_reset && flush);
     end
   end
 
