@@ -247,7 +247,7 @@ module qm_regs (
   logic command;
   logic refuse_now;
 
-  assign command = global_write[ADDR_MEM_CMD] && |spi_req_wdata[1:0] && !mem_busy;
+  assign command = global_write[ADDR_MEM_CMD] && spi_req_wdata[1] != spi_req_wdata[0] && !mem_busy;
   assign refuse_now = mem_table == 3'd7 || bist_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
