@@ -114,7 +114,7 @@ $(FLOW_DIR)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb
 
 picture: $(FLOW_DIR)/layout_placed.png
 $(FLOW_DIR)/layout_placed.png: $(FLOW_RESULTS)/3_place.odb
-	DEF_IN=$(FLOW_RESULTS)/3_place.def IMAGE_OUT=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	DEF_IN=$(FLOW_RESULTS)/3_place.def IMAGE_OUT=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
 # checks

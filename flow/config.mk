@@ -54,7 +54,7 @@ export DONT_BUFFER_PORTS = 1
 
 # placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl

@@ -16,6 +16,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# worst endpoint of each path group
+report_checks -path_delay max -corner slow -group_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 1 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 report_design_area
