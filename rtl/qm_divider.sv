@@ -57,6 +57,9 @@ module qm_divider #(
     end
   end
 
-  assert property (@(posedge clk) start |-> !busy);
+  // the reset disables the assertions, which is not a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
