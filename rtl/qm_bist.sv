@@ -25,8 +25,8 @@ module qm_bist (
   localparam logic [2:0] STATE_LEAVE = 3'd4;
   localparam logic [2:0] STATE_DRAIN = 3'd5;
 
-  // A host memory access sent just before the start can reach the macros
-  // up to 24 cycles later, so bist_en waits 32 cycles instead of 4.
+  // a host memory access sent just before the start can reach the macros up
+  // to 24 cycles later, so bist_en waits 32 cycles instead of 4
   localparam logic [9:0] LEAD_LAST = 10'd31;
 
   // march c- elements: w0 up, r0w1 up, r1w0 up, r0w1 down, r1w0 down, r0

@@ -77,8 +77,8 @@ module qm_rate_unit (
   assign interval_end = slot_tick && slot_final;
   assign round_start = interval_end || sweep_done;
 
-  // The interval compare is registered, as slot_tick comes every nine
-  // cycles and the count only moves with it.
+  // the interval compare is registered, as slot_tick comes every nine cycles
+  // and the count only moves with it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_final <= 1'b0;
@@ -121,8 +121,8 @@ module qm_rate_unit (
   end
 
   // snapshot for the round
-  // Arrivals in the cycle of an interval end still belong to it, because
-  // the engine compared their tags with the old interval number.
+  // an arrival in the cycle of an interval end still belongs to it, because
+  // the engine compared its tag with the old interval number
   logic [12:0] round_depth [8];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -98,11 +98,10 @@ module qm_rm_rewrite (
     end
   end
 
-  // stage b: partial products, rate codes and the scaled rate's exponent
-  // The product is split at mantissa bit 4 and summed in stage c, because
-  // the whole multiply does not fit one cycle at the slow corner. The
-  // normalized product has its leading one at bit 24 or 25 (top), so every
-  // field that hangs on the exponent is prepared here for both cases.
+  // stage b: partial products, rate codes and the scaled exponent
+  // the product is split at mantissa bit 4 and summed in stage c, because the
+  // whole multiply misses the slow corner in one cycle
+  // its leading one is at bit 24 or 25 (top), so the exponent fields are made for both
   logic [21:0] product_high;
   // bits 3:0 of the low part carry into nothing that is kept
   /* verilator lint_off UNUSEDSIGNAL */
@@ -177,7 +176,7 @@ module qm_rm_rewrite (
   end
 
   // stage c: min(TR, max(FS, scale)) on the rate codes, for both tops
-  // Encoding is monotonic, so the bounds can be applied to the codes.
+  // encoding is monotonic, so the bounds can be applied to the codes
   // only bits 25:15 of the product are kept
   /* verilator lint_off UNUSEDSIGNAL */
   logic [21:0] product_sum;
