@@ -41,7 +41,7 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt &: $(SYNTH_DIR)/inputs.sha256
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDE="$(SYNTH_INCLUDE)" DESC_FIFO_DEPTH="$(DESC_FIFO_DEPTH)" \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/cells.txt
 
 # equivalence
@@ -72,5 +72,6 @@ endif
 	  -e "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e "s|,]|]|" \
 	  -e "s|@HINTS@|$$([ -d $(EQ_DIR)/in/stages ] && echo "'in/stages'")|" tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
 	$(if $(filter 1,$(SCAN)),cat tools/eqcheck/scan.yaml.in >> $(EQ_DIR)/job.yaml)
-	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	cd $$(realpath $(EQ_DIR)); \
+	  eqcheck --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$?; \
 	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
