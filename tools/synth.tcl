@@ -34,7 +34,7 @@ set_design_rules -same_polarity
 
 read_sdc $::env(SYNTH_SDC)
 # dep_clk reaches its pad through the input pad, the inverter and a 30 mA output pad, 4.4 ns after the departure flops'
-# clock pins at the slow corner. Synthesis times ideal clocks and would take the arr_clk group as out of reach without it.
+# clock pins at the slow corner. Synthesis times ideal clocks and would report the departure bus 3.8 ns late without it.
 set_clock_latency -source 4.4 [get_clocks dep_clk]
 synthesize -stages $out/stages
 
