@@ -1,0 +1,6 @@
+stage,commit,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,cells,note
+synth,f2961c8,-1.208,-79.15,,,,471533.6,25686,DESC_FIFO_DEPTH 16 (ideal clocks before repair)
+synth,f2961c8,-1.216,-195.54,,,,457172.8,25336,DESC_FIFO_DEPTH 14 (ideal clocks before repair)
+synth,f2961c8,-0.949,-88.18,,,,442148.3,24750,DESC_FIFO_DEPTH 12 (ideal clocks before repair)
+synth,f2961c8,-1.090,-127.13,,,,427515.6,24245,DESC_FIFO_DEPTH 10 (ideal clocks before repair)
+synth,f2961c8,-1.104,-118.54,,,,414116.5,24030,DESC_FIFO_DEPTH 8 (ideal clocks before repair)
