@@ -807,9 +807,11 @@ module qm_queue_engine (
   assign deq_port = pick_port;
 
   // invariants
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  // The checks are skipped while the reset is unknown in a four-state start,
+  // so rst_n gates them as a plain condition rather than as a reset.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert ({1'b0, free_count} + {1'b0, outstanding} <= 14'd4096);
       assert (!(push && free_count == 13'd4096));
       assert (!(grant_take && free_count == 13'd0));
@@ -822,5 +824,6 @@ module qm_queue_engine (
       assert (!(held && !memory_go && (conn_men || act_men || rm_men || link_men != 4'd0)));
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
