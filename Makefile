@@ -113,9 +113,11 @@ $(FLOW_DIR)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb
 	grep -A1 -E "^(worst slack|tns)" $@ || grep -E "slack|tns" $@ | head -4
 
 picture: $(FLOW_DIR)/layout_placed.png
+# Cells under a pixel are not drawn, so the picture is drawn large and shrunk.
 $(FLOW_DIR)/layout_placed.png: $(FLOW_RESULTS)/3_place.odb
-	DEF_IN=$(FLOW_RESULTS)/3_place.def IMAGE_OUT=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	DEF_IN=$(FLOW_RESULTS)/3_place.def IMAGE_OUT=$(FLOW_DIR)/layout_placed_large.png IMAGE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	convert $(FLOW_DIR)/layout_placed_large.png -resize 640x640 -colors 64 $@
 
 # checks
 # The flow through global placement must leave every endpoint constrained, every
@@ -139,6 +141,21 @@ check-floorplan-broken: $(FLOW_RESULTS)/3_place.odb
 	for fault in "u_rm/u_mem has its pins on edge E" "pads on side W are" "instances in the keep-out" \
 	  "signal wire segments in the keep-out"; do \
 	  grep -F "$$fault" $(FLOW_LOGS)/check_floorplan_broken.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+
+.PHONY: model
+MODEL_DIR := /var/cache/nelson_qm/f/model
+model:
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/EPOCH_AFTER_SEND : false/EPOCH_AFTER_SEND : true/' -e 's/PIN_RESET_CLEARS_CHIP : false/PIN_RESET_CLEARS_CHIP : true/' \
+	  model/grant_protocol.m > $(MODEL_DIR)/grant_protocol_epoch_rules.m
+	for path in model/slot_pipeline.m $(MODEL_DIR)/grant_protocol_epoch_rules.m model/grant_protocol.m; do \
+	  name=$$(basename $$path .m); \
+	  rumur --threads 4 -o $(MODEL_DIR)/$$name.c $$path; \
+	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
+	  echo "$$name:"; \
+	  $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log || { grep -A2 "error trace" $(MODEL_DIR)/$$name.log; tail -3 $(MODEL_DIR)/$$name.log; exit 1; }; \
+	  tail -3 $(MODEL_DIR)/$$name.log; \
 	done
 
 clean-flow:

@@ -4,3 +4,4 @@ synth,f2961c8,-1.216,-195.54,,,,457172.8,25336,DESC_FIFO_DEPTH 14 (ideal clocks 
 synth,f2961c8,-0.949,-88.18,,,,442148.3,24750,DESC_FIFO_DEPTH 12 (ideal clocks before repair)
 synth,f2961c8,-1.090,-127.13,,,,427515.6,24245,DESC_FIFO_DEPTH 10 (ideal clocks before repair)
 synth,f2961c8,-1.104,-118.54,,,,414116.5,24030,DESC_FIFO_DEPTH 8 (ideal clocks before repair)
+place,f2961c8,-3.33,-53.60,-0.19,,,583462,29611,detailed placement with ideal clocks where WNS and TNS are the departure ports and core_clk has +0.91 ns
