@@ -24,6 +24,12 @@ scan flops                               5,907 of 5,907 flops
 check-floorplan                          pass
 ======================================== ==================================
 
+A clean clone of the repository rebuilt synthesis and placement to the same
+29,611 cells and 49.6%. A trial global route of the placed design, without a
+clock tree and with the layer adjustments of 0.65 (Metal2), 0.5 (Metal3) and
+0.15 (Metal4, Metal5), used 12% of the tracks and left one overflowing gcell
+edge on Metal4 in the central band.
+
 The floorplan stage added 3,033 ``sg13g2_tiehi`` cells, one for each flop
 without a reset, whose ``RESET_B`` pin is tied high. They make up most of the
 growth from the netlist's count.
@@ -92,5 +98,5 @@ port budgets that the limits do not cover yet.
 Utilization is 3.4 points under the target before the clock tree, hold
 buffers and timing repair, which the closing notes put at 15 to 20% of area
 on this kit. At 10% growth the routed design would read about 54.5%, so the
-core of 1.45 mm stands until the routed figure is known. Routing, the clock
-tree, scan stitching and IR drop were not run.
+core of 1.45 mm stands until the routed figure is known. The clock tree,
+detailed routing, scan stitching and IR drop were not run.
