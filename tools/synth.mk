@@ -45,7 +45,9 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt &: $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/cells.txt
 
 # equivalence
-# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs in in/
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs in in/.
+# The pads are read as the buffers that their Liberty functions describe, not as boxes, so that the scan_en constant
+# reaches the scan flops behind its pad.
 NETLIST ?= $(SYNTH_NETLIST)
 SCAN ?= 0
 EQ_DIR ?= build/eqcheck/$(basename $(notdir $(NETLIST)))$(if $(filter 1,$(SCAN)),_scan)
@@ -59,17 +61,20 @@ eqcheck: $(NETLIST)
 	  $(if $(DESC_FIFO_DEPTH),-G DESC_FIFO_DEPTH=$(DESC_FIFO_DEPTH)) $(if $(filter 1,$(SCAN)),--remove-port scan_out) \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+# bond pads are bare metal on the port and supply nets and carry no logic
 ifeq ($(SCAN),1)
-	python3 tools/eqcheck/remove_port.py $(SYNTH_TOP) scan_out < $(NETLIST) > $(EQ_DIR)/in/net.v
+	sed -E '/^\s*bondpad_70x70\s[^;]*;\s*$$/d' $(NETLIST) | python3 tools/eqcheck/remove_port.py $(SYNTH_TOP) scan_out > $(EQ_DIR)/in/net.v
 else
-	cp $(NETLIST) $(EQ_DIR)/in/net.v
+	sed -E '/^\s*bondpad_70x70\s[^;]*;\s*$$/d' $(NETLIST) > $(EQ_DIR)/in/net.v
 endif
+	! grep -q bondpad_70x70 $(EQ_DIR)/in/net.v
+	cp tools/eqcheck/pads.v $(EQ_DIR)/in/pads.v
 	if [ -d $(EQ_HINTS) ]; then cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages; fi
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
 	echo "golden_x: $$golden_x"; \
 	sed -e "s|@TOP@|$(SYNTH_TOP)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@WALL@|$(EQ_WALL)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
-	  -e "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e "s|,]|]|" \
+	  -e "s|@LIBS@|$(foreach lib,$(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SYNTH_LIBS)),'$(lib)',)|" -e "s|,]|]|" \
 	  -e "s|@HINTS@|$$([ -d $(EQ_DIR)/in/stages ] && echo "'in/stages'")|" tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
 	$(if $(filter 1,$(SCAN)),cat tools/eqcheck/scan.yaml.in >> $(EQ_DIR)/job.yaml)
 	cd $$(realpath $(EQ_DIR)); \
