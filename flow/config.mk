@@ -18,7 +18,7 @@ LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
 export SYNTH_NETLIST_FILES = $(LAYOUT_NETLIST)
 export SDC_FILE = $(LAYOUT_SDC)
 
-# kit views: the platform's pad files are replaced by the kit's own
+# kit views, with the kit's own pad files in place of the platform's
 export LOAD_ADDITIONAL_FILES = 0
 export ADDITIONAL_LEFS = $(IO_DIR)/lef/sg13g2_io.lef \
                          $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
@@ -48,6 +48,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_CONFIG_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
+export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
+export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/pad_straps.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export DONT_BUFFER_PORTS = 1
@@ -55,7 +57,9 @@ export DONT_BUFFER_PORTS = 1
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
-export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
-export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/pad_straps.tcl
+
+# repair
+# Hold into the SRAM inputs needs a 0.1 ns margin on this kit, or it fails
+# again after extraction.
+export HOLD_SLACK_MARGIN = 0.1
