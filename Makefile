@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: FORCE floorplan grid global-place place placed-def early place-timing picture \
-	ci-place check-floorplan check-floorplan-broken clean-flow
+	ci-place ci-place-broken check-floorplan check-floorplan-broken clean-flow
 
 include tools/synth.mk
 include tools/layout.mk
@@ -128,6 +128,17 @@ ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_STAGE=place CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc \
 	  CHECK_LOGS="$(wildcard $(FLOW_LOGS)/1_synth.log) $(wildcard $(FLOW_LOGS)/2_*.log) $(wildcard $(FLOW_LOGS)/3_[123]_*.log)" \
 	  $(LAYOUT_SCRIPT) scripts/ci_place.tcl 2>&1 | tee $(FLOW_LOGS)/ci_place.log
+
+# The broken case moves a macro off the grid onto another, opens a supply pin,
+# frees an output and adds a log with unmatched constraints.
+ci-place-broken: $(FLOW_RESULTS)/3_3_place_gp.odb
+	if CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_STAGE=place CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc \
+	  CHECK_LOGS=tests/cases/ci_place_unmatched.log CHECK_PATCH=tests/cases/ci_place_broken.tcl \
+	  $(LAYOUT_SCRIPT) scripts/ci_place.tcl > $(FLOW_LOGS)/ci_place_broken.log 2>&1; then \
+	  echo "ci_place passed a broken placement"; exit 1; fi
+	for fault in "irq" "lies off the manufacturing grid" "overlap" "supply pins on no net" "STA-0366" "STA-0471"; do \
+	  grep -F "$$fault" $(FLOW_LOGS)/ci_place_broken.log || { echo "missed: $$fault"; exit 1; }; \
+	done
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk \

@@ -7,6 +7,12 @@ foreach lib $::env(LAYOUT_LIBS) {
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set failures 0
+if {$::env(CHECK_STAGE) == "place"} {
+  read_sdc $::env(CHECK_SDC)
+}
+if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) != ""} {
+  source $::env(CHECK_PATCH)
+}
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -30,8 +36,6 @@ if {$::env(CHECK_STAGE) == "grid"} {
 }
 
 if {$::env(CHECK_STAGE) == "place"} {
-  read_sdc $::env(CHECK_SDC)
-
   # unconstrained endpoints
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
