@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE floorplan grid global-place place placed-def early place-timing picture \
+.PHONY: FORCE floorplan grid global-place place placed-def placed-netlist ci-netlist early place-timing picture \
 	ci-place ci-place-broken check-floorplan check-floorplan-broken clean-flow
 
 include tools/synth.mk
@@ -101,6 +101,15 @@ place: $(FLOW_RESULTS)/3_place.odb
 placed-def: $(FLOW_DIR)/nelson_qm.placed.def
 $(FLOW_DIR)/nelson_qm.placed.def: $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.def $@
+
+# netlists with the scan flops, for the equivalence check
+placed-netlist: $(FLOW_DIR)/nelson_qm.placed.v
+$(FLOW_DIR)/nelson_qm.placed.v: $(FLOW_RESULTS)/3_place.odb
+	DB_IN=$< VERILOG_OUT=$@ $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(FLOW_LOGS)/placed_netlist.log
+
+ci-netlist: $(FLOW_DIR)/nelson_qm.global_place.v
+$(FLOW_DIR)/nelson_qm.global_place.v: $(FLOW_RESULTS)/3_3_place_gp.odb
+	DB_IN=$< VERILOG_OUT=$@ $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(FLOW_LOGS)/global_place_netlist.log
 
 early: $(FLOW_DIR)/nelson_qm.placed.def
 	signoff run signoff/nelson_qm.toml -j $(LAYOUT_THREADS) --early $< --out build/signoff/nelson_qm.early

@@ -30,6 +30,12 @@ clock tree and with the layer adjustments of 0.65 (Metal2), 0.5 (Metal3) and
 0.15 (Metal4, Metal5), used 12% of the tracks and left one overflowing gcell
 edge on Metal4 in the central band.
 
+The placed netlist (``make placed-netlist``), with its scan flops, ties and
+repair buffers, was proved equal to the RTL with ``scan_en`` held at 0 and the
+scan outputs removed::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
 The floorplan stage added 3,033 ``sg13g2_tiehi`` cells, one for each flop
 without a reset, whose ``RESET_B`` pin is tied high. They make up most of the
 growth from the netlist's count.
