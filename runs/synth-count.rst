@@ -65,7 +65,8 @@ Not checked
 -----------
 
 - A scan-stitched netlist (``make eqcheck SCAN=1``) has not been proved, because layout has not written one yet. The
-  recipe was only run on an unstitched netlist.
-- The early sign-off run passes its sdc, constrained and exceptions checks in all four modes only with a configuration
-  that lists the I/O library for each corner and the port budgets of the non-locked ports. With the present
-  ``signoff/nelson_qm.toml`` the pads have no Liberty view, and the three checks fail.
+  unstitched floorplan and placed netlists are covered in ``synth-scan-equivalence.rst``.
+- The early sign-off run passes its sdc, constrained and exceptions checks in all four modes, on this netlist and on
+  the placed DEF, only with a configuration that lists the I/O library for each corner and the port budgets of the
+  ports that the locked limits leave out. With the present ``signoff/nelson_qm.toml`` the pads have no Liberty view,
+  and the three checks fail.
