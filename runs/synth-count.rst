@@ -64,7 +64,7 @@ equal (exit 1).
 Not checked
 -----------
 
-- A scan-stitched netlist (``make eqcheck SCAN=1``) has not been proved, because layout has not written one yet. The
+- A scan-stitched netlist (equivalence target with ``SCAN=1``) has not been proved, because layout has not written one yet. The
   unstitched floorplan and placed netlists are covered in ``synth-scan-equivalence.rst``.
 - The early sign-off run passes its sdc, constrained and exceptions checks in all four modes, on this netlist and on
   the placed DEF, only with a configuration that lists the I/O library for each corner and the port budgets of the

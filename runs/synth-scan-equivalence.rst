@@ -1,7 +1,7 @@
 Equivalence of scan netlists
 ============================
 
-The equivalence recipe proves a layout netlist with scan flops (``make eqcheck NETLIST=... SCAN=1``) against the RTL
+The equivalence recipe proves a layout netlist with scan flops (its ``SCAN=1`` form) against the RTL
 with ``scan_en`` held at 0 and ``scan_out`` taken off both sides. Its first run on a netlist written from the placed
 layout (``3_place.def``, scan flops swapped in, chains not yet stitched) found the two unequal, with every one of the
 5,907 register inputs differing and the first difference at ``u_core.u_rm.u_mem.A_WEN``.
