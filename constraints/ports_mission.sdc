@@ -25,7 +25,7 @@ set_output_delay -clock spi_sclk -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min -2.0 [get_ports spi_miso]
 
 # asynchronous inputs
-# port_ready and rst_n have no clock and meet a synchronizer first, so they are bounded to one core period from the pad and have no hold check
+# port_ready and rst_n have no clock. They reach synchronizers or the SPI logic, which sees rst_n change only between frames, so they are bounded to one core period from the pad and have no hold check.
 set_max_delay -ignore_clock_latency 9.43 -from [get_ports {port_ready[*] rst_n}]
 set_false_path -hold -from [get_ports {port_ready[*] rst_n}]
 
