@@ -265,6 +265,16 @@ foreach inst [$block getInsts] {
 if {$intruders > 0} {
   fail "$intruders instances in the keep-out"
 }
+set keepout_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[overlaps [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $keepout]} {
+    incr keepout_rows
+  }
+}
+if {$keepout_rows > 0} {
+  fail "$keepout_rows rows reach into the keep-out"
+}
 
 # signal wires
 set top_layers {}
