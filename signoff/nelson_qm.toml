@@ -23,6 +23,64 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# pad views by corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# port budgets that the specification gives beyond the locked ones
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["func", "bist"]
+input_ns = [10.0, 40.0]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "bist"]
+output_ns = [-2.0, 10.0]
+load_ff = 2000
+
+[[timing.port]]
+name = "arr_hold"
+modes = ["func", "bist"]
+output_ns = [-1.0, 2.0]
+load_ff = 2000
+
+[[timing.port]]
+name = ["irq", "scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+load_ff = 2000
+
+[[timing.port]]
+name = ["arr_data*", "arr_frame", "spi_cs_n", "spi_mosi", "rst_n", "test_mode", "scan_en", "scan_in*"]
+modes = ["shift", "capture"]
+input_ns = [5.0, 10.0]
+
+[[timing.port]]
+name = ["dep_clk", "dep_data*", "dep_frame"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = ["arr_hold", "irq", "spi_miso", "scan_out*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+load_ff = 2000
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
 # kit macros
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
