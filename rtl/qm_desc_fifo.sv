@@ -44,6 +44,7 @@ module qm_desc_fifo #(
   logic [PTR_WIDTH-1:0] wr_used;
   logic wr_accept;
   logic [PTR_WIDTH-1:0] wr_index_next;
+  logic [PTR_WIDTH-1:0] wr_gray_next;
 
   qm_sync #(
     .WIDTH(PTR_WIDTH),
@@ -69,6 +70,7 @@ module qm_desc_fifo #(
   assign wr_free = 5'(DEPTH) - 5'(wr_used);
   assign wr_accept = wr_push && !wr_full;
   assign wr_index_next = (wr_index == LAST) ? FIRST : wr_index + 1'b1;
+  assign wr_gray_next = wr_index_next ^ (wr_index_next >> 1);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -77,7 +79,7 @@ module qm_desc_fifo #(
       wr_addr <= '0;
     end else if (wr_accept) begin
       wr_index <= wr_index_next;
-      wr_gray <= wr_index_next ^ (wr_index_next >> 1);
+      wr_gray <= wr_gray_next;
       wr_addr <= (wr_addr == LAST_ADDR) ? '0 : wr_addr + 1'b1;
     end
   end
@@ -105,6 +107,7 @@ module qm_desc_fifo #(
   logic [PTR_WIDTH-1:0] wr_gray_seen;
   logic rd_accept;
   logic [PTR_WIDTH-1:0] rd_index_next;
+  logic [PTR_WIDTH-1:0] rd_gray_next;
 
   qm_sync #(
     .WIDTH(PTR_WIDTH),
@@ -119,6 +122,7 @@ module qm_desc_fifo #(
   assign rd_empty = rd_gray == wr_gray_seen;
   assign rd_accept = rd_pop && !rd_empty;
   assign rd_index_next = (rd_index == LAST) ? FIRST : rd_index + 1'b1;
+  assign rd_gray_next = rd_index_next ^ (rd_index_next >> 1);
   assign rd_data = entries[rd_addr];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -128,18 +132,24 @@ module qm_desc_fifo #(
       rd_addr <= '0;
     end else if (rd_accept) begin
       rd_index <= rd_index_next;
-      rd_gray <= rd_index_next ^ (rd_index_next >> 1);
+      rd_gray <= rd_gray_next;
       rd_addr <= (rd_addr == LAST_ADDR) ? '0 : rd_addr + 1'b1;
     end
   end
 
   // one bit per pointer step
+  logic [PTR_WIDTH-1:0] wr_step;
+  logic [PTR_WIDTH-1:0] rd_step;
+
+  assign wr_step = wr_gray ^ wr_gray_next;
+  assign rd_step = rd_gray ^ rd_gray_next;
+
   /* verilator lint_off SYNCASYNCNET */
   // the checks stay off until the reset is known and released
   wr_gray_step: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1)
-    ((wr_gray ^ $past(wr_gray)) & ((wr_gray ^ $past(wr_gray)) - 1'b1)) == '0);
+    !wr_accept || (wr_step != '0 && (wr_step & (wr_step - 1'b1)) == '0));
   rd_gray_step: assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
-    ((rd_gray ^ $past(rd_gray)) & ((rd_gray ^ $past(rd_gray)) - 1'b1)) == '0);
+    !rd_accept || (rd_step != '0 && (rd_step & (rd_step - 1'b1)) == '0));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

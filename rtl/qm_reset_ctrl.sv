@@ -39,6 +39,8 @@ module qm_reset_ctrl (
   logic arr_pin_reset_n;
   logic interface_hold_arr;
   logic arr_logic_reset;
+  logic pin_pending;
+  logic arr_flush;
 
   qm_reset_sync u_arr_reset_sync (
     .clk(arr_clk),
@@ -56,11 +58,16 @@ module qm_reset_ctrl (
     .q(interface_hold_arr)
   );
 
+  // After a pin reset the interface stays in reset until the FIFO flush has
+  // reached this side. Otherwise a short pulse could release the departure
+  // sender while its FIFO still shows a write pointer the core side has reset.
   always_ff @(posedge arr_clk or negedge arr_pin_reset_n) begin
     if (!arr_pin_reset_n) begin
       arr_logic_reset <= 1'b1;
+      pin_pending <= 1'b1;
     end else begin
-      arr_logic_reset <= interface_hold_arr;
+      arr_logic_reset <= interface_hold_arr || (pin_pending && !arr_flush);
+      pin_pending <= pin_pending && !arr_flush;
     end
   end
 
@@ -76,10 +83,18 @@ module qm_reset_ctrl (
   logic flush;
   logic flush_ack;
   logic flush_arr_seen;
-  logic arr_flush;
   logic core_fifo_reset;
+  logic pin_pending_core;
 
-  assign flush_request = engine_hold_request || interface_hold_request;
+  // the pin request also covers a pulse too short for the core synchronizer
+  qm_sync u_pin_pending_sync (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .d(pin_pending),
+    .q(pin_pending_core)
+  );
+
+  assign flush_request = engine_hold_request || interface_hold_request || pin_pending_core;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
