@@ -37,15 +37,45 @@ if {$::env(CHECK_STAGE) == "grid"} {
 
 if {$::env(CHECK_STAGE) == "place"} {
   # unconstrained endpoints
+  # check_setup also lists endpoints that only a set_max_delay from an
+  # unclocked port bounds, and output ports that carry a generated clock,
+  # so each one it lists is looked up again.
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
   set report [sta::redirect_string_end]
+  set unconstrained 0
   foreach line [split $report \n] {
-    if {[regexp {There are (\d+) unconstrained endpoints} $line -> count]} {
-      fail "$count unconstrained endpoints"
-    } elseif {[string match "  *" $line]} {
-      puts "  unconstrained: [string trim $line]"
+    if {![string match "  *" $line]} {
+      continue
     }
+    set name [string map {\[ \\[ \] \\]} [string trim $line]]
+    set object [get_pins -quiet $name]
+    if {$object == ""} {
+      set object [get_ports -quiet $name]
+    }
+    set bounded 0
+    foreach path_end [find_timing_paths -to $object -path_delay max] {
+      if {![$path_end is_unconstrained]} {
+        set bounded 1
+      }
+    }
+    if {$bounded} {
+      puts "  bounded by a path delay only: [string trim $line]"
+    } elseif {[string trim $line] in $clock_sources} {
+      puts "  clock output: [string trim $line]"
+    } else {
+      puts "  unconstrained: [string trim $line]"
+      incr unconstrained
+    }
+  }
+  if {$unconstrained > 0} {
+    fail "$unconstrained unconstrained endpoints"
   }
 
   # constraints that match nothing, as the flow's logs report them
