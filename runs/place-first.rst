@@ -90,16 +90,22 @@ kit does not apply.
 Open points
 -----------
 
-``make ci-place`` fails on ten unconstrained endpoints. The port-ready
-synchronizers' first stages and the first stage of the core reset
-synchronizer (sampled synchronously) have no bound from ``port_ready`` and
-``rst_n``, and the ``dep_clk`` output port has no check. No constraint matched
-nothing in the flow's logs.
+``make ci-place`` first failed on ten endpoints that ``check_setup`` called
+unconstrained: the port-ready synchronizers' first stages, the first stage of
+the core reset synchronizer and the ``dep_clk`` output port. The first nine
+are bounded by the ``set_max_delay`` from ``port_ready`` and ``rst_n`` (8.02 ns
+of slack on ``port_ready[0]``), which ``check_setup`` does not count, and
+``dep_clk`` carries the generated clock. The check now looks each listed
+endpoint up again and passes, and ``make ci-place-broken`` still shows it
+failing on an output whose delay was removed. No constraint matched nothing
+in the flow's logs.
 
 ``make early`` fails because the sign-off configuration loads no Liberty view
 of the pad cells, so no clock reaches a register (``fail views: ...
-sg13g2_IOPadIn, sg13g2_IOPadOut16mA, sg13g2_IOPadOut30mA``), and because of
-port budgets that the limits do not cover yet.
+sg13g2_IOPadIn, sg13g2_IOPadOut16mA, sg13g2_IOPadOut30mA``). A scratch copy of
+the configuration with the kit's I/O Liberty as ``extra_lib`` of each corner
+passed ``constrained`` (33 of 33) and ``exceptions`` (3 of 3) on the placed
+DEF, and failed ``sdc`` only on port budgets that the limits do not give.
 
 Utilization is 3.4 points under the target before the clock tree, hold
 buffers and timing repair, which the closing notes put at 15 to 20% of area
