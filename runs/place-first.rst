@@ -107,6 +107,21 @@ the configuration with the kit's I/O Liberty as ``extra_lib`` of each corner
 passed ``constrained`` (33 of 33) and ``exceptions`` (3 of 3) on the placed
 DEF, and failed ``sdc`` only on port budgets that the limits do not give.
 
+After the SPI budgets of commit 5c503c9, the placed design at commit 64626e3
+(29,587 cells, 49.6%) keeps 0.89 ns of core_clk setup slack, but its worst
+path is now a recovery check. ``spi_cs_n`` has an input delay of 40 ns after
+the rising ``spi_sclk`` edge, and it clears the falling-edge ``spi_miso`` flop,
+whose recovery is checked at the falling edge 25 ns into the cycle::
+
+  40.00   40.00 v input external delay
+  41.94   data arrival time
+  23.29   data required time
+ -18.65   slack (VIOLATED)
+
+No placement can meet this. The constraint or the exception for this clear
+has to follow the SPI frame, in which chip select rises only after the last
+falling edge.
+
 Utilization is 3.4 points under the target before the clock tree, hold
 buffers and timing repair, which the closing notes put at 15 to 20% of area
 on this kit. At 10% growth the routed design would read about 54.5%, so the
