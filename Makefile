@@ -135,7 +135,7 @@ ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 	CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_STAGE=grid \
 	  $(LAYOUT_SCRIPT) scripts/ci_place.tcl 2>&1 | tee $(FLOW_LOGS)/ci_grid.log
 	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_STAGE=place CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc \
-	  CHECK_LOGS="$(wildcard $(FLOW_LOGS)/1_synth.log) $(wildcard $(FLOW_LOGS)/2_*.log) $(wildcard $(FLOW_LOGS)/3_[123]_*.log)" \
+	  CHECK_LOGS="$$(ls $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_[123]_*.log)" \
 	  $(LAYOUT_SCRIPT) scripts/ci_place.tcl 2>&1 | tee $(FLOW_LOGS)/ci_place.log
 
 # The broken case moves a macro off the grid onto another, opens a supply pin,

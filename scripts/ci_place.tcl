@@ -80,17 +80,25 @@ if {$::env(CHECK_STAGE) == "place"} {
 
   # constraints that match nothing, as the flow's logs report them
   set unmatched {STA-0363 STA-0364 STA-0365 STA-0366 STA-0367 STA-0368 STA-0471 STA-0472}
+  set sdc_reads 0
   foreach log $::env(CHECK_LOGS) {
     set stream [open $log]
     set lines [split [read $stream] \n]
     close $stream
     foreach line $lines {
+      if {[string match "read_sdc *" $line]} {
+        incr sdc_reads
+      }
       foreach code $unmatched {
         if {[string first "\[WARNING $code\]" $line] >= 0} {
           fail "[file tail $log]: $line"
         }
       }
     }
+  }
+
+  if {$sdc_reads == 0} {
+    fail "no log shows the constraints being read"
   }
 
   # macros
