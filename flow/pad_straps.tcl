@@ -1,8 +1,6 @@
-# The ring reaches the pad rails of the east and west pads only, because the
-# north and south straps would have to cross the pads' innermost rail (VSS on
-# TopMetal1). So each north and south supply pad gets its own strap: VDD pads
-# on TopMetal2 from the outer ring band to the pad's TopMetal2 pin, and VSS pads
-# on TopMetal1 from the inner band into the VSS rail, with a via to the band.
+# The grid generator joins the ring to the east and west pads only, because a
+# north or south strap would cross the pads' inner VSS rail on TopMetal1, so the
+# supply pads there get their own straps on TopMetal2 (VDD) and TopMetal1 (VSS).
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
