@@ -17,9 +17,12 @@ set_output_delay -clock core_clk -max 0.0 [get_ports irq]
 set_output_delay -clock core_clk -min 0.0 [get_ports irq]
 
 # spi
-# spi_mosi and spi_cs_n are valid from 10 ns before to 10 ns after rising spi_sclk at the pads
-set_input_delay -clock spi_sclk -max 40.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sclk -min 10.0 [get_ports {spi_mosi spi_cs_n}]
+# spi_mosi is valid from 10 ns before to 10 ns after rising spi_sclk at the pads
+set_input_delay -clock spi_sclk -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -min 10.0 [get_ports spi_mosi]
+# spi_cs_n changes only while spi_sclk is low, up to 15 ns after the falling edge, so it is timed from that edge
+set_input_delay -clock spi_sclk -clock_fall -max 15.0 [get_ports spi_cs_n]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_cs_n]
 # the master samples spi_miso on rising spi_sclk with 10 ns setup and 2 ns hold, board included
 set_output_delay -clock spi_sclk -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min -2.0 [get_ports spi_miso]

@@ -301,8 +301,10 @@ Bits    Field
 31:0    data: write data on spi_mosi, read data on spi_miso
 ======= ======================================================
 
-At the pads, ``spi_mosi`` and ``spi_cs_n`` must be valid from 10 ns before
-to 10 ns after each rising edge of ``spi_sclk``, and ``spi_miso`` is valid
+At the pads, ``spi_mosi`` must be valid from 10 ns before to 10 ns after
+each rising edge of ``spi_sclk``. ``spi_cs_n`` changes only while
+``spi_sclk`` is low, no later than 15 ns after a falling edge or 10 ns before
+the first rising edge of a frame, and ``spi_miso`` is valid
 from 0 to 15 ns after each falling edge, which leaves a 20 MHz master 10 ns
 of setup. A write takes effect when the 48th bit has been sampled. A frame that ends
 early is ignored, and a frame that goes on past 48 bits is ignored from bit

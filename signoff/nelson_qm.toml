@@ -38,9 +38,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 # port budgets that the specification gives beyond the locked ones
 [[timing.port]]
-name = ["spi_mosi", "spi_cs_n"]
+name = "spi_mosi"
 modes = ["func", "bist"]
 input_ns = [10.0, 40.0]
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 15.0]
 
 [[timing.port]]
 name = "spi_miso"
