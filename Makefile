@@ -2,11 +2,12 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE floorplan grid global-place place placed-def placed-netlist ci-netlist early place-timing picture \
+.PHONY: ci bench-check FORCE floorplan grid global-place place placed-def placed-netlist ci-netlist early place-timing picture \
 	ci-place ci-place-broken check-floorplan check-floorplan-broken clean-flow
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/present.mk
 
 FLOW_DIR := build/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/nelson_qm/base
@@ -180,3 +181,14 @@ model:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# continuous integration
+# The bench runs under sign-off, then the flow goes through placement with its checks, the placed netlist is proved
+# equal to the RTL, and the placed DEF gets the early sign-off run.
+bench-check:
+	signoff run signoff/nelson_qm.toml -j $(LAYOUT_THREADS) --only lock,design,bench --out build/signoff/nelson_qm.bench
+
+ci: tools-present bench-check ci-place ci-place-broken
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
+	@echo "ci: all steps passed"
