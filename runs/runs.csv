@@ -6,3 +6,4 @@ synth,f2961c8,-1.090,-127.13,,,,427515.6,24245,DESC_FIFO_DEPTH 10 (ideal clocks 
 synth,f2961c8,-1.104,-118.54,,,,414116.5,24030,DESC_FIFO_DEPTH 8 (ideal clocks before repair)
 place,f2961c8,-3.33,-53.60,-0.19,,,583462,29611,detailed placement with ideal clocks where WNS and TNS are the departure ports and core_clk has +0.91 ns
 place,64626e3,-18.65,-73.52,-0.20,,,584328,29587,the 40 ns spi_cs_n input delay misses the recovery check of the falling-edge spi_miso flop while core_clk has +0.89 ns
+place,68b1ccc,0.58,0.00,-0.09,,,584328,29587,detailed placement; WNS is the worst group with dep_clk propagated (ideal: -3.33 on dep_data); core_clk +0.96
