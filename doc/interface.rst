@@ -483,8 +483,9 @@ No port accepts a transfer while the logic behind it is in reset:
 - The departure bus is idle (frame low) while ``rst_n`` is low and while the
   interface is held. An engine hold lets a descriptor that has started on
   the bus finish; the FIFO behind it is flushed.
-- SPI frames that start while ``rst_n`` is low are ignored. The first frame
-  that starts after ``rst_n`` rises is served.
+- SPI frames that end while ``rst_n`` is low are ignored. The first frame
+  that starts after ``rst_n`` rises is served. A frame must not be under way
+  when ``rst_n`` rises, because the bit count starts again at the release.
 
 The core clock domain samples ``rst_n`` through a synchronizer and asserts
 its own reset on a core_clk edge, so that no SRAM input changes between
