@@ -57,7 +57,7 @@ $(STAMPS)/grid.sha256: $(STAMPS)/macros.sha256 FORCE
 	$(call write_stamp,$< flow/pdn.tcl flow/pad_straps.tcl)
 
 $(STAMPS)/global_place.sha256: $(STAMPS)/grid.sha256 FORCE
-	$(call write_stamp,$<)
+	$(call write_stamp,$< flow/scan_stitch.tcl)
 
 $(STAMPS)/detail_place.sha256: $(STAMPS)/global_place.sha256 FORCE
 	$(call write_stamp,$<)

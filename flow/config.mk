@@ -59,6 +59,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# scan chains, stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
+export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.txt
+
 # repair
 # Hold into the SRAM inputs needs a 0.1 ns margin on this kit, or it fails
 # again after extraction.

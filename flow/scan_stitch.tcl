@@ -1,0 +1,251 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 4
+set column_width [ord::microns_to_dbu 40.0]
+set domain_order {spi_sclk arr_clk core_clk}
+
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Follows a clock pin back to its root and counts the inversions on the way.
+proc clock_root {iterm} {
+  set roots {
+    u_pad_core_clk core_clk
+    u_core/u_arr_clk_mux/u_cell arr_clk
+    u_core/u_spi_clk_mux/u_cell spi_sclk
+  }
+  set inverted 0
+  set net [$iterm getNet]
+  while {1} {
+    if {$net == "NULL"} {
+      utl::error FLW 940 "clock pin of [plain_name [$iterm getInst]] is on no net"
+    }
+    set driver [net_driver $net]
+    if {$driver == "NULL"} {
+      utl::error FLW 941 "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set name [plain_name $inst]
+    if {[dict exists $roots $name]} {
+      return [list [dict get $roots $name] [expr {$inverted ? "fall" : "rise"}]]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master == "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      utl::error FLW 942 "clock of [plain_name [$iterm getInst]] passes $name ($master), which the stitch does not know"
+    }
+  }
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getId]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc reconnect {iterm net} {
+  if {[$iterm getNet] != "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# scan flops by clock root and edge
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_root [$inst findITerm CLK]] root edge
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set first_stage [regexp {/stage1(\[[0-9]+\])?\$} [plain_name $inst]]
+  lappend flops [list $inst $root $edge $x $y $first_stage]
+}
+set flop_total [llength $flops]
+if {$flop_total < $chain_count} {
+  utl::error FLW 943 "only $flop_total scan flops found"
+}
+
+# location order
+# Each domain is walked up and down columns, with its falling-edge flops first,
+# so that a chain changes clock tree as seldom as possible.
+set core_x0 [[$block getCoreArea] xMin]
+set order {}
+foreach root $domain_order {
+  foreach edge {fall rise} {
+    set keyed {}
+    foreach flop $flops {
+      lassign $flop inst flop_root flop_edge x y
+      if {$flop_root != $root || $flop_edge != $edge} {
+        continue
+      }
+      set column [expr {($x - $core_x0) / $column_width}]
+      set height [expr {$column % 2 ? -$y : $y}]
+      lappend keyed [list $column $height $flop]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $item 2]
+    }
+  }
+}
+if {[llength $order] != $flop_total} {
+  utl::error FLW 944 "[expr {$flop_total - [llength $order]}] scan flops have a clock root outside $domain_order"
+}
+
+# chains of equal length
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $flop_total / $chain_count}]
+  lappend chains [lrange $order $start [expr {$end - 1}]]
+  set start $end
+}
+
+# A chain must not end on a synchronizer's first stage, so such a flop is swapped
+# with the nearest earlier flop of the same clock.
+set swapped_chains {}
+foreach members $chains {
+  set last [expr {[llength $members] - 1}]
+  if {[lindex $members $last 5]} {
+    set tail [lindex $members $last]
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $members $index]
+      if {![lindex $candidate 5] && [lindex $candidate 1] == [lindex $tail 1] && [lindex $candidate 2] == [lindex $tail 2]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      utl::error FLW 945 "no flop to end a chain in place of [plain_name [lindex $tail 0]]"
+    }
+    lset members $last $candidate
+    lset members $index $tail
+  }
+  lappend swapped_chains $members
+}
+set chains $swapped_chains
+
+# falling-edge flops only at the head of a chain
+foreach members $chains {
+  set rising_seen 0
+  foreach flop $members {
+    if {[lindex $flop 2] == "rise"} {
+      set rising_seen 1
+    } elseif {$rising_seen} {
+      utl::error FLW 946 "falling-edge flop [plain_name [lindex $flop 0]] would follow a rising-edge flop"
+    }
+  }
+}
+
+# stitch
+set tie_high [$db findMaster sg13g2_tiehi]
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set lockups 0
+set chain_file [open $::env(SCAN_CHAINS_FILE) w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
+  if {$scan_in == "NULL"} {
+    set scan_in [odb::dbNet_create $block scan_in_$chain]
+    [[$block findInst u_pad_scan_in_$chain] findITerm p2c] connect $scan_in
+  }
+  set previous_net $scan_in
+  set previous ""
+  set position 0
+  foreach flop [lindex $chains $chain] {
+    lassign $flop inst root edge
+    if {$previous != "" && [lindex $previous 1] != $root} {
+      # lockup latch, open while the launching clock is low
+      set source [lindex $previous 0]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
+      set tie [odb::dbInst_create $block $tie_high "scan_lockup_${chain}_${position}_tie"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_${chain}_${position}_reset_n"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [output_net $latch Q]
+      lassign [$source getLocation] x y
+      foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      incr lockups
+    }
+    reconnect [$inst findITerm SCD] $previous_net
+    set previous_net [output_net $inst Q]
+    set previous $flop
+    puts $chain_file [format "%d %d %s %s %s" $chain $position [plain_name $inst] $root $edge]
+    incr position
+  }
+
+  # the scan output replaces the tie of the pad
+  set pad_pin [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
+  set old_net [$pad_pin getNet]
+  if {$old_net != "NULL"} {
+    $pad_pin disconnect
+    foreach iterm [$old_net getITerms] {
+      set tie [$iterm getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $pad_pin connect $previous_net
+  utl::info FLW 947 "chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength [lindex $chains $chain]] flops"
+}
+close $chain_file
+
+# trace every chain again from its input pad
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
+  set count 0
+  set end [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {($pin == "SCD" && [string match sg13g2_sdf* $master]) || ($pin == "D" && $master == "sg13g2_dllrq_1")} {
+        if {$next != ""} {
+          utl::error FLW 948 "chain $chain forks at net [$net getName]"
+        }
+        set next [$iterm getInst]
+      }
+    }
+    if {$next == ""} {
+      break
+    }
+    if {[string match sg13g2_sdf* [[$next getMaster] getName]]} {
+      incr count
+    }
+    set net [[$next findITerm Q] getNet]
+  }
+  if {[$end getNet] != $net || $count != [llength [lindex $chains $chain]]} {
+    utl::error FLW 949 "chain $chain traces to $count flops and does not end at scan_out\[$chain\]"
+  }
+}
+utl::info FLW 950 "$flop_total scan flops in $chain_count chains, $lockups lockup latches"
