@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: ci bench-check FORCE floorplan grid global-place place placed-def placed-netlist ci-netlist early place-timing picture \
+.PHONY: ci bench-check FORCE floorplan grid global-place place cts global-route route stage-timing placed-def placed-netlist ci-netlist early place-timing picture \
 	ci-place ci-place-broken check-floorplan check-floorplan-broken clean-flow
 
 include tools/synth.mk
@@ -15,6 +15,7 @@ FLOW_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/nelson_qm/base
 STAMPS := $(FLOW_DIR)/stamps
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
+ROUTE_THREADS ?= 8
 
 # views for the project's own scripts
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -62,6 +63,15 @@ $(STAMPS)/global_place.sha256: $(STAMPS)/grid.sha256 FORCE
 $(STAMPS)/detail_place.sha256: $(STAMPS)/global_place.sha256 FORCE
 	$(call write_stamp,$<)
 
+$(STAMPS)/cts.sha256: $(STAMPS)/detail_place.sha256 FORCE
+	$(call write_stamp,$< flow/cts.tcl flow/post_cts.tcl flow/mode_hold.tcl)
+
+$(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 FORCE
+	$(call write_stamp,$< flow/global_route.tcl flow/post_global_route.tcl)
+
+$(STAMPS)/detail_route.sha256: $(STAMPS)/global_route.sha256 FORCE
+	$(call write_stamp,$<)
+
 # netlist
 $(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha256
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
@@ -93,10 +103,28 @@ $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha256 | $(FLOW_RESULTS)/3_3
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call write_def,3_place)
 
+# clock trees, then repair at both corners and in the test modes
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256 | $(FLOW_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
+	$(call write_def,4_cts)
+
+# global route, test-mode hold, antennas and fill cells
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha256 | $(FLOW_RESULTS)/4_cts.odb
+	$(LAYOUT_FLOW) do-5_1_grt
+	$(call write_def,5_1_grt)
+
+# detailed route
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha256 | $(FLOW_RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,5_route)
+
 floorplan: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
 grid: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
 
 # placed design for the early sign-off run
 placed-def: $(FLOW_DIR)/nelson_qm.placed.def
@@ -121,6 +149,18 @@ $(FLOW_DIR)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb
 	DB_IN=$(FLOW_RESULTS)/3_place.odb SDC_IN=$(FLOW_RESULTS)/3_place.sdc \
 	  $(LAYOUT_SCRIPT) flow/report_timing.tcl > $@
 	grep -A1 -E "^(worst slack|tns)" $@ || grep -E "slack|tns" $@ | head -4
+
+# timing of a saved stage, one corner and one mode a session
+STAGE ?= 5_route
+STAGE_PARASITICS = $(if $(filter 5_% 6_%,$(STAGE)),extracted,placement)
+stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
+	for corner in slow fast; do for mode in func shift capture; do \
+	  libs=$$([ $$corner = slow ] && echo "$(LAYOUT_LIBS)" || echo "$(LAYOUT_FAST_LIBS)"); \
+	  report=$(FLOW_DIR)/timing_$(STAGE)_$${mode}_$$corner.rpt; \
+	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(STAGE_PARASITICS) MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" $(LAYOUT_SCRIPT) flow/stage_timing.tcl > $$report 2>&1; \
+	  echo "$(STAGE) $$mode $$corner:" $$(grep -E "^(worst slack|tns)" $$report); \
+	done; done
 
 picture: $(FLOW_DIR)/layout_placed.png
 # Cells under a pixel are not drawn, so the picture is drawn large and shrunk.

@@ -63,7 +63,29 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.txt
 
+# clock trees
+# The fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 150
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC = $(LAYOUT_SDC)
+export TEST_MODE_SDCS = $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/constraints/capture.sdc
+
 # repair
 # Hold into the SRAM inputs needs a 0.1 ns margin on this kit, or it fails
 # again after extraction.
 export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export ROW_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export FILL_CELLS = $(ROW_FILL_CELLS)
+
+# detailed route
+# Antennas are repaired at global route, where diodes still find room.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
