@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/layout.mk
 include tools/present.mk
+include tools/sim.mk
 
 FLOW_DIR := build/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/nelson_qm/base
@@ -232,3 +233,29 @@ ci: tools-present bench-check ci-place ci-place-broken
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	@echo "ci: all steps passed"
+
+# reset check
+# The reset check runs the RTL and the synthesized netlist from X in four states. The broken case must fail on the
+# fault that it plants.
+.PHONY: reset-xcheck reset-xcheck-broken
+CHECK_DIR ?= build/checks
+RESET_NETLISTS ?= $(SYNTH_NETLIST)
+
+reset-xcheck: $(RESET_NETLISTS)
+	status=0; \
+	python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset --name rtl || status=1; \
+	for netlist in $(RESET_NETLISTS); do \
+	  python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset \
+	    --name $$(basename $$netlist .v) --netlist $$netlist || status=1; \
+	done; \
+	exit $$status
+
+# The patch takes the reset off the engine's epoch register, which the grant reset descriptor carries.
+reset-xcheck-broken:
+	mkdir -p $(CHECK_DIR)/reset
+	if python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset --name broken \
+	  --patch tests/cases/reset_xcheck_broken.patch 2>&1 | tee $(CHECK_DIR)/reset/broken.out; then \
+	  echo "reset_xcheck passed an RTL with a register out of reset"; exit 1; fi
+	for fault in "X: dep_data[12] unknown" "X: dep_data[15] unknown" "reset_xcheck broken: FAIL"; do \
+	  grep -qF "$$fault" $(CHECK_DIR)/reset/broken.out || { echo "missed: $$fault"; exit 1; }; \
+	done
