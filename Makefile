@@ -234,12 +234,14 @@ ci: tools-present bench-check ci-place ci-place-broken
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	@echo "ci: all steps passed"
 
-# reset check
-# The reset check runs the RTL and the synthesized netlist from X in four states. The broken case must fail on the
-# fault that it plants.
-.PHONY: reset-xcheck reset-xcheck-broken
+# reset and scan checks
+# The reset check runs the RTL and the synthesized netlist from X in four states, and the scan check shifts a pattern
+# through every chain of the stitched netlist. Each broken case must fail on the fault that it plants.
+.PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken
 CHECK_DIR ?= build/checks
 RESET_NETLISTS ?= $(SYNTH_NETLIST)
+SCAN_NETLIST ?= $(FLOW_DIR)/nelson_qm.placed.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 reset-xcheck: $(RESET_NETLISTS)
 	status=0; \
@@ -258,4 +260,21 @@ reset-xcheck-broken:
 	  echo "reset_xcheck passed an RTL with a register out of reset"; exit 1; fi
 	for fault in "X: dep_data[12] unknown" "X: dep_data[15] unknown" "reset_xcheck broken: FAIL"; do \
 	  grep -qF "$$fault" $(CHECK_DIR)/reset/broken.out || { echo "missed: $$fault"; exit 1; }; \
+	done
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/scan \
+	  --name $(basename $(notdir $(SCAN_NETLIST))) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+# The faults swap two links of chain 1, open chain 2 and invert a link of chain 3, while chain 0 must still shift.
+scan-shift-broken: $(SCAN_NETLIST)
+	mkdir -p $(CHECK_DIR)/scan
+	if python3 scripts/scan_shift.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/scan --name broken \
+	  --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --faults tests/cases/scan_shift_broken.txt \
+	  2>&1 | tee $(CHECK_DIR)/scan/broken.out; then \
+	  echo "scan_shift passed a netlist with broken chains"; exit 1; fi
+	for fault in "chain 1: [0-9]+ flops, [0-9]+ of [0-9]+ bits wrong" "chain 2: [0-9]+ flops, [0-9]+ of [0-9]+ bits wrong" \
+	  "chain 3: [0-9]+ flops, [0-9]+ of [0-9]+ bits wrong" "chain 0: [0-9]+ flops, [0-9]+ shift cycles deep" \
+	  "after 50 flops has 0 scan loads" "chain 3: the link into .* is inverted" "differ by more than 5%"; do \
+	  grep -qE "$$fault" $(CHECK_DIR)/scan/broken.out || { echo "missed: $$fault"; exit 1; }; \
 	done
