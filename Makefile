@@ -195,13 +195,17 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
 
-# The broken case moves macros, pads and a cell, and the check must fail on it.
+# The broken case moves macros, pads and a cell, breaks every scan chain and enforces the utilization window, and the
+# check must fail on each.
 check-floorplan-broken: $(FLOW_RESULTS)/3_place.odb
 	if CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk CHECK_PATCH=tests/cases/floorplan_broken.tcl \
+	  CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_broken.log 2>&1; then \
 	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
 	for fault in "u_rm/u_mem has its pins on edge E" "pads on side W are" "instances in the keep-out" \
-	  "signal wire segments in the keep-out"; do \
+	  "signal wire segments in the keep-out" "points from 53.0%" "chain 0 ends on the synchronizer first stage" \
+	  "after 700 flops has 0 scan loads" "follows a rising-edge flop without a lockup latch" \
+	  "chain 2: the link into" "differ by more than 5%"; do \
 	  grep -F "$$fault" $(FLOW_LOGS)/check_floorplan_broken.log || { echo "missed: $$fault"; exit 1; }; \
 	done
 
@@ -237,11 +241,12 @@ ci: tools-present bench-check ci-place ci-place-broken
 # reset and scan checks
 # The reset check runs the RTL and the synthesized netlist from X in four states, and the scan check shifts a pattern
 # through every chain of the stitched netlist. Each broken case must fail on the fault that it plants.
-.PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken
+.PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken check-floorplan-routed
 CHECK_DIR ?= build/checks
 RESET_NETLISTS ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(FLOW_DIR)/nelson_qm.placed.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+UTILIZATION_WINDOW := 1.5
 
 reset-xcheck: $(RESET_NETLISTS)
 	status=0; \
@@ -278,3 +283,8 @@ scan-shift-broken: $(SCAN_NETLIST)
 	  "after 50 flops has 0 scan loads" "chain 3: the link into .* is inverted" "differ by more than 5%"; do \
 	  grep -qE "$$fault" $(CHECK_DIR)/scan/broken.out || { echo "missed: $$fault"; exit 1; }; \
 	done
+
+# A routed design must also hold utilization within the plan's window.
+check-floorplan-routed: $(FLOW_RESULTS)/5_route.odb
+	CHECK_DEF=$(FLOW_RESULTS)/5_route.def CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log

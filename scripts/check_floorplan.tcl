@@ -39,7 +39,6 @@ set die_y1 [microns [$die yMax]]
 set halo 10.0
 set keepout_side 250.0
 set utilization_target 53.0
-set utilization_window 1.5
 set edge_tolerance 1.0
 
 # pad order, west and east bottom to top, north and south west to east
@@ -394,9 +393,16 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "utilization: %d cells, %.0f um2 over %.0f um2 free of %.0f um2 core: %.1f%% against %.1f%%" \
   $cells $cell_area $free_area $core_area $utilization $utilization_target]
-if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) == 1 &&
-    abs($utilization - $utilization_target) > $utilization_window} {
-  fail [format "utilization %.1f%% is more than %.1f points from %.1f%%" $utilization $utilization_window $utilization_target]
+# The window is enforced only when it is given, which the routed check does. At placement the figure is reported.
+if {[info exists ::env(CHECK_UTILIZATION_WINDOW)] && $::env(CHECK_UTILIZATION_WINDOW) != ""} {
+  set utilization_window $::env(CHECK_UTILIZATION_WINDOW)
+  if {abs($utilization - $utilization_target) > $utilization_window} {
+    fail [format "utilization %.1f%% is more than %.1f points from %.1f%%" $utilization $utilization_window $utilization_target]
+  } else {
+    puts [format "utilization within %.1f points of %.1f%%" $utilization_window $utilization_target]
+  }
+} else {
+  puts [format "utilization %+.1f points from the target, reported only" [expr {$utilization - $utilization_target}]]
 }
 
 # scan flops and chains
@@ -415,42 +421,141 @@ if {$plain > 0} {
   fail "$plain flops are not scan flops"
 }
 
-# Follows scan data from a net through buffers and scan flops, and returns the chain length.
-proc chain_length {net} {
-  set length 0
-  set seen {}
-  while {$net != "NULL" && ![dict exists $seen [$net getName]]} {
-    dict set seen [$net getName] 1
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[regexp {^sg13g2_sdf} $master] && $pin == "SCD"} {
-        incr length
-        set output [$inst findITerm Q]
-        set next [$output getNet]
-        break
-      } elseif {[regexp {^sg13g2_(buf|dly)} $master] && $pin == "A"} {
-        set next [[$inst findITerm X] getNet]
-        break
-      }
-    }
-    set net $next
+# Returns the scan loads of a net with the inversions on the way to each, through the buffers and inverters that
+# repair puts on shared nets.
+proc scan_links {net depth inverted} {
+  set links {}
+  if {$net == "NULL"} {
+    return $links
   }
-  return $length
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([string match sg13g2_sdf* $master] && $pin == "SCD") || ([string match sg13g2_dl* $master] && $pin == "D") ||
+        ([string match u_pad_scan_out_* [$inst getName]] && $pin == "c2p")} {
+      lappend links [list $iterm $inverted]
+    } elseif {[regexp {^sg13g2_(buf|dly)} $master] && $pin == "A" && $depth < 16} {
+      lappend links {*}[scan_links [[$inst findITerm X] getNet] [expr {$depth + 1}] $inverted]
+    } elseif {[string match sg13g2_inv_* $master] && $pin == "A" && $depth < 16} {
+      lappend links {*}[scan_links [[$inst findITerm Y] getNet] [expr {$depth + 1}] [expr {!$inverted}]]
+    }
+  }
+  return $links
 }
+
+# Follows a clock pin back to a pad or clock mux, and returns fall if it passes an odd number of inverters.
+proc clock_edge {inst} {
+  global clock_edges
+  set start [[$inst findITerm CLK] getNet]
+  if {[dict exists $clock_edges $start]} {
+    return [dict get $clock_edges $start]
+  }
+  set inverted 0
+  set net $start
+  for {set step 0} {$step < 64 && $net != "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      break
+    }
+    set driver [$driver getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  dict set clock_edges $start [expr {$inverted ? "fall" : "rise"}]
+  dict get $clock_edges $start
+}
+set clock_edges {}
+
+# Only the two synchronizer modules name a register stage1.
+set first_stages 0
+foreach inst $scan_flops {
+  if {[regexp {/stage1(\[[0-9]+\])?\$} [string map {\\ ""} [$inst getName]]]} {
+    incr first_stages
+  }
+}
+if {$first_stages == 0} {
+  fail "no synchronizer first stage found among the scan flops"
+}
+
 set chains {}
-for {set i 0} {$i < 4} {incr i} {
-  set pad [$block findInst u_pad_scan_in_$i]
+set stitched 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  set pad [$block findInst u_pad_scan_in_$chain]
   if {$pad == "NULL"} {
-    fail "pad u_pad_scan_in_$i is missing"
+    fail "pad u_pad_scan_in_$chain is missing"
+    lappend chains 0
     continue
   }
-  lappend chains [chain_length [[$pad findITerm p2c] getNet]]
+  set net [[$pad findITerm p2c] getNet]
+  set flops 0
+  set falling 0
+  set latches 0
+  set previous ""
+  set rising_seen 0
+  set seen {}
+  while {1} {
+    set links [scan_links $net 0 0]
+    if {[llength $links] != 1} {
+      fail "chain $chain: net [expr {$net == "NULL" ? "none" : [$net getName]}] after $flops flops has [llength $links] scan loads"
+      break
+    }
+    lassign [lindex $links 0] iterm inverted
+    set inst [$iterm getInst]
+    set name [string map {\\ ""} [$inst getName]]
+    if {$inverted} {
+      fail "chain $chain: the link into $name is inverted"
+    }
+    if {[[$iterm getMTerm] getName] == "c2p"} {
+      if {$name != "u_pad_scan_out_$chain"} {
+        fail "chain $chain ends at $name"
+      }
+      break
+    }
+    if {[dict exists $seen $name]} {
+      fail "chain $chain loops back to $name"
+      break
+    }
+    dict set seen $name 1
+    if {[string match sg13g2_dl* [[$inst getMaster] getName]]} {
+      incr latches
+      set previous latch
+    } else {
+      incr flops
+      set stitched 1
+      set edge [clock_edge $inst]
+      if {$edge == "fall" && $rising_seen && $previous != "latch"} {
+        fail "chain $chain: falling-edge flop $name follows a rising-edge flop without a lockup latch"
+      }
+      if {$edge == "rise"} {
+        set rising_seen 1
+      } else {
+        incr falling
+      }
+      set previous $edge
+      set last $name
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  lappend chains $flops
+  if {$flops > 0} {
+    puts "scan chain $chain: $flops flops ($falling on the falling edge), $latches lockup latches, ends on $last"
+    if {[regexp {/stage1(\[[0-9]+\])?\$} $last]} {
+      fail "chain $chain ends on the synchronizer first stage $last"
+    }
+  }
 }
-if {[lsearch -not -exact $chains 0] < 0} {
-  puts "scan chains: not stitched yet"
+if {!$stitched} {
+  fail "scan chains are not stitched"
 } else {
   set longest [tcl::mathfunc::max {*}$chains]
   set shortest [tcl::mathfunc::min {*}$chains]

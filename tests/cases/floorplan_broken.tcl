@@ -48,3 +48,73 @@ $encoder newPath [$tech findLayer Metal3] ROUTED
 $encoder addPoint [expr {$x - [ord::microns_to_dbu 20]}] $y
 $encoder addPoint [expr {$x + [ord::microns_to_dbu 20]}] $y
 $encoder end
+
+# scan chains
+proc scan_pin {inst} {
+  $inst findITerm [expr {[string match sg13g2_dl* [[$inst getMaster] getName]] ? "D" : "SCD"}]
+}
+
+proc next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(sdf|dl)} $master] && [scan_pin $inst] == $iterm} {
+      return $inst
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} $master] && [[$iterm getMTerm] getName] == "A"} {
+      set found [next_in_chain [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]]
+      if {$found != "NULL"} {
+        return $found
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc chain_member {chain position} {
+  set net [[[[ord::get_db_block] findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
+  for {set step 0} {$step <= $position} {incr step} {
+    set inst [next_in_chain $net]
+    set net [[$inst findITerm Q] getNet]
+  }
+  return $inst
+}
+
+proc rewire {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# a synchronizer first stage moved to the end of chain 0
+foreach inst [$block getInsts] {
+  if {[regexp {/stage1(\[[0-9]+\])?\$} [string map {\\ ""} [$inst getName]]]} {
+    set after [next_in_chain [[$inst findITerm Q] getNet]]
+    if {$after != "NULL"} {
+      set stage $inst
+      break
+    }
+  }
+}
+rewire [scan_pin $after] [[$stage findITerm SCD] getNet]
+set scan_out [[$block findInst u_pad_scan_out_0] findITerm c2p]
+rewire [$stage findITerm SCD] [$scan_out getNet]
+rewire $scan_out [[$stage findITerm Q] getNet]
+
+# chain 1 open after 700 flops
+rewire [scan_pin [chain_member 1 700]] [odb::dbNet_create $block broken_scan_open]
+
+# a flop of chain 3 on the inverted clock
+set flop [chain_member 3 100]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] broken_clock_inverter]
+[$inverter findITerm A] connect [[$flop findITerm CLK] getNet]
+set inverted_clock [odb::dbNet_create $block broken_inverted_clock]
+[$inverter findITerm Y] connect $inverted_clock
+rewire [$flop findITerm CLK] $inverted_clock
+
+# an inverter in front of the scan input of a flop of chain 2
+set flop [chain_member 2 300]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] broken_scan_inverter]
+[$inverter findITerm A] connect [[scan_pin $flop] getNet]
+set inverted_scan [odb::dbNet_create $block broken_inverted_scan]
+[$inverter findITerm Y] connect $inverted_scan
+rewire [scan_pin $flop] $inverted_scan
