@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: ci bench-check FORCE floorplan grid global-place place cts global-route route stage-timing placed-def placed-netlist ci-netlist early place-timing picture \
+.PHONY: ci bench-check FORCE floorplan grid global-place place cts global-route route final final-def gds stage-timing route-picture placed-def placed-netlist ci-netlist early place-timing picture \
 	ci-place ci-place-broken check-floorplan check-floorplan-broken clean-flow
 
 include tools/synth.mk
@@ -73,6 +73,9 @@ $(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 FORCE
 $(STAMPS)/detail_route.sha256: $(STAMPS)/global_route.sha256 FORCE
 	$(call write_stamp,$<)
 
+$(STAMPS)/final.sha256: $(STAMPS)/detail_route.sha256 FORCE
+	$(call write_stamp,$< flow/final.tcl)
+
 # netlist
 $(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha256
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
@@ -119,6 +122,33 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha256 | $(FLOW_RESULTS)/5_1
 	$(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,5_route)
 
+# final database, DEF and netlist
+# The stock final report is not run, because its extraction stops on the ports, whose bond pads only abut the pad
+# cells' pins. Sign-off extracts the DEF itself.
+$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.odb
+	DB_IN=$(FLOW_RESULTS)/5_route.odb DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v \
+	  $(LAYOUT_SCRIPT) flow/final.tcl > $(FLOW_LOGS)/6_final.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_final.sdc
+
+# routed DEF for sign-off
+final-def: $(FLOW_DIR)/nelson_qm.final.def
+$(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+# GDS
+# The merged layout gets the kit's seal ring at the die edge and metal fill inside it. Fill leaves out Activ and
+# GatPoly, whose step takes most of an hour at this die size.
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+DIE_SIDE := $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
+gds: $(FLOW_DIR)/nelson_qm.gds
+$(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb
+	$(LAYOUT_FLOW) do-gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
+	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_seal.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
+	  $(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_metal_fill.log 2>&1
+
 floorplan: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
 grid: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -126,6 +156,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
 
 # placed design for the early sign-off run
 placed-def: $(FLOW_DIR)/nelson_qm.placed.def
@@ -152,7 +183,7 @@ $(FLOW_DIR)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb
 	grep -A1 -E "^(worst slack|tns)" $@ || grep -E "slack|tns" $@ | head -4
 
 # timing of a saved stage, one corner and one mode a session
-STAGE ?= 5_route
+STAGE ?= 6_final
 STAGE_PARASITICS = $(if $(filter 5_% 6_%,$(STAGE)),extracted,placement)
 stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
 	for corner in slow fast; do for mode in func shift capture; do \
@@ -169,6 +200,12 @@ $(FLOW_DIR)/layout_placed.png: $(FLOW_RESULTS)/3_place.odb
 	DEF_IN=$(FLOW_RESULTS)/3_place.def IMAGE_OUT=$(FLOW_DIR)/layout_placed_large.png IMAGE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	convert $(FLOW_DIR)/layout_placed_large.png -resize 640x640 -colors 64 $@
+
+route-picture: doc/layout.png
+doc/layout.png: $(FLOW_DIR)/nelson_qm.final.def
+	DEF_IN=$< IMAGE_OUT=$(FLOW_DIR)/layout_routed_large.png IMAGE_WIDTH=2000 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/route_picture.log 2>&1
+	convert $(FLOW_DIR)/layout_routed_large.png -resize 640x640 -colors 64 $@
 
 # checks
 # The flow through global placement must leave every endpoint constrained, every
