@@ -141,11 +141,11 @@ module qm_bist (
     end
   end
 
-  // the reset disables the assertions, which is not a synchronous use
+  // the assertions rest until the reset is known and released, which is not a synchronous use
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) bist_en != $past(bist_en) |-> !bist_men && !$past(bist_men));
-  assert property (@(posedge clk) disable iff (!rst_n) $rose(bist_en) |-> $past(running, 4));
-  assert property (@(posedge clk) disable iff (!rst_n) bist_men |-> bist_en);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bist_en != $past(bist_en) |-> !bist_men && !$past(bist_men));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(bist_en) |-> $past(running, 4));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bist_men |-> bist_en);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

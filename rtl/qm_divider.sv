@@ -57,9 +57,9 @@ module qm_divider #(
     end
   end
 
-  // the reset disables the assertions, which is not a synchronous use
+  // the assertions rest until the reset is known and released, which is not a synchronous use
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !busy);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -266,12 +266,12 @@ module qm_rate_unit (
     end
   end
 
-  // the reset disables the assertions, which is not a synchronous use
+  // the assertions rest until the reset is known and released, which is not a synchronous use
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) current_tag != 6'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) round_start |-> round_state == ROUND_IDLE);
-  assert property (@(posedge clk) disable iff (!rst_n) round_state == ROUND_IDLE |-> !divider_busy);
-  assert property (@(posedge clk) disable iff (!rst_n) enq_event || deq_event |-> slot_tick);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) current_tag != 6'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) round_start |-> round_state == ROUND_IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) round_state == ROUND_IDLE |-> !divider_busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) enq_event || deq_event |-> slot_tick);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
