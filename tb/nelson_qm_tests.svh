@@ -1,0 +1,1085 @@
+task automatic run_workload();
+  real from;
+  real to;
+  real arrival_rate;
+  real departure_rate;
+  real rate;
+  int start;
+  power_up();
+  standard_setup(3, 4095);
+  clear_counters();
+
+  // backlog every port before opening them
+  traffic_on = 1;
+  wait (arrivals_accepted >= 240);
+  set_port_ready(8'hFF);
+  start = departures_seen;
+  wait (departures_seen >= start + 200);
+
+  rotation_check = 1;
+  last_port = -1;
+  from = $realtime;
+  #(2000.0 * slot_ns);
+  to = $realtime;
+  rotation_check = 0;
+  arrival_rate = rate_of(arrival_times, from, to);
+  departure_rate = rate_of(departure_times, from, to);
+  rate = (arrival_rate < departure_rate) ? arrival_rate : departure_rate;
+  $display("workload: arrivals %0.3f Mcells/s, departures %0.3f Mcells/s over %0.1f us", arrival_rate, departure_rate,
+           (to - from) / 1000.0);
+  $display("FIGURE mcells_per_s %0.3f", rate);
+  if (rate < 11.7) begin
+    report_error($sformatf("throughput %0.3f Mcells/s is below 11.7", rate));
+  end
+
+  drain();
+  check_counters("after the workload");
+endtask
+
+task automatic run_paced();
+  real from;
+  real to;
+  real total;
+  real first[8];
+  real last[8];
+  int count[8];
+  int start;
+  power_up();
+  hold_engine(1);
+  traffic_conns.delete();
+  for (int k = 0; k < 2; k++) begin
+    for (int p = 0; p < 8; p++) begin
+      setup_connection(conn_id(p, k), p, 4095);
+      traffic_conns.push_back(conn_id(p, k));
+    end
+  end
+  for (int p = 0; p < 8; p++) begin
+    set_pace(p, OC12_INTERVAL);
+  end
+  release_engine();
+  clear_counters();
+
+  set_port_ready(8'hFF);
+  traffic_on = 1;
+  start = departures_seen;
+  wait (departures_seen >= start + 160);
+
+  // per-port rate from first to last departure in the window
+  from = $realtime;
+  #(600000.0);
+  to = $realtime;
+  for (int p = 0; p < 8; p++) begin
+    count[p] = 0;
+  end
+  foreach (departure_times[i]) begin
+    int p;
+    p = departure_ports[i];
+    if (departure_times[i] >= from && departure_times[i] < to) begin
+      if (count[p] == 0) begin
+        first[p] = departure_times[i];
+      end
+      last[p] = departure_times[i];
+      count[p]++;
+    end
+  end
+  total = 0;
+  for (int p = 0; p < 8; p++) begin
+    real port_rate;
+    port_rate = (count[p] > 1) ? (count[p] - 1) * 1000.0 / (last[p] - first[p]) : 0.0;
+    total += port_rate;
+    if (port_rate < 1.4128 * 0.999) begin
+      report_error($sformatf("port %0d paced at %0.4f Mcells/s, below the OC-12 rate", p, port_rate));
+    end
+  end
+  $display("paced: %0.4f Mcells/s over eight ports, %0.4f counted in the window", total, rate_of(departure_times, from, to));
+  $display("FIGURE paced_mcells_per_s %0.4f", total);
+  if (total < 11.30) begin
+    report_error($sformatf("paced departures %0.4f Mcells/s, below 11.30", total));
+  end
+
+  drain();
+  check_counters("after the paced run");
+endtask
+
+task automatic run_bist();
+  bit [31:0] value;
+  bit [63:0] row;
+  real started;
+  real finished;
+  int resets;
+  power_up();
+  standard_setup(2, 4095);
+  reg_write(IRQ_ENABLE, 32'h1);
+  set_port_ready(8'hFF);
+  traffic_on = 1;
+  #30000;
+
+  // start mid-traffic
+  resets = grant_reset_count;
+  reg_write(BIST_CONTROL, 32'h1);
+  started = $realtime - 160.0;
+  open_reset_window(300.0);
+  reg_read(STATUS, value);
+  if (!value[4] || !value[3] || value[5] || value[0]) begin
+    report_error($sformatf("STATUS 0x%h during the BIST: expected bist_running and held", value));
+  end
+  mem_read(TABLE_RM, 5, row, 1);
+  mem_write(TABLE_RM, 5, 64'h1234, 1);
+  reg_write(BIST_CONTROL, 32'h1);
+
+  while (irq !== 1'b1 && $realtime < started + 1.0e6) begin
+    #20;
+  end
+  finished = $realtime;
+  if (irq !== 1'b1) begin
+    fail_now("no interrupt within 1 ms of the BIST start");
+  end
+  traffic_on = 0;
+  reg_read(STATUS, value);
+  if (!value[5] || value[4] || value[14:8] != 0) begin
+    report_error($sformatf("STATUS 0x%h after the BIST: expected bist_done, no bist_fail", value));
+  end
+  $display("bist: STATUS 0x%h, bist_fail %b", value, value[14:8]);
+  reg_expect(IRQ_STATUS, 32'h1, "IRQ_STATUS after the BIST", 32'h1);
+  reg_write(IRQ_STATUS, 32'h1);
+  reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS.bist_done after W1C", 32'h1);
+  if (irq !== 1'b0) begin
+    report_error("irq still high after bist_done was cleared");
+  end
+  reg_read(BIST_CYCLES, value);
+  $display("FIGURE bist_cycles %0d", value);
+  if (value >= 40000) begin
+    report_error($sformatf("BIST took %0d cycles, 40,000 or more", value));
+  end
+  if (value < 10240) begin
+    report_error($sformatf("BIST took %0d cycles, fewer than a March C- over 1,024 words needs", value));
+  end
+  if (value * core_period_ns > finished - started + 200.0) begin
+    report_error($sformatf("BIST_CYCLES %0d is longer than the %0.0f ns between start and interrupt", value,
+                           finished - started));
+  end
+
+  // the march leaves every table at zero
+  wait_engine_running(resets);
+  for (int i = 0; i < 4; i++) begin
+    mem_read(TABLE_CONN, traffic_conns[i * 3], row);
+    if (row != 0) begin
+      report_error($sformatf("conn row %0d holds 0x%h after the BIST", traffic_conns[i * 3], row));
+    end
+    mem_read(TABLE_RM, traffic_conns[i * 3], row);
+    if (row != 0) begin
+      report_error($sformatf("rm row %0d holds 0x%h after the BIST", traffic_conns[i * 3], row));
+    end
+  end
+  for (int c = 0; c < 1024; c++) begin
+    model.set_connection(c, 0, 0, 0, 0);
+    model.ccr_of[c] = 0;
+  end
+
+  // connections again, then traffic against the model
+  standard_setup(2, 4095);
+  clear_counters();
+  traffic_on = 1;
+  #40000;
+  drain();
+  check_counters("after the BIST");
+endtask
+
+task automatic run_reset_pin();
+  bit [31:0] value;
+  int resets;
+  power_up();
+  standard_setup(2, 4095);
+  set_port_ready(8'hFF);
+  grant_reserve = 4;
+  traffic_on = 1;
+  #30000;
+
+  // a short pulse at an arbitrary phase
+  #($urandom_range(0, 20));
+  resets = grant_reset_count;
+  auto_marker = 0;
+  stale_arrivals = 2;
+  wrong_marker = 1;
+  pin_reset(150.0);
+  #3;
+  reg_read(ID, value);
+  if (value !== CHIP_ID) begin
+    report_error($sformatf("first SPI frame after rst_n rose read ID 0x%h", value));
+  end
+  reg_read(STATUS, value);
+  if (value[0]) begin
+    report_error($sformatf("STATUS 0x%h says running right after a pin reset", value));
+  end
+  reg_expect(POOL_SIZE, 64, "POOL_SIZE after a pin reset");
+  reg_expect(CONTROL, 0, "CONTROL after a pin reset");
+
+  // stale arrivals and a marker of another epoch before the right one
+  while (grant_reset_count == resets) begin
+    #100;
+  end
+  wait_grants(64, 50000.0);
+  reg_expect(EPOCH, 1, "EPOCH after a pin reset");
+  clear_counters();
+  marker_release = 1;
+  wait_engine_running(resets);
+  reg_expect(STATUS, 32'h1, "STATUS once the marker is in", 32'h7F);
+
+  // the conn table kept port and limit, so traffic goes on without setup
+  traffic_on = 1;
+  #40000;
+  drain();
+  check_counters("after the pin reset");
+  if (model.discard_low < 2) begin
+    report_error("bench sent too few stale arrivals to test the discard rule");
+  end
+endtask
+
+task automatic soft_reset_phase(bit [31:0] hold_value, string name);
+  bit [31:0] value;
+  int resets;
+  resets = grant_reset_count;
+  auto_marker = 0;
+  stale_arrivals = 2;
+  wrong_marker = 1;
+  hold_engine(hold_value);
+  #5000;
+  reg_expect(STATUS, 32'h8, {name, ", STATUS while held"}, 32'h9);
+  if (hold_value[1] && dep_frame !== 1'b0) begin
+    report_error("departure bus busy while the interface is held");
+  end
+
+  // an access in the first frame after the hold ends
+  reg_write(CONTROL, 0);
+  fork
+    begin
+      #300;
+      interface_held = 0;
+    end
+  join_none
+  reg_read(STATUS, value);
+  if (value[0] || value[3:1] == 0) begin
+    report_error($sformatf("%s: STATUS 0x%h in the first frame after the hold ended", name, value));
+  end
+  reg_expect(CONTROL, 0, {name, ", CONTROL after release"});
+  while (grant_reset_count == resets) begin
+    #100;
+  end
+  wait_grants(64, 50000.0);
+  clear_counters();
+  marker_release = 1;
+  wait_engine_running(resets);
+endtask
+
+task automatic run_reset_soft();
+  bit [31:0] value;
+  int resets;
+  tx_item item;
+  power_up();
+  standard_setup(2, 4095);
+  set_port_ready(8'hFF);
+  grant_reserve = 4;
+  traffic_on = 1;
+  #20000;
+
+  soft_reset_phase(32'h1, "engine_hold");
+  #20000;
+  soft_reset_phase(32'h2, "interface_hold");
+  #20000;
+
+  // frames cut short by spi_cs_n, each followed at once by a full one
+  resets = grant_reset_count;
+  spi_frame(0, CONTROL, 32'h1, value, 30);
+  reg_expect(ID, CHIP_ID, "ID read right after a frame cut at 30 bits");
+  spi_frame(0, POOL_SIZE, 32'h5, value, 47);
+  reg_expect(POOL_SIZE, 64, "POOL_SIZE after a write cut at 47 bits");
+  spi_frame(1, ID, 0, value, 20);
+  reg_expect(CONTROL, 0, "CONTROL after a read cut at 20 bits");
+
+  // an arrival frame that falls early is ignored; its buffer is used again
+  traffic_on = 0;
+  wait (tx_queue.size() == 0 && tx_current == null);
+  wait (grant_pool.size() > 0);
+  item = make_arrival(grant_pool[0], traffic_conns[3], KIND_DATA, 0, 0, 0, 0);
+  item.abort_after = 4;
+  tx_queue.push_back(item);
+  wait (item.done);
+  traffic_on = 1;
+  #20000;
+  if (grant_reset_count != resets) begin
+    report_error("a cut SPI frame reset the engine");
+  end
+  drain();
+  check_counters("after the soft resets");
+endtask
+
+task automatic run_startup();
+  bit [31:0] value;
+  tx_item item;
+  int zero_conn;
+  rst_n = 0;
+  for (int p = 0; p < 8; p++) begin
+    port_ready_low_since[p] = -1;
+  end
+  in_reset_window = 1;
+  window_start = 100.0;
+  auto_marker = 0;
+  #100;
+  monitor_on = 1;
+  #200;
+  rst_n = 1;
+  first_edge_check = 1;
+
+  // first frame after reset, during the sweep
+  #2;
+  reg_read(ID, value);
+  if (value !== CHIP_ID) begin
+    report_error($sformatf("first SPI frame after reset read ID 0x%h", value));
+  end
+  reg_read(STATUS, value);
+  if (!value[1] || value[0]) begin
+    report_error($sformatf("STATUS 0x%h during the sweep, expected sweeping", value));
+  end
+  while (grant_reset_count == 0) begin
+    #100;
+  end
+  reg_expect(STATUS, 32'h4, "STATUS before the marker", 32'h7F);
+  reg_expect(EPOCH, 1, "EPOCH after the first sweep");
+  if (descriptors_seen != 1 + grants_seen) begin
+    report_error("descriptors other than grants before the marker");
+  end
+  marker_release = 1;
+  wait_engine_running(0);
+  reg_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS once the marker is in", 32'hF);
+  reg_expect(STATUS, 32'h1, "STATUS once the marker is in", 32'h7F);
+
+  // grants up to POOL_SIZE with no traffic at all, in free-list order
+  wait_grants(64, 20000.0);
+  #(100.0 * slot_ns);
+  if (grants_seen != 64) begin
+    report_error($sformatf("%0d grants with POOL_SIZE 64", grants_seen));
+  end
+  for (int i = 0; i < 64; i++) begin
+    if (grant_pool[i] != i) begin
+      report_error($sformatf("grant %0d is buffer %0d", i, grant_pool[i]));
+    end
+  end
+  if (departures_seen != 0) begin
+    report_error("departures with no traffic");
+  end
+  reg_expect(OUTSTANDING, 64, "OUTSTANDING at POOL_SIZE");
+  reg_expect(FREE_COUNT, 4032, "FREE_COUNT at POOL_SIZE");
+  reg_expect(CNT_GRANTS, 64, "CNT_GRANTS at POOL_SIZE");
+
+  set_pool_size(100);
+  wait_grants(100, 20000.0);
+  set_pool_size(4096);
+  wait_grants(4096, 400000.0);
+  #(50.0 * slot_ns);
+  reg_expect(FREE_COUNT, 0, "FREE_COUNT with every buffer granted");
+  reg_expect(OUTSTANDING, 4096, "OUTSTANDING with every buffer granted");
+  if (grants_seen != 4096) begin
+    report_error($sformatf("%0d grants with 4,096 buffers", grants_seen));
+  end
+
+  // a limit of zero drops every cell; the drops come back as grants
+  zero_conn = 777;
+  mem_write(TABLE_CONN, zero_conn, conn_row(0, 0, 0, 0));
+  model.set_connection(zero_conn, -1, 0, 0, 0);
+  reg_write(IRQ_ENABLE, 32'h8);
+  send_data(zero_conn, 40);
+  #(60.0 * slot_ns);
+  if (grant_pool.size() != 4096) begin
+    report_error($sformatf("bench holds %0d grants after 40 drops at POOL_SIZE 4096", grant_pool.size()));
+  end
+  reg_expect(CNT_DROPS, 40, "CNT_DROPS after 40 cells at limit 0");
+  reg_expect(IRQ_STATUS, 32'hA, "IRQ_STATUS after drops", 32'hF);
+  if (irq !== 1'b1) begin
+    report_error("irq low with IRQ_STATUS.drop set and enabled");
+  end
+  reg_write(IRQ_STATUS, 32'hF);
+  if (irq !== 1'b0) begin
+    report_error("irq high after IRQ_STATUS was cleared");
+  end
+
+  // below OUTSTANDING nothing is granted until enough returns
+  set_pool_size(10);
+  #4000;
+  value = grants_seen;
+  send_data(zero_conn, 100);
+  #(100.0 * slot_ns);
+  if (grants_seen != value) begin
+    report_error($sformatf("%0d grants with POOL_SIZE below OUTSTANDING", grants_seen - value));
+  end
+  reg_expect(FREE_COUNT, 100, "FREE_COUNT after 100 drops with POOL_SIZE 10");
+  reg_expect(OUTSTANDING, 3996, "OUTSTANDING after 100 drops with POOL_SIZE 10");
+  model.drained();
+  check_counters("after start-up");
+endtask
+
+task automatic run_drops();
+  bit [31:0] value;
+  int main_conn;
+  int zero_conn;
+  int peak;
+  int start;
+  int drops_before;
+  real limit;
+  power_up();
+  set_pool_size(16);
+  hold_engine(1);
+  main_conn = 300;
+  zero_conn = 301;
+  setup_connection(main_conn, 0, 40);
+  setup_connection(zero_conn, 1, 0);
+  traffic_conns.delete();
+  for (int p = 2; p < 8; p++) begin
+    setup_connection(conn_id(p, 0), p, 4095);
+    traffic_conns.push_back(conn_id(p, 0));
+  end
+  set_pace(0, 10 * 9 * 256);
+  release_engine();
+  clear_counters();
+  reg_write(IRQ_ENABLE, 32'h8);
+  set_port_ready(8'hFF);
+
+  // twice the port's rate on one connection, light traffic elsewhere
+  traffic_gap_ns = 6.0 * slot_ns;
+  traffic_on = 1;
+  peak = 0;
+  fork
+    begin
+      tx_item item;
+      for (int i = 0; i < 600; i++) begin
+        send_arrival(main_conn, KIND_DATA, i[0], i[1], 0, item, 0);
+        if (i % 4 == 0) begin
+          send_arrival(zero_conn, KIND_DATA, 0, 0, 0, item, 0);
+        end
+        #(5.0 * slot_ns);
+      end
+    end
+    begin
+      for (int i = 0; i < 40; i++) begin
+        #(5000.0);
+        reg_read(port_reg(0, PORT_DEPTH), value);
+        if (value > 40) begin
+          report_error($sformatf("port 0 depth %0d above the limit of 40", value));
+        end
+        if (value > peak) begin
+          peak = value;
+        end
+      end
+    end
+  join
+  $display("drops: port 0 depth reached %0d, POOL_SIZE 16, limit 40", peak);
+  if (peak < 39) begin
+    report_error($sformatf("port 0 depth peaked at %0d, never reached its limit of 40", peak));
+  end
+  reg_expect(IRQ_STATUS, 32'h8, "IRQ_STATUS.drop", 32'h8);
+  if (irq !== 1'b1) begin
+    report_error("irq low with IRQ_STATUS.drop set and enabled");
+  end
+
+  // traffic must keep flowing after many drops
+  start = departures_seen;
+  value = grants_seen;
+  #40000;
+  if (departures_seen - start < 60 || grants_seen - value < 60) begin
+    report_error($sformatf("after the drops only %0d departures and %0d grants in 40 us", departures_seen - start,
+                           grants_seen - value));
+  end
+  drain();
+  $display("drops: %0d cells dropped", model.drop_count);
+  if (model.drop_count < 200) begin
+    report_error($sformatf("only %0d drops, too few to test the pool", model.drop_count));
+  end
+  check_counters("after the drops");
+endtask
+
+task automatic run_same_slot();
+  tx_item item;
+  real predicted;
+  real interval;
+  int first_conn;
+  int second_conn;
+  int start;
+  int trials;
+  power_up();
+  hold_engine(1);
+  first_conn = 512;
+  second_conn = 513;
+  setup_connection(first_conn, 0, 4095);
+  setup_connection(second_conn, 1, 4095);
+  set_pace(0, 24 * 9 * 256);
+  release_engine();
+  clear_counters();
+  set_port_ready(8'hFF);
+  wait_grants(60, 20000.0);
+  interval = 24.0 * slot_ns;
+
+  // The departure of a paced cell is seen on the bus a few slots after its slot, and an arrival is taken a few slots
+  // after it is sent. Each trial sends the arrival a quarter slot later than the last, over the nine slots before the
+  // departure is seen, so that some trials share the departure's slot.
+  trials = 0;
+  for (int depth = 1; depth <= 2; depth++) begin
+    // after an idle spell the port may send two cells back to back, then depth cells wait
+    start = departures_seen;
+    for (int i = 0; i < depth + 2; i++) begin
+      send_arrival(first_conn, KIND_DATA, 0, i[0], 0, item, 0);
+    end
+    wait (departures_seen >= start + 2);
+    predicted = departure_times[departure_times.size() - 2] + interval;
+    for (int offset = -36; offset < 0; offset++) begin
+      real when;
+      when = predicted + offset * slot_ns / 4.0 - 70.0;
+      if (when > $realtime) begin
+        #(when - $realtime);
+      end
+      start = departures_seen;
+      send_arrival(first_conn, KIND_DATA, offset[0], offset[1], 0, item, 0);
+      trials++;
+      wait (departures_seen > start);
+      if (last_departure_time < predicted - pace_tolerance || last_departure_time > predicted + 2.0 * slot_ns) begin
+        report_error($sformatf("paced departure at %0.1f ns, expected near %0.1f ns (depth %0d, offset %0d)",
+                               last_departure_time, predicted, depth, offset));
+      end
+      predicted = last_departure_time + interval;
+    end
+    wait_quiet(3.0 * interval);
+  end
+  $display("same_slot: %0d trials at depths 1 and 2", trials);
+
+  // one free buffer: every departed buffer is granted again in the next slot
+  set_pool_size(4096);
+  wait_grants(4096, 400000.0);
+  reg_expect(FREE_COUNT, 0, "FREE_COUNT with every buffer granted");
+  for (int i = 0; i < 200; i++) begin
+    send_arrival((i % 3 == 0) ? first_conn : second_conn, KIND_DATA, 0, 0, 0, item, 0);
+  end
+  wait (item.done);
+  drain();
+  check_counters("after the same-slot trials");
+endtask
+
+// ATM rate format of an integer rate, for the CCR of a forward RM cell
+function automatic bit [15:0] rate_word(longint rate);
+  return model.encode(rate);
+endfunction
+
+task automatic wait_interval_change(int p, int expected, real limit_ns);
+  bit [31:0] value;
+  real limit;
+  limit = $realtime + limit_ns;
+  value = 32'hFFFF_FFFF;
+  while (value != expected && $realtime < limit) begin
+    reg_read(port_reg(p, INPUT_COUNT), value);
+  end
+  if (value != expected) begin
+    fail_now($sformatf("INPUT_COUNT of port %0d never read %0d", p, expected));
+  end
+endtask
+
+task automatic run_rm_rewrite();
+  longint link_rate[8];
+  longint link_cells[8];
+  int forward[8];
+  int backward[8];
+  int data_a[8];
+  int data_b[8];
+  bit [15:0] ccr[8];
+  int averaging;
+  real boundary;
+  real interval_ns;
+  bit [63:0] row;
+  tx_item item;
+  int start;
+  power_up();
+
+  averaging = 2048;
+  interval_ns = averaging * slot_ns;
+  link_rate = '{1412830, 1412830, 500000, 1000000, 800000, 1412830, 300000, 1412830};
+  link_cells = '{30000, 3000, 200, 4, 6, 9000, 50, 60000};
+  ccr = '{16'h0, 16'h0, 16'h0, 16'h0, 16'h0, 16'h0, 16'h0, 16'h0};
+  ccr[0] = rate_word(700000);
+  ccr[1] = rate_word(123456);
+  ccr[2] = rate_word(50000);
+  ccr[3] = rate_word(600000);
+  ccr[4] = rate_word(20000);
+  ccr[5] = rate_word(999999);
+  ccr[6] = 16'h0;
+  ccr[7] = rate_word(9000000);
+
+  hold_engine(1);
+  reg_write(AVG_INTERVAL, averaging);
+  reg_write(DEPTH_TH1, 2);
+  reg_write(DEPTH_TH2, 4);
+  reg_write(DEPTH_TH3, 8);
+  reg_write(EFCI_TH, 3);
+  reg_write(CI_TH, 5);
+  reg_write(NI_TH, 2);
+  model.depth_th[0] = 2;
+  model.depth_th[1] = 4;
+  model.depth_th[2] = 8;
+  model.efci_th = 3;
+  model.ci_th = 5;
+  model.ni_th = 2;
+  for (int p = 0; p < 8; p++) begin
+    reg_write(port_reg(p, LINK_RATE), 32'(link_rate[p]));
+    reg_write(port_reg(p, LINK_CELLS), 32'(link_cells[p]));
+    model.link_rate[p] = link_rate[p];
+    model.link_cells[p] = link_cells[p];
+    forward[p] = 600 + p;
+    backward[p] = 640 + p;
+    data_a[p] = 680 + p;
+    data_b[p] = 720 + p;
+    setup_connection(forward[p], p, 4095);
+    setup_connection(backward[p], 0, 4095, forward[p], p);
+    setup_connection(data_a[p], p, (p == 4) ? 3 : 4095);
+    setup_connection(data_b[p], p, 4095);
+    set_rm_row(forward[p], 16'h0, 16'h0);
+  end
+  set_rm_row(forward[1], ccr[1], 16'h4321);
+  release_engine();
+  clear_counters();
+
+  // the round after the sweep: A and I zero, so FS is the target rate
+  reg_expect(port_reg(1, FAIR_SHARE), 32'(link_rate[1]), "FAIR_SHARE after the sweep");
+  reg_expect(port_reg(1, LOAD_RECIP), 65535, "LOAD_RECIP after the sweep");
+
+  // find an interval boundary from a single cell on port 7, which stays queued
+  set_port_ready(8'h01);
+  send_arrival(data_b[7], KIND_DATA, 0, 0, 0, item);
+  wait_interval_change(7, 1, 1.5 * interval_ns);
+  boundary = $realtime - 2500.0;
+  model.interval_begin();
+
+  // one interval of known arrivals; ports 1 to 7 hold their cells
+  send_arrival(forward[0], KIND_FORWARD_RM, 0, 0, ccr[0], item, 0);
+  send_data(data_a[0], 3);
+  send_arrival(forward[2], KIND_FORWARD_RM, 0, 0, ccr[2], item, 0);
+  send_arrival(forward[3], KIND_FORWARD_RM, 0, 1, ccr[3], item, 0);
+  send_data(data_a[3], 2);
+  send_data(data_b[3], 2);
+  send_arrival(forward[4], KIND_FORWARD_RM, 0, 0, ccr[4], item, 0);
+  send_data(data_a[4], 8);
+  send_arrival(forward[5], KIND_FORWARD_RM, 1, 0, ccr[5], item, 0);
+  send_data(data_a[5], 12);
+  send_arrival(forward[6], KIND_FORWARD_RM, 0, 0, ccr[6], item, 0);
+  send_arrival(forward[7], KIND_FORWARD_RM, 0, 0, ccr[7], item);
+  #3000;
+  if ($realtime > boundary + interval_ns - 20.0 * slot_ns) begin
+    fail_now("arrivals of the measured interval ran past its end");
+  end
+  for (int p = 1; p < 8; p++) begin
+    model.settle_connection(forward[p]);
+    model.settle_connection(data_a[p]);
+    model.settle_connection(data_b[p]);
+  end
+
+  // wait for the computation of that interval and check it
+  wait_interval_change(3, 5, 1.2 * interval_ns);
+  boundary = $realtime - 2500.0;
+  #10000;
+  model.interval_end();
+  model.depth_exact = 1;
+  for (int p = 0; p < 8; p++) begin
+    $display("rm_rewrite: port %0d A %0d I %0d D %0d TR %0d FS %0d LR %0d", p, model.last_active[p],
+             model.last_inputs[p], model.port_depth(p), model.tr[p], model.fs[p], model.lr[p]);
+  end
+
+  // backward RM cells on port 0, one at a time, against the model's ER, CI and NI
+  for (int q = 0; q < 8; q++) begin
+    start = departures_seen;
+    send_arrival(backward[q], KIND_BACKWARD_RM, q[0], q[1], 0, item);
+    wait (departures_seen > start);
+    $display("rm_rewrite: pair on port %0d, expected ER 0x%h", q, model.explicit_rate(q, forward[q]));
+  end
+
+  // EFCI by depth on port 0: depths 7 down to 1 against EFCI_TH 3
+  set_port_ready(8'h00);
+  send_arrival(data_b[0], KIND_DATA, 0, 1, 0, item, 0);
+  send_data(data_b[0], 5);
+  send_arrival(forward[0], KIND_FORWARD_RM, 0, 0, ccr[0], item);
+  #2000;
+  start = departures_seen;
+  set_port_ready(8'h01);
+  wait (departures_seen >= start + 7);
+
+  // registers of the computation
+  for (int p = 0; p < 8; p++) begin
+    reg_expect(port_reg(p, FAIR_SHARE), 32'(model.fs[p]), $sformatf("FAIR_SHARE of port %0d", p));
+    reg_expect(port_reg(p, LOAD_RECIP), 32'(model.lr[p]), $sformatf("LOAD_RECIP of port %0d", p));
+  end
+  for (int p = 0; p < 8; p++) begin
+    reg_expect(port_reg(p, ACTIVE_COUNT), model.last_active[p], $sformatf("ACTIVE_COUNT of port %0d", p));
+    reg_expect(port_reg(p, INPUT_COUNT), model.last_inputs[p], $sformatf("INPUT_COUNT of port %0d", p));
+  end
+  if ($realtime > boundary + interval_ns - 20.0 * slot_ns) begin
+    report_error("register reads ran into the next interval; the bench must read sooner");
+  end
+  for (int p = 1; p < 8; p++) begin
+    reg_expect(port_reg(p, PORT_DEPTH), model.port_depth(p), $sformatf("PORT_DEPTH of port %0d", p));
+  end
+  mem_read(TABLE_RM, forward[5], row);
+  if (row != {32'h0, 16'h4000, ccr[5]}) begin
+    report_error($sformatf("rm row of connection %0d holds 0x%h", forward[5], row));
+  end
+
+  model.depth_exact = 0;
+  model.rates_known = 0;
+  drain();
+  check_counters("after the RM rewrite");
+endtask
+
+task automatic run_holdoff();
+  real low_from;
+  real low_to;
+  int previous;
+  power_up();
+  hold_engine(1);
+  traffic_conns.delete();
+  for (int k = 0; k < 2; k++) begin
+    for (int p = 0; p < 8; p++) begin
+      setup_connection(conn_id(p, k), p, 4095);
+      traffic_conns.push_back(conn_id(p, k));
+    end
+  end
+  for (int p = 0; p < 8; p++) begin
+    set_pace(p, OC12_INTERVAL);
+  end
+  release_engine();
+  clear_counters();
+  set_port_ready(8'hFF);
+  traffic_on = 1;
+  #30000;
+
+  // port 3 off for thirty cell times
+  set_port_ready(8'hF7);
+  low_from = $realtime;
+  #(30.0 * pace_ns[3]);
+  previous = port_departures[3];
+  set_port_ready(8'hFF);
+  low_to = $realtime;
+  #20000;
+  $display("holdoff: port 3 sent %0d cells in the 20 us after port_ready rose", port_departures[3] - previous);
+  if (port_departures[3] - previous < int'(20000.0 / pace_ns[3]) - 2) begin
+    report_error($sformatf("port 3 sent only %0d cells in 20 us after port_ready rose", port_departures[3] - previous));
+  end
+  for (int p = 0; p < 8; p++) begin
+    int n;
+    n = 0;
+    foreach (departure_times[i]) begin
+      if (departure_ports[i] == p && departure_times[i] >= low_from && departure_times[i] < low_to) begin
+        n++;
+      end
+    end
+    if (p != 3 && n < int'((low_to - low_from) / pace_ns[p]) - 2) begin
+      report_error($sformatf("port %0d sent %0d cells while port 3 was held off", p, n));
+    end
+  end
+  drain();
+  check_counters("after the hold-off");
+endtask
+
+task automatic run_fifo_full();
+  bit [31:0] value;
+  int edges;
+  int lost;
+  int resets;
+  power_up();
+  standard_setup(2, 4095);
+  clear_counters();
+  set_pool_size(300);
+  set_port_ready(8'h00);
+  wait_grants(300, 100000.0);
+
+  // flood within the allowance: arr_hold must rise and nothing may be lost
+  edges = hold_edges;
+  traffic_budget = 300;
+  traffic_on = 1;
+  wait (traffic_budget == 0);
+  traffic_on = 0;
+  traffic_budget = -1;
+  wait (tx_queue.size() == 0 && tx_current == null);
+  #3000;
+  $display("fifo_full: arr_hold high at %0d arr_clk edges of the flood", hold_edges - edges);
+  if (hold_edges - edges < 10) begin
+    report_error("arr_hold never rose while the arrival bus was flooded");
+  end
+  reg_expect(STATUS, 32'h1, "STATUS after a flood within the allowance", 32'h41);
+  foreach (traffic_conns[i]) begin
+    model.settle_connection(traffic_conns[i]);
+  end
+  reg_expect(CNT_ARRIVALS, 32'(model.arrivals_counted()), "CNT_ARRIVALS after the flood");
+
+  // the same flood ignoring arr_hold must lose descriptors and set the overflow flag
+  wait_grants(300, 100000.0);
+  for (int i = 0; i < 300; i++) begin
+    tx_item item;
+    item = make_arrival(grant_pool.pop_front(), traffic_conns[i % traffic_conns.size()], KIND_DATA, 0, 0, 0, 0);
+    item.ignore_hold = 1;
+    item.may_be_lost = 1;
+    tx_queue.push_back(item);
+  end
+  wait (tx_queue.size() == 0 && tx_current == null);
+  #3000;
+  reg_expect(STATUS, 32'h41, "STATUS after descriptors sent past arr_hold", 32'h41);
+  reg_expect(IRQ_STATUS, 32'h4, "IRQ_STATUS.overflow", 32'h4);
+  drain();
+  lost = model.lost_count;
+  $display("fifo_full: %0d descriptors lost past arr_hold", lost);
+  if (lost == 0) begin
+    report_error("overflow flagged, but every descriptor arrived");
+  end
+  check_counters("after the overflow");
+
+  // only an interface reset clears the flag
+  set_pool_size(64);
+  resets = grant_reset_count;
+  hold_engine(32'h2);
+  #2000;
+  release_engine();
+  reg_expect(STATUS, 32'h1, "STATUS after an interface reset", 32'h41);
+  wait_grants(64, 20000.0);
+  clear_counters();
+  traffic_on = 1;
+  #20000;
+  drain();
+  check_counters("after the interface reset");
+endtask
+
+task automatic expect_reset_value(bit [6:0] address, bit [31:0] expected, string name);
+  reg_expect(address, expected, {name, " reset value"});
+endtask
+
+task automatic check_mask(bit [6:0] address, bit [31:0] mask, string name);
+  bit [31:0] old;
+  reg_read(address, old);
+  reg_write(address, 32'hFFFF_FFFF);
+  reg_expect(address, mask, {name, " after writing all ones"});
+  reg_write(address, 32'h0);
+  reg_expect(address, 32'h0, {name, " after writing zero"});
+  reg_write(address, 32'hA5A5_A5A5 & mask);
+  reg_expect(address, 32'hA5A5_A5A5 & mask, {name, " after writing a pattern"});
+  reg_write(address, old);
+endtask
+
+task automatic check_read_only(bit [6:0] address, string name);
+  bit [31:0] old;
+  reg_read(address, old);
+  reg_write(address, ~old);
+  reg_expect(address, old, {name, " after a write"});
+endtask
+
+task automatic run_regmap();
+  bit [31:0] value;
+  bit [63:0] row;
+  bit [63:0] previous;
+  bit [6:0] unlisted[$];
+  int counted;
+  power_up();
+  wait_grants(64, 20000.0);
+  #(40.0 * slot_ns);
+
+  // reset values
+  expect_reset_value(ID, CHIP_ID, "ID");
+  expect_reset_value(CONTROL, 0, "CONTROL");
+  expect_reset_value(BIST_CONTROL, 0, "BIST_CONTROL");
+  reg_expect(STATUS, 32'h1, "STATUS after the marker", 32'hFFFF_807F);
+  expect_reset_value(IRQ_STATUS, 32'h2, "IRQ_STATUS");
+  expect_reset_value(IRQ_ENABLE, 0, "IRQ_ENABLE");
+  expect_reset_value(BIST_CYCLES, 0, "BIST_CYCLES");
+  expect_reset_value(POOL_SIZE, 64, "POOL_SIZE");
+  expect_reset_value(AVG_INTERVAL, 11776, "AVG_INTERVAL");
+  expect_reset_value(DEPTH_TH1, 4095, "DEPTH_TH1");
+  expect_reset_value(DEPTH_TH2, 4095, "DEPTH_TH2");
+  expect_reset_value(DEPTH_TH3, 4095, "DEPTH_TH3");
+  expect_reset_value(EFCI_TH, 4095, "EFCI_TH");
+  expect_reset_value(CI_TH, 4095, "CI_TH");
+  expect_reset_value(NI_TH, 4095, "NI_TH");
+  expect_reset_value(MEM_ADDR, 0, "MEM_ADDR");
+  expect_reset_value(MEM_WDATA0, 0, "MEM_WDATA0");
+  expect_reset_value(MEM_WDATA1, 0, "MEM_WDATA1");
+  expect_reset_value(MEM_CMD, 0, "MEM_CMD");
+  expect_reset_value(MEM_RDATA0, 0, "MEM_RDATA0");
+  expect_reset_value(MEM_RDATA1, 0, "MEM_RDATA1");
+  expect_reset_value(CNT_ARRIVALS, 0, "CNT_ARRIVALS");
+  expect_reset_value(CNT_DROPS, 0, "CNT_DROPS");
+  expect_reset_value(CNT_DISCARDS, 0, "CNT_DISCARDS");
+  expect_reset_value(CNT_DEPARTURES, 0, "CNT_DEPARTURES");
+  expect_reset_value(CNT_GRANTS, 64, "CNT_GRANTS");
+  expect_reset_value(OUTSTANDING, 64, "OUTSTANDING");
+  expect_reset_value(FREE_COUNT, 4032, "FREE_COUNT");
+  expect_reset_value(EPOCH, 1, "EPOCH");
+  for (int p = 0; p < 8; p++) begin
+    for (int offset = 0; offset < 8; offset++) begin
+      expect_reset_value(port_reg(p, offset), 0, $sformatf("port %0d register %0d", p, offset));
+    end
+  end
+  unlisted = '{7'h0F, 7'h16, 7'h17, 7'h20, 7'h2B, 7'h3F};
+  foreach (unlisted[i]) begin
+    reg_write(unlisted[i], 32'hFFFF_FFFF);
+    reg_expect(unlisted[i], 0, "unlisted address");
+  end
+
+  // writable bits
+  check_mask(IRQ_ENABLE, 32'hF, "IRQ_ENABLE");
+  check_mask(AVG_INTERVAL, 32'hF_FFFF, "AVG_INTERVAL");
+  check_mask(DEPTH_TH1, 32'h1FFF, "DEPTH_TH1");
+  check_mask(DEPTH_TH2, 32'h1FFF, "DEPTH_TH2");
+  check_mask(DEPTH_TH3, 32'h1FFF, "DEPTH_TH3");
+  check_mask(EFCI_TH, 32'h1FFF, "EFCI_TH");
+  check_mask(CI_TH, 32'h1FFF, "CI_TH");
+  check_mask(NI_TH, 32'h1FFF, "NI_TH");
+  check_mask(MEM_ADDR, 32'h7_03FF, "MEM_ADDR");
+  check_mask(MEM_WDATA0, 32'hFFFF_FFFF, "MEM_WDATA0");
+  check_mask(MEM_WDATA1, 32'hFFFF_FFFF, "MEM_WDATA1");
+  for (int p = 0; p < 8; p++) begin
+    check_mask(port_reg(p, PACE_INTERVAL), 32'hF_FFFF, $sformatf("PACE_INTERVAL %0d", p));
+    check_mask(port_reg(p, LINK_RATE), 32'hFF_FFFF, $sformatf("LINK_RATE %0d", p));
+    check_mask(port_reg(p, LINK_CELLS), 32'hF_FFFF, $sformatf("LINK_CELLS %0d", p));
+    for (int offset = 3; offset < 8; offset++) begin
+      check_read_only(port_reg(p, offset), $sformatf("port %0d register %0d", p, offset));
+    end
+  end
+  mem_addr_cache = 0;
+  mem_wdata0_cache = 0;
+  mem_wdata1_cache = 0;
+  model.pool_size = 8191;
+  reg_write(POOL_SIZE, 32'hFFFF_FFFF);
+  reg_expect(POOL_SIZE, 32'h1FFF, "POOL_SIZE after writing all ones");
+  set_pool_size(64);
+  foreach (unlisted[i]) begin
+    check_read_only(unlisted[i], "unlisted address");
+  end
+  check_read_only(ID, "ID");
+  check_read_only(BIST_CYCLES, "BIST_CYCLES");
+  check_read_only(MEM_RDATA0, "MEM_RDATA0");
+  check_read_only(MEM_RDATA1, "MEM_RDATA1");
+  check_read_only(EPOCH, "EPOCH");
+  reg_write(BIST_CONTROL, 32'hFFFF_FFFE);
+  reg_expect(BIST_CONTROL, 0, "BIST_CONTROL reads zero");
+  reg_expect(STATUS, 32'h1, "STATUS after writing BIST_CONTROL without bit 0", 32'h7F);
+
+  // a long frame takes effect at bit 48, a short one not at all
+  spi_frame(0, IRQ_ENABLE, 32'h5, value, 56);
+  reg_expect(IRQ_ENABLE, 32'h5, "IRQ_ENABLE after a 56-bit frame");
+  spi_frame(0, IRQ_ENABLE, 32'hA, value, 47);
+  reg_expect(IRQ_ENABLE, 32'h5, "IRQ_ENABLE after a 47-bit frame");
+
+  // W1C and the interrupt pin
+  reg_write(IRQ_ENABLE, 32'h2);
+  #100;
+  if (irq !== 1'b1) begin
+    report_error("irq low with IRQ_STATUS.engine_running set and enabled");
+  end
+  reg_write(IRQ_STATUS, 32'hD);
+  reg_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS after writing ones to clear bits");
+  reg_write(IRQ_STATUS, 32'h2);
+  reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing engine_running");
+  #100;
+  if (irq !== 1'b0) begin
+    report_error("irq high with IRQ_STATUS clear");
+  end
+  reg_write(IRQ_ENABLE, 32'h0);
+
+  // memory access with the engine running
+  mem_read(TABLE_CONN, 1023, previous);
+  mem_write(TABLE_CONN, 1023, 64'hFFFF_FFFF_FFFF_FFFF);
+  mem_read(TABLE_CONN, 1023, row);
+  if (row != {25'h1FF_FFFF, previous[38:0]}) begin
+    report_error($sformatf("live conn write gave 0x%h over 0x%h, only bits 63:39 may change", row, previous));
+  end
+  mem_read(0, 5, previous);
+  mem_write(0, 5, 64'h1234, 1);
+  mem_read(0, 5, row);
+  if (row != previous) begin
+    report_error("refused link write changed the row");
+  end
+  mem_write(TABLE_ACT, 5, 64'h1234, 1);
+  mem_write(TABLE_RM, 77, 64'hFFFF_FFFF_C0DE_4E21);
+  mem_read(TABLE_RM, 77, row);
+  if (row != 64'hC0DE_4E21) begin
+    report_error($sformatf("rm row 77 reads 0x%h", row));
+  end
+  mem_read(7, 0, row, 1);
+  mem_write(7, 0, 64'h1, 1);
+
+  // memory access with the engine held
+  hold_engine(32'h1);
+  for (int t = 0; t < 4; t++) begin
+    mem_write(t, 100 + t, 64'hFFFF_FFFF_FFFF_0000 | (16'h8421 << t));
+    mem_read(t, 100 + t, row);
+    if (row != 64'(16'(16'h8421 << t))) begin
+      report_error($sformatf("link%0d row %0d reads 0x%h", t, 100 + t, row));
+    end
+  end
+  mem_write(TABLE_ACT, 200, 64'hFFFF_FFFF_FFFF_ABCD);
+  mem_read(TABLE_ACT, 200, row);
+  if (row != 64'hABCD) begin
+    report_error($sformatf("act row 200 reads 0x%h", row));
+  end
+  mem_write(TABLE_CONN, 200, 64'hDEAD_BEEF_0123_4567);
+  mem_read(TABLE_CONN, 200, row);
+  if (row != 64'hDEAD_BEEF_0123_4567) begin
+    report_error($sformatf("conn row 200 reads 0x%h", row));
+  end
+  setup_connection(201, 2, 4095);
+  setup_connection(202, 5, 0);
+  mem_write(TABLE_RM, 78, 64'h5555_AAAA);
+  mem_read(7, 0, row, 1);
+
+  // both holds: the engine waits for the last one
+  reg_write(CONTROL, 32'h3);
+  interface_held = 1;
+  reg_write(CONTROL, 32'h2);
+  #20000;
+  if (grant_reset_count != 1) begin
+    report_error("engine restarted with interface_hold still set");
+  end
+  reg_expect(STATUS, 32'h8, "STATUS with interface_hold set", 32'hF);
+  release_engine();
+
+  // the sweep clears queue fields and act rows, and keeps the rest
+  mem_read(TABLE_CONN, 200, row);
+  if (row != {64'hDEAD_BEEF_0123_4567 & 64'hFFFF_FFF0_0000_0000}) begin
+    report_error($sformatf("conn row 200 reads 0x%h after the sweep", row));
+  end
+  mem_read(TABLE_ACT, 200, row);
+  if (row != 0) begin
+    report_error($sformatf("act row 200 reads 0x%h after the sweep", row));
+  end
+  mem_read(TABLE_RM, 78, row);
+  if (row != 64'h5555_AAAA) begin
+    report_error($sformatf("rm row 78 reads 0x%h after the sweep", row));
+  end
+
+  // counters count, keep their value when read, and clear on any write
+  clear_counters();
+  set_port_ready(8'hFF);
+  send_data(201, 5);
+  send_data(202, 3);
+  wait_quiet(3000.0);
+  model.drained();
+  reg_expect(CNT_ARRIVALS, 5, "CNT_ARRIVALS");
+  reg_expect(CNT_ARRIVALS, 5, "CNT_ARRIVALS read again");
+  reg_expect(CNT_DROPS, 3, "CNT_DROPS");
+  reg_expect(CNT_DEPARTURES, 5, "CNT_DEPARTURES");
+  reg_read(CNT_GRANTS, value);
+  counted = model.grant_count;
+  if (value != counted) begin
+    report_error($sformatf("CNT_GRANTS %0d, %0d seen", value, counted));
+  end
+  reg_write(CNT_ARRIVALS, 32'h1234);
+  reg_expect(CNT_ARRIVALS, 0, "CNT_ARRIVALS after a write");
+  reg_write(CNT_DROPS, 32'h0);
+  reg_expect(CNT_DROPS, 0, "CNT_DROPS after a write");
+  reg_write(CNT_DEPARTURES, 32'hFFFF_FFFF);
+  reg_expect(CNT_DEPARTURES, 0, "CNT_DEPARTURES after a write");
+  reg_write(CNT_GRANTS, 32'h7);
+  reg_expect(CNT_GRANTS, 0, "CNT_GRANTS after a write");
+  reg_write(CNT_DISCARDS, 32'h7);
+  reg_expect(CNT_DISCARDS, 0, "CNT_DISCARDS after a write");
+  check_read_only(OUTSTANDING, "OUTSTANDING");
+  check_read_only(FREE_COUNT, "FREE_COUNT");
+endtask
