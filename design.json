@@ -26,15 +26,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.43, "target_ns": 9.43},
-    {"port": "arr_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.43,
+      "target_ns": 9.43
+    },
+    {
+      "port": "arr_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "nelson_qm_tb",
-    "files": ["tb/nelson_qm_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/qm_model.sv",
+      "tb/nelson_qm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -60,7 +81,20 @@
     "RM_IHPSG13_1P_1024x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_mcells_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Three-chip set gets to core of ATM switch"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mcells_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Three-chip set gets to core of ATM switch"
+    ]
+  }
 }
