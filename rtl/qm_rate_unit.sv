@@ -223,9 +223,13 @@ module qm_rate_unit (
         end
         ROUND_SHARE: begin
           if (divider_done) begin
-            target_rate[round_port*24 +: 24] <= round_rate;
-            fair_share[round_port*24 +: 24] <= quotient[23:0];
-            load_recip[round_port*16 +: 16] <= round_recip;
+            for (int p = 0; p < 8; p++) begin
+              if (round_port == 3'(p)) begin
+                target_rate[p*24 +: 24] <= round_rate;
+                fair_share[p*24 +: 24] <= quotient[23:0];
+                load_recip[p*16 +: 16] <= round_recip;
+              end
+            end
             round_port <= round_port + 1'b1;
             round_state <= (round_port == 3'd7) ? ROUND_IDLE : ROUND_LEVEL;
           end
