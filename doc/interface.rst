@@ -466,9 +466,13 @@ these ends, the engine
    epoch arrives, then sets ``IRQ_STATUS.engine_running`` and queues
    arrivals again. Markers with another epoch are ignored.
 
-On a grant reset the cell-memory chip must forget its unused grants and
-answer with a marker that carries the grant reset's epoch, after any
-arrivals it had already queued. Grants that follow the grant reset are new.
+On a grant reset the cell-memory chip must, within 32 arr_clk cycles
+(320 ns) of the descriptor's last word, forget its unused grants, drop every
+arrival and marker that it has not begun to send, and queue a marker that
+carries the grant reset's epoch. ``arr_hold`` stays high until then, so that
+marker is the first descriptor that Nelson-QM can receive after the reset,
+and no marker left from an earlier reset can end the discard, whatever its
+epoch. Grants that follow the grant reset are new.
 Cells that were queued are lost. After a BIST the conn and rm tables hold
 zero, so connections must be set up again. The sweep that follows a hold
 overwrites the link and act tables and the head, tail and depth fields of
@@ -478,8 +482,10 @@ test the tables.
 No port accepts a transfer while the logic behind it is in reset:
 
 - ``arr_hold`` is high while ``rst_n`` is low (asynchronously), while the
-  interface or engine is held, and while the engine sweeps. It falls when
-  the grant reset descriptor is written.
+  interface or engine is held, and while the engine sweeps. It falls 32
+  arr_clk cycles after the last word of the grant reset descriptor has left
+  on the departure bus. A grant reset that a new hold flushes before it
+  reaches the bus releases nothing.
 - The departure bus is idle (frame low) while ``rst_n`` is low and while the
   interface is held. An engine hold lets a descriptor that has started on
   the bus finish; the FIFO behind it is flushed.

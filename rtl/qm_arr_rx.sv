@@ -7,6 +7,7 @@ module qm_arr_rx (
   output logic [63:0] fifo_data,
   input  logic [4:0] fifo_free,
   input  logic hold_request,
+  input  logic grant_reset_sent,
   output logic arr_hold,
   output logic overflow
 );
@@ -62,12 +63,34 @@ module qm_arr_rx (
   // push with the sixth word
   assign fifo_push = frame_in && position_next == 3'd5;
 
+  // grant reset settling
+  // arr_hold stays high until the grant reset has left the bus and the cell-memory chip has had 32 cycles to drop
+  // the arrivals and markers it still holds. The grant reset reaches the bus at least six cycles after accepting,
+  // so hold_request has fallen by then and a grant reset that ends while it is high is a stale one.
+  logic awaiting_grant_reset;
+  logic [5:0] settle_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awaiting_grant_reset <= 1'b1;
+      settle_count <= 6'd0;
+    end else if (hold_request) begin
+      awaiting_grant_reset <= 1'b1;
+      settle_count <= 6'd0;
+    end else if (awaiting_grant_reset && grant_reset_sent) begin
+      awaiting_grant_reset <= 1'b0;
+      settle_count <= 6'd32;
+    end else if (settle_count != 6'd0) begin
+      settle_count <= settle_count - 6'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arr_hold <= 1'b1;
       overflow <= 1'b0;
     end else begin
-      arr_hold <= hold_request || fifo_free <= 5'd3;
+      arr_hold <= hold_request || awaiting_grant_reset || settle_count != 6'd0 || fifo_free <= 5'd3;
       if (fifo_push && fifo_free == 5'd0) begin
         overflow <= 1'b1;
       end

@@ -90,6 +90,7 @@ module qm_core #(
   logic [63:0] arr_push_data;
   logic [4:0] arr_fifo_free;
   logic arr_overflow;
+  logic grant_reset_sent;
   logic arr_fifo_empty;
   logic [63:0] arr_fifo_data;
   logic arr_fifo_pop;
@@ -103,6 +104,7 @@ module qm_core #(
     .fifo_data(arr_push_data),
     .fifo_free(arr_fifo_free),
     .hold_request(hold_request_arr),
+    .grant_reset_sent(grant_reset_sent),
     .arr_hold(arr_hold),
     .overflow(arr_overflow)
   );
@@ -158,7 +160,8 @@ module qm_core #(
     .fifo_data(dep_tx_data),
     .fifo_pop(dep_tx_pop),
     .dep_data(dep_data),
-    .dep_frame(dep_frame)
+    .dep_frame(dep_frame),
+    .grant_reset_sent(grant_reset_sent)
   );
 
   // asynchronous inputs

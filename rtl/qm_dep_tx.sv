@@ -5,12 +5,14 @@ module qm_dep_tx (
   input  logic [65:0] fifo_data,
   output logic fifo_pop,
   output logic [15:0] dep_data,
-  output logic dep_frame
+  output logic dep_frame,
+  output logic grant_reset_sent
 );
 
   logic [2:0] position;
   logic [47:0] words;
   logic [1:0] kind;
+  logic grant_reset;
   logic frame_end;
 
   // a new descriptor follows the sixth word without a gap
@@ -41,8 +43,18 @@ module qm_dep_tx (
     if (fifo_pop) begin
       words <= fifo_data[63:16];
       kind <= fifo_data[65:64];
+      grant_reset <= fifo_data[13];
     end else if (dep_frame) begin
       words <= {16'd0, words[47:16]};
+    end
+  end
+
+  // last word of a grant reset descriptor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_reset_sent <= 1'b0;
+    end else begin
+      grant_reset_sent <= dep_frame && position == 3'd5 && grant_reset;
     end
   end
 
