@@ -136,18 +136,19 @@ $(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.def $@
 
 # GDS
-# The merged layout gets the kit's seal ring at the die edge and metal fill inside it. Fill leaves out Activ and
-# GatPoly, whose step takes most of an hour at this die size.
+# The merged layout gets the kit's seal ring at the die edge and the kit's metal fill inside it. The kit's Activ and
+# GatPoly fill takes most of an hour at this die size, so those two are filled in tiles outside the cells instead.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIDE := $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
 gds: $(FLOW_DIR)/nelson_qm.gds
-$(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb
+$(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb flow/activ_fill.py
 	$(LAYOUT_FLOW) do-gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
 	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_seal.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/nelson_qm.metal.gds -rd no_activ \
 	  $(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_metal_fill.log 2>&1
+	python3 flow/activ_fill.py $(FLOW_DIR)/nelson_qm.metal.gds $@ > $(FLOW_LOGS)/6_activ_fill.log
 
 floorplan: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
 grid: $(FLOW_RESULTS)/2_floorplan.odb
