@@ -7,3 +7,6 @@ synth,f2961c8,-1.104,-118.54,,,,414116.5,24030,DESC_FIFO_DEPTH 8 (ideal clocks b
 place,f2961c8,-3.33,-53.60,-0.19,,,583462,29611,detailed placement with ideal clocks where WNS and TNS are the departure ports and core_clk has +0.91 ns
 place,64626e3,-18.65,-73.52,-0.20,,,584328,29587,the 40 ns spi_cs_n input delay misses the recovery check of the falling-edge spi_miso flop while core_clk has +0.89 ns
 place,68b1ccc,0.58,0.00,-0.09,,,584328,29587,detailed placement; WNS is the worst group with dep_clk propagated (ideal: -3.33 on dep_data); core_clk +0.96
+cts,d0ef54d,0.823,0.00,0.100,,,607418,32319,clock trees through the test clock muxes with hold repaired in func shift and capture (placement estimates)
+global_route,d0ef54d,0.90,0.00,0.10,1,,,,one Metal2 gcell edge over by one track in u_rate; 11 antenna diodes
+route,d0ef54d,0.924,0.00,0.068,,56,610760,32722,sign-off timing of the routed DEF in a scratch configuration with the I/O LEFs; all 56 router markers are on the pad straps
