@@ -248,18 +248,31 @@ check-floorplan-broken: $(FLOW_RESULTS)/3_place.odb
 	done
 
 .PHONY: model
-MODEL_DIR := /var/cache/nelson_qm/f/model
+MODEL_DIR := /var/cache/nelson_qm/f2/model
 model:
 	mkdir -p $(MODEL_DIR)
-	sed -e 's/EPOCH_AFTER_SEND : false/EPOCH_AFTER_SEND : true/' -e 's/PIN_RESET_CLEARS_CHIP : false/PIN_RESET_CLEARS_CHIP : true/' \
-	  model/grant_protocol.m > $(MODEL_DIR)/grant_protocol_epoch_rules.m
-	for path in model/slot_pipeline.m $(MODEL_DIR)/grant_protocol_epoch_rules.m model/grant_protocol.m; do \
+	for variant in without_drop:CHIP_DROPS_UNSENT without_gating:ARR_HOLD_GATES late_allowance:ALLOWANCE_IN_HOLD; do \
+	  sed "s/  $${variant#*:} : true;/  $${variant#*:} : false;/" model/grant_protocol.m > $(MODEL_DIR)/grant_protocol_$${variant%%:*}.m; \
+	  grep -q "  $${variant#*:} : false;" $(MODEL_DIR)/grant_protocol_$${variant%%:*}.m || exit 1; \
+	done
+	for path in model/slot_pipeline.m model/grant_protocol.m; do \
 	  name=$$(basename $$path .m); \
-	  rumur --threads 4 -o $(MODEL_DIR)/$$name.c $$path; \
-	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
+	  rumur --threads 4 -o $(MODEL_DIR)/$$name.c $$path || exit 1; \
+	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
 	  echo "$$name:"; \
 	  $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log || { grep -A2 "error trace" $(MODEL_DIR)/$$name.log; tail -3 $(MODEL_DIR)/$$name.log; exit 1; }; \
 	  tail -3 $(MODEL_DIR)/$$name.log; \
+	done
+
+# each variant drops one rule that the grant reset relies on, and must fail on the stale marker
+	for name in without_drop without_gating late_allowance; do \
+	  rumur --threads 4 -o $(MODEL_DIR)/grant_protocol_$$name.c $(MODEL_DIR)/grant_protocol_$$name.m || exit 1; \
+	  cc -O2 -mcx16 -o $(MODEL_DIR)/grant_protocol_$$name $(MODEL_DIR)/grant_protocol_$$name.c -lpthread || exit 1; \
+	  echo "grant_protocol_$$name:"; \
+	  if $(MODEL_DIR)/grant_protocol_$$name > $(MODEL_DIR)/grant_protocol_$$name.log; then \
+	    echo "grant_protocol_$$name passed, but it must fail"; exit 1; fi; \
+	  grep -A2 "error trace" $(MODEL_DIR)/grant_protocol_$$name.log; \
+	  grep -q "marker of an earlier grant reset ends the discard" $(MODEL_DIR)/grant_protocol_$$name.log || exit 1; \
 	done
 
 clean-flow:

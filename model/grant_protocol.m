@@ -9,13 +9,24 @@ const
   EPOCHS : 3;
   SEQS : 4;
   RESETS : 3;
+  ALLOWANCE : 2;
 
--- with EPOCH_AFTER_SEND the engine repeats its epoch when the last grant reset
--- never left on the departure bus. false is the rule as specified.
+-- a chip that keeps its unsent markers holds one for every grant reset
+  CHIP_QUEUE : CHIP_ARRIVALS + RESETS + 1;
+
+-- rules of the current specification, each of which can be switched off
+  CHIP_DROPS_UNSENT : true;
+  ARR_HOLD_GATES : true;
+
+-- with ALLOWANCE_IN_HOLD the chip begins the descriptors allowed after
+-- arr_hold rises before Nelson-QM leaves the hold. false lets the chip spend
+-- its allowance at any time while arr_hold stays high.
+  ALLOWANCE_IN_HOLD : true;
+
+-- rules of the earlier model. with EPOCH_AFTER_SEND the engine repeats its
+-- epoch when the last grant reset never left on the departure bus, and with
+-- PIN_RESET_CLEARS_CHIP rst_n also resets the cell-memory chip.
   EPOCH_AFTER_SEND : false;
-
--- with PIN_RESET_CLEARS_CHIP, rst_n also resets the cell-memory chip. the
--- specification is silent, and false keeps the chip running.
   PIN_RESET_CLEARS_CHIP : false;
 
 type
@@ -71,12 +82,17 @@ var
   arr_count : 0..FIFO_DEPTH;
   dep_fifo : array [0..FIFO_DEPTH-1] of departure_t;
   dep_count : 0..FIFO_DEPTH;
+  arr_hold : boolean;
+  release_pending : boolean;
 
   chip_epoch : 0..EPOCHS;
   chip_grant : array [buffer_t] of boolean;
   chip_grant_fresh : array [buffer_t] of boolean;
-  chip_queue : array [0..CHIP_ARRIVALS] of arrival_t;
-  chip_count : 0..CHIP_ARRIVALS+1;
+  chip_queue : array [0..CHIP_QUEUE-1] of arrival_t;
+  chip_count : 0..CHIP_QUEUE;
+  allowance : 0..ALLOWANCE;
+  bus_busy : boolean;
+  bus : arrival_t;
   next_seq : array [conn_t] of seq_t;
   last_seq : array [conn_t] of seq_t;
   stored : array [buffer_t] of stored_t;
@@ -89,18 +105,27 @@ begin
   return e + 1;
 end;
 
-function chip_arrivals() : 0..CHIP_ARRIVALS+1;
-var n : 0..CHIP_ARRIVALS+1;
+-- arrivals that the chip holds, on the bus included
+function chip_arrivals() : 0..CHIP_QUEUE+1;
+var n : 0..CHIP_QUEUE+1;
 begin
   n := 0;
-  for i : 0..CHIP_ARRIVALS do
+  for i : 0..CHIP_QUEUE-1 do
     if i < chip_count then
       if !chip_queue[i].marker then
         n := n + 1;
       end;
     end;
   end;
+  if bus_busy & !bus.marker then
+    n := n + 1;
+  end;
   return n;
+end;
+
+function owns(a : arrival_t; b : buffer_t) : boolean;
+begin
+  return !a.marker & a.fresh & a.buffer = b;
 end;
 
 -- places that own a buffer
@@ -124,17 +149,20 @@ begin
     if i < dep_count & dep_fifo[i].grant & dep_fifo[i].grant_buffer = b then
       n := n + 1;
     end;
-    if i < arr_count & !arr_fifo[i].marker & arr_fifo[i].fresh & arr_fifo[i].buffer = b then
+    if i < arr_count & owns(arr_fifo[i], b) then
       n := n + 1;
     end;
   end;
   if chip_grant[b] & chip_grant_fresh[b] then
     n := n + 1;
   end;
-  for i : 0..CHIP_ARRIVALS do
-    if i < chip_count & !chip_queue[i].marker & chip_queue[i].fresh & chip_queue[i].buffer = b then
+  for i : 0..CHIP_QUEUE-1 do
+    if i < chip_count & owns(chip_queue[i], b) then
       n := n + 1;
     end;
+  end;
+  if bus_busy & owns(bus, b) then
+    n := n + 1;
   end;
   return n;
 end;
@@ -156,10 +184,13 @@ begin
       n := n + 1;
     end;
   end;
-  for i : 0..CHIP_ARRIVALS do
+  for i : 0..CHIP_QUEUE-1 do
     if i < chip_count & !chip_queue[i].marker & chip_queue[i].fresh then
       n := n + 1;
     end;
+  end;
+  if bus_busy & !bus.marker & bus.fresh then
+    n := n + 1;
   end;
   return n;
 end;
@@ -192,6 +223,29 @@ begin
   arr_count := 0;
   undefine dep_fifo;
   dep_count := 0;
+  release_pending := false;
+  if !arr_hold then
+    allowance := ALLOWANCE;
+  end;
+  arr_hold := true;
+end;
+
+-- whatever the chip holds from before a reset no longer owns a buffer
+procedure age_chip();
+begin
+  for b : buffer_t do
+    if chip_grant[b] then
+      chip_grant_fresh[b] := false;
+    end;
+  end;
+  for i : 0..CHIP_QUEUE-1 do
+    if i < chip_count then
+      chip_queue[i].fresh := false;
+    end;
+  end;
+  if bus_busy then
+    bus.fresh := false;
+  end;
 end;
 
 procedure forget_chip();
@@ -206,6 +260,9 @@ begin
   end;
   undefine chip_queue;
   chip_count := 0;
+  allowance := 0;
+  bus_busy := false;
+  undefine bus;
 end;
 
 startstate "pin reset"
@@ -214,6 +271,7 @@ begin
   epoch := 0;
   reset_sent := false;
   resets_left := RESETS;
+  arr_hold := true;
   clear_engine();
   forget_chip();
   for c : conn_t do
@@ -232,19 +290,10 @@ begin
   mode := HELD;
   resets_left := resets_left - 1;
   clear_engine();
-  for b : buffer_t do
-    if chip_grant[b] then
-      chip_grant_fresh[b] := false;
-    end;
-  end;
-  for i : 0..CHIP_ARRIVALS do
-    if i < chip_count then
-      chip_queue[i].fresh := false;
-    end;
-  end;
+  age_chip();
 end;
 
--- EPOCH returns to zero at rst_n, so the next grant reset carries epoch 1 again.
+-- EPOCH returns to zero at rst_n, so the next grant reset carries epoch 1 again
 rule "pin reset"
   resets_left > 0
 ==>
@@ -257,24 +306,20 @@ begin
   if PIN_RESET_CLEARS_CHIP then
     forget_chip();
   else
-    for b : buffer_t do
-      if chip_grant[b] then
-        chip_grant_fresh[b] := false;
-      end;
-    end;
-    for i : 0..CHIP_ARRIVALS do
-      if i < chip_count then
-        chip_queue[i].fresh := false;
-      end;
-    end;
+    age_chip();
   end;
 end;
 
+-- the sweep takes 128 slots, so a descriptor begun on the arrival bus has
+-- ended by the time the grant reset is written
 rule "sweep and grant reset"
-  mode = HELD
+  mode = HELD & !bus_busy
 ==>
 var d : departure_t;
 begin
+  if ALLOWANCE_IN_HOLD then
+    allowance := 0;
+  end;
   for i : 0..BUFFERS-1 do
     free_list[i] := i;
   end;
@@ -290,6 +335,18 @@ begin
   d.epoch := epoch;
   push_departure(d);
   mode := DISCARDING;
+end;
+
+-- the chip reads the grant reset within 32 cycles of its last word, and
+-- arr_hold falls 32 cycles after that word, so the chip has always acted
+-- on it first
+rule "release arr_hold"
+  release_pending
+==>
+begin
+  release_pending := false;
+  arr_hold := false;
+  allowance := 0;
 end;
 
 -- engine slot
@@ -408,7 +465,7 @@ rule "chip reads a descriptor"
   dep_count > 0
 ==>
 var d : departure_t;
-    n : 0..CHIP_ARRIVALS+1;
+    n : 0..CHIP_QUEUE;
 begin
   d := dep_fifo[0];
   for i : 0..FIFO_DEPTH-1 do
@@ -422,26 +479,19 @@ begin
 
   if d.grant_reset then
     reset_sent := EPOCH_AFTER_SEND;
+    release_pending := true;
     chip_epoch := d.epoch;
     for b : buffer_t do
       chip_grant[b] := false;
       undefine chip_grant_fresh[b];
     end;
 
-    -- a marker not yet sent is replaced by the new one
-    n := 0;
-    for i : 0..CHIP_ARRIVALS do
-      if i < chip_count & !chip_queue[i].marker then
-        chip_queue[n] := chip_queue[i];
-        n := n + 1;
-      end;
+    if CHIP_DROPS_UNSENT then
+      undefine chip_queue;
+      chip_count := 0;
     end;
-    for i : 0..CHIP_ARRIVALS do
-      if i >= n then
-        undefine chip_queue[i];
-      end;
-    end;
-    chip_count := n;
+    assert chip_count < CHIP_QUEUE "chip queue overflow";
+    n := chip_count;
     chip_queue[n].marker := true;
     chip_queue[n].epoch := d.epoch;
     chip_queue[n].fresh := true;
@@ -485,17 +535,19 @@ begin
 end;
 end;
 
--- a descriptor sent while Nelson-QM is held is lost. this covers the two
--- descriptors allowed after arr_hold.
-rule "chip sends a descriptor"
-  chip_count > 0 & (mode = HELD | arr_count < FIFO_DEPTH)
+-- a descriptor may begin while arr_hold is low, or within the allowance
+-- after it rises
+rule "chip begins a descriptor"
+  chip_count > 0 & !bus_busy &
+  (!ARR_HOLD_GATES | !arr_hold | (allowance > 0 & (!ALLOWANCE_IN_HOLD | mode = HELD)))
 ==>
 begin
-  if mode != HELD then
-    arr_fifo[arr_count] := chip_queue[0];
-    arr_count := arr_count + 1;
+  if ARR_HOLD_GATES & arr_hold then
+    allowance := allowance - 1;
   end;
-  for i : 0..CHIP_ARRIVALS do
+  bus := chip_queue[0];
+  bus_busy := true;
+  for i : 0..CHIP_QUEUE-1 do
     if i + 1 < chip_count then
       chip_queue[i] := chip_queue[i + 1];
     else
@@ -503,6 +555,20 @@ begin
     end;
   end;
   chip_count := chip_count - 1;
+end;
+
+-- a descriptor that completes while Nelson-QM is held is lost. the chip is
+-- assumed to obey the arr_hold of a full arrival FIFO, so it waits for room.
+rule "chip finishes a descriptor"
+  bus_busy & (mode = HELD | arr_count < FIFO_DEPTH)
+==>
+begin
+  if mode != HELD then
+    arr_fifo[arr_count] := bus;
+    arr_count := arr_count + 1;
+  end;
+  bus_busy := false;
+  undefine bus;
 end;
 
 -- properties
@@ -522,13 +588,14 @@ liveness "grants keep flowing"
 liveness "engine reaches running"
   mode = RUNNING;
 
-cover "marker of an earlier grant reset reaches a discarding engine"
-  mode = DISCARDING &
-  exists i : 0..FIFO_DEPTH-1 do i < arr_count & arr_fifo[i].marker & arr_fifo[i].epoch != epoch endexists;
+cover "descriptor begun under arr_hold"
+  arr_hold & bus_busy & allowance < ALLOWANCE;
 
-cover "arrival of a forgotten grant reaches a discarding engine"
-  mode = DISCARDING &
-  exists i : 0..FIFO_DEPTH-1 do i < arr_count & !arr_fifo[i].marker & !arr_fifo[i].fresh endexists;
+cover "descriptor on the bus at a hold"
+  mode = HELD & bus_busy & bus.fresh = false;
+
+cover "grant reset read by a chip with arrivals queued"
+  release_pending & arr_hold & chip_arrivals() > 0;
 
 cover "arrival meets a full queue"
   mode = RUNNING &
