@@ -48,7 +48,9 @@ The 18 supply pads are five core VDD, five core VSS, four IOVDD and four
 IOVSS. The pad order on each side is given in the plan (Pads).
 
 The three input clocks are asynchronous to each other. ``port_ready`` and
-``rst_n`` are synchronized on chip, so they may change at any time. The
+``rst_n`` are synchronized on chip, so they may change at any time. A pulse
+on ``rst_n`` must last at least 32 ``arr_clk`` cycles (320 ns), long enough
+for descriptors already begun on the arrival bus to end inside it. The
 cell-memory chip synchronizes ``arr_hold``, and the host treats ``irq`` as
 asynchronous, so neither has a setup or hold requirement. ``arr_hold``,
 ``irq``, ``spi_miso`` and ``scan_out`` drive at most 2 pF on the board. In
@@ -73,8 +75,8 @@ the pads. A frame that falls before its sixth word is discarded.
 
 ``arr_hold`` asks the cell-memory chip to stop sending descriptors. After
 ``arr_hold`` is seen high at a rising edge of ``arr_clk``, the sender may
-begin at most two more descriptors, so the allowance covers the sender's own
-synchronizer. Nelson-QM asserts ``arr_hold`` while three or fewer entries of
+begin at most two more descriptors, and only within the next four
+``arr_clk`` cycles, so the allowance covers the sender's own synchronizer. Nelson-QM asserts ``arr_hold`` while three or fewer entries of
 the arrival FIFO are free, so the descriptor being received and two more
 always fit, at every allowed FIFO depth. ``arr_hold`` is also asserted while
 any reset or hold is in force and while the engine sweeps its tables (see
