@@ -120,6 +120,7 @@ module nelson_qm_tb;
   qm_model model;
   string test_name = "";
   real core_period_ns = 9.43;
+  real nominal_period_ns = 9.43;
   real slot_ns = 84.87;
   real watchdog_ns = 4.0e6;
   int error_count = 0;
@@ -215,6 +216,7 @@ module nelson_qm_tb;
   // clocks and the watchdog
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    nominal_period_ns = core_period_ns;
     slot_ns = 9.0 * core_period_ns;
     fork
       forever #(core_period_ns / 2.0) core_clk = ~core_clk;
@@ -568,7 +570,7 @@ module nelson_qm_tb;
       #25;
       spi_sclk = 0;
     end
-    #25;
+    #10;
     spi_cs_n = 1;
     spi_mosi = 0;
     #110;
@@ -809,6 +811,17 @@ module nelson_qm_tb;
     end
   endtask
 
+  task automatic wait_departures(int count, real limit_ns, string what);
+    real limit;
+    limit = $realtime + limit_ns;
+    while (departures_seen < count && $realtime < limit) begin
+      #20;
+    end
+    if (departures_seen < count) begin
+      fail_now($sformatf("%s: %0d departures missing after %0.0f ns", what, count - departures_seen, limit_ns));
+    end
+  endtask
+
   task automatic wait_quiet(real quiet_ns, real limit_ns = 200000.0);
     real limit;
     limit = $realtime + limit_ns;
@@ -896,6 +909,94 @@ module nelson_qm_tb;
 
   `include "nelson_qm_tests.svh"
 
+  // one process a run keeps each compiled coroutine small
+  bit run_started = 0;
+  bit run_done = 0;
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "paced") begin
+      run_paced();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "bist") begin
+      run_bist();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_pin") begin
+      run_reset_pin();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_soft") begin
+      run_reset_soft();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "startup") begin
+      run_startup();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "drops") begin
+      run_drops();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "same_slot") begin
+      run_same_slot();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "rm_rewrite") begin
+      run_rm_rewrite();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "holdoff") begin
+      run_holdoff();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "fifo_full") begin
+      run_fifo_full();
+      run_done = 1;
+    end
+  end
+  initial begin
+    wait (run_started);
+    if (test_name == "regmap") begin
+      run_regmap();
+      run_done = 1;
+    end
+  end
+
   initial begin
     model = new();
     for (int p = 0; p < 8; p++) begin
@@ -909,9 +1010,9 @@ module nelson_qm_tb;
       test_name = "workload";
     end
     case (test_name)
-      "workload": watchdog_ns = 2.0e6;
-      "paced": watchdog_ns = 3.0e6;
-      default: watchdog_ns = 2.5e6;
+      "workload", "reset_pin", "reset_soft", "startup", "drops", "holdoff", "fifo_full": watchdog_ns = 2.0e6;
+      "paced", "bist", "same_slot", "rm_rewrite", "regmap": watchdog_ns = 3.0e6;
+      default: fail_now({"unknown run ", test_name});
     endcase
     fork
       begin
@@ -920,21 +1021,8 @@ module nelson_qm_tb;
       end
     join_none
     #1;
-    case (test_name)
-      "workload": run_workload();
-      "paced": run_paced();
-      "bist": run_bist();
-      "reset_pin": run_reset_pin();
-      "reset_soft": run_reset_soft();
-      "startup": run_startup();
-      "drops": run_drops();
-      "same_slot": run_same_slot();
-      "rm_rewrite": run_rm_rewrite();
-      "holdoff": run_holdoff();
-      "fifo_full": run_fifo_full();
-      "regmap": run_regmap();
-      default: fail_now({"unknown run ", test_name});
-    endcase
+    run_started = 1;
+    wait (run_done);
     if (error_count + model.errors == 0) begin
       $display("run %s done at %0.1f ns, %0d descriptors, %0d arrivals, %0d SPI frames", test_name, $realtime,
                descriptors_seen, arrivals_sent, spi_frames);

@@ -14,7 +14,7 @@ task automatic run_workload();
   wait (arrivals_accepted >= 240);
   set_port_ready(8'hFF);
   start = departures_seen;
-  wait (departures_seen >= start + 200);
+  wait_departures(start + 200, 100000.0, "workload start");
 
   rotation_check = 1;
   last_port = -1;
@@ -62,7 +62,7 @@ task automatic run_paced();
   set_port_ready(8'hFF);
   traffic_on = 1;
   start = departures_seen;
-  wait (departures_seen >= start + 160);
+  wait_departures(start + 160, 100000.0, "paced start");
 
   // per-port rate from first to last departure in the window
   from = $realtime;
@@ -188,6 +188,7 @@ endtask
 task automatic run_reset_pin();
   bit [31:0] value;
   int resets;
+  tx_item item;
   power_up();
   standard_setup(2, 4095);
   set_port_ready(8'hFF);
@@ -224,6 +225,14 @@ task automatic run_reset_pin();
   marker_release = 1;
   wait_engine_running(resets);
   reg_expect(STATUS, 32'h1, "STATUS once the marker is in", 32'h7F);
+
+  // a second marker of the same epoch changes nothing
+  reg_write(IRQ_STATUS, 32'h2);
+  item = make_marker(last_grant_reset_epoch);
+  tx_queue.push_back(item);
+  wait (item.done);
+  #2000;
+  reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS.engine_running after a second marker", 32'h2);
 
   // the conn table kept port and limit, so traffic goes on without setup
   traffic_on = 1;
@@ -527,7 +536,7 @@ task automatic run_same_slot();
     for (int i = 0; i < depth + 2; i++) begin
       send_arrival(first_conn, KIND_DATA, 0, i[0], 0, item, 0);
     end
-    wait (departures_seen >= start + 2);
+    wait_departures(start + 2, 20.0 * interval, "same-slot set-up");
     predicted = departure_times[departure_times.size() - 2] + interval;
     for (int offset = -36; offset < 0; offset++) begin
       real when;
@@ -538,7 +547,7 @@ task automatic run_same_slot();
       start = departures_seen;
       send_arrival(first_conn, KIND_DATA, offset[0], offset[1], 0, item, 0);
       trials++;
-      wait (departures_seen > start);
+      wait_departures(start + 1, 3.0 * interval, $sformatf("same-slot trial at depth %0d, offset %0d", depth, offset));
       if (last_departure_time < predicted - pace_tolerance || last_departure_time > predicted + 2.0 * slot_ns) begin
         report_error($sformatf("paced departure at %0.1f ns, expected near %0.1f ns (depth %0d, offset %0d)",
                                last_departure_time, predicted, depth, offset));
@@ -691,7 +700,7 @@ task automatic run_rm_rewrite();
   for (int q = 0; q < 8; q++) begin
     start = departures_seen;
     send_arrival(backward[q], KIND_BACKWARD_RM, q[0], q[1], 0, item);
-    wait (departures_seen > start);
+    wait_departures(start + 1, 20000.0, "backward RM cell");
     $display("rm_rewrite: pair on port %0d, expected ER 0x%h", q, model.explicit_rate(q, forward[q]));
   end
 
@@ -703,7 +712,7 @@ task automatic run_rm_rewrite();
   #2000;
   start = departures_seen;
   set_port_ready(8'h01);
-  wait (departures_seen >= start + 7);
+  wait_departures(start + 7, 20000.0, "cells on port 0 for EFCI");
 
   // registers of the computation
   for (int p = 0; p < 8; p++) begin
@@ -793,6 +802,12 @@ task automatic run_fifo_full();
   set_port_ready(8'h00);
   wait_grants(300, 100000.0);
 
+  // The engine takes one arrival a slot, and at 106 MHz that alone hides a FIFO that raises arr_hold an entry or two
+  // late. The floods run with a 50 ns core clock so that the allowance of two descriptors is really used.
+  core_period_ns = 50.0;
+  slot_ns = 450.0;
+  #200;
+
   // flood within the allowance: arr_hold must rise and nothing may be lost
   edges = hold_edges;
   traffic_budget = 300;
@@ -801,7 +816,7 @@ task automatic run_fifo_full();
   traffic_on = 0;
   traffic_budget = -1;
   wait (tx_queue.size() == 0 && tx_current == null);
-  #3000;
+  #(20.0 * slot_ns);
   $display("fifo_full: arr_hold high at %0d arr_clk edges of the flood", hold_edges - edges);
   if (hold_edges - edges < 10) begin
     report_error("arr_hold never rose while the arrival bus was flooded");
@@ -822,9 +837,11 @@ task automatic run_fifo_full();
     tx_queue.push_back(item);
   end
   wait (tx_queue.size() == 0 && tx_current == null);
-  #3000;
+  #(20.0 * slot_ns);
   reg_expect(STATUS, 32'h41, "STATUS after descriptors sent past arr_hold", 32'h41);
   reg_expect(IRQ_STATUS, 32'h4, "IRQ_STATUS.overflow", 32'h4);
+  core_period_ns = nominal_period_ns;
+  slot_ns = 9.0 * core_period_ns;
   drain();
   lost = model.lost_count;
   $display("fifo_full: %0d descriptors lost past arr_hold", lost);
@@ -875,6 +892,7 @@ task automatic run_regmap();
   bit [31:0] value;
   bit [63:0] row;
   bit [63:0] previous;
+  bit [63:0] before_ignored;
   bit [6:0] unlisted[$];
   int counted;
   power_up();
@@ -1004,6 +1022,18 @@ task automatic run_regmap();
   end
   mem_read(7, 0, row, 1);
   mem_write(7, 0, 64'h1, 1);
+
+  // a command with both bits or neither is ignored
+  mem_read(TABLE_CONN, 1023, before_ignored);
+  reg_write(MEM_ADDR, {13'b0, 3'(TABLE_RM), 6'b0, 10'd77});
+  reg_write(MEM_WDATA0, 32'h1111_2222);
+  reg_write(MEM_CMD, 32'h3);
+  reg_write(MEM_CMD, 32'h0);
+  reg_expect(MEM_RDATA0, before_ignored[31:0], "MEM_RDATA0 after commands with both bits and neither");
+  mem_read(TABLE_RM, 77, row);
+  if (row != 64'hC0DE_4E21) begin
+    report_error($sformatf("rm row 77 reads 0x%h after commands with both bits and neither", row));
+  end
 
   // memory access with the engine held
   hold_engine(32'h1);
