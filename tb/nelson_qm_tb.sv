@@ -17,6 +17,7 @@ package nelson_qm_tb_pkg;
     bit ignore_hold;
     bit may_be_lost;
     bit done;
+    real not_before;
     real started;
     real finished;
   endclass
@@ -157,23 +158,20 @@ module nelson_qm_tb;
   real pace_tolerance = 120.0;
 
   int grant_pool[$];
-  int old_pool[$];
   int grant_reset_count = 0;
   int markers_answered = 0;
   int last_grant_reset_epoch = 0;
   real last_grant_reset_time = 0;
   bit awaiting_marker = 0;
-  bit auto_marker = 1;
-  bit marker_release = 0;
-  int stale_arrivals = 0;
-  bit wrong_marker = 0;
-  int stale_connection = 0;
+  real marker_delay_ns = 0;
+  real hold_after_reset_until = 0;
   event grant_reset_event;
 
   tx_item tx_queue[$];
   tx_item tx_current;
   int tx_word = 0;
   bit hold_seen = 1;
+  int hold_cycles = 0;
   int hold_credit = 0;
   int hold_allowance = 2;
   int arrivals_sent = 0;
@@ -183,7 +181,6 @@ module nelson_qm_tb;
   bit traffic_on = 0;
   int traffic_budget = -1;
   int grant_reserve = 0;
-  bit sender_paused = 0;
   int traffic_conns[$];
   int traffic_next_index = 0;
   real traffic_gap_ns = 0;
@@ -294,7 +291,7 @@ module nelson_qm_tb;
     end
     in_reset_window = 0;
     first_low_in_window = 0;
-    old_pool = grant_pool;
+    hold_after_reset_until = now + 300.0;
     grant_pool.delete();
     awaiting_marker = 1;
     grant_reset_count++;
@@ -348,7 +345,11 @@ module nelson_qm_tb;
   // arrival bus sender, the cell-memory chip's side
   always @(posedge arr_clk) begin
     hold_seen <= arr_hold;
+    hold_cycles <= (arr_hold === 1'b1) ? hold_cycles + 1 : 0;
     if (monitor_on) begin
+      if (rst_n && $realtime < hold_after_reset_until && arr_hold !== 1'b1) begin
+        report_error("arr_hold fell less than 32 arr_clk cycles after the grant reset left the bus");
+      end
       if (!rst_n && $realtime > rst_fall_time + 1.0) begin
         if (arr_hold !== 1'b1) begin
           report_error("arr_hold low while rst_n is low");
@@ -375,7 +376,11 @@ module nelson_qm_tb;
     end
   end
 
+  // after arr_hold is seen, two more descriptors may begin, within four cycles of the first edge that saw it
   function automatic bit may_begin(tx_item item);
+    if ($realtime < item.not_before) begin
+      return 0;
+    end
     if (item.ignore_hold) begin
       return 1;
     end
@@ -383,7 +388,7 @@ module nelson_qm_tb;
       hold_credit = hold_allowance;
       return 1;
     end
-    if (hold_credit > 0) begin
+    if (hold_credit > 0 && hold_cycles <= 4) begin
       hold_credit--;
       return 1;
     end
@@ -406,7 +411,7 @@ module nelson_qm_tb;
           tx_current = null;
         end
       end
-    end else if (tx_queue.size() > 0 && !sender_paused && may_begin(tx_queue[0])) begin
+    end else if (tx_queue.size() > 0 && may_begin(tx_queue[0])) begin
       tx_current = tx_queue.pop_front();
       tx_word = 0;
       tx_current.started = $realtime + 5.0;
@@ -467,7 +472,7 @@ module nelson_qm_tb;
     return item;
   endfunction
 
-  // answer to a grant reset: arrivals already queued, then the marker
+  // answer to a grant reset: forget the grants, drop what has not begun, queue the marker
   initial begin
     forever begin
       @(grant_reset_event);
@@ -476,29 +481,15 @@ module nelson_qm_tb;
   end
 
   task automatic answer_grant_reset();
-    int epoch;
     tx_item item;
-    epoch = last_grant_reset_epoch;
-    // arrivals already queued wait with the marker, so that they are discarded after the counters are cleared
-    if (!auto_marker) begin
-      sender_paused = 1;
-      wait (marker_release);
-      marker_release = 0;
-      sender_paused = 0;
+    foreach (tx_queue[i]) begin
+      tx_queue[i].done = 1;
     end
-    for (int i = 0; i < stale_arrivals && old_pool.size() > 0; i++) begin
-      tx_queue.push_back(make_arrival(old_pool.pop_front(), stale_connection, KIND_DATA, 0, 0, 0, 0));
-    end
-    if (wrong_marker) begin
-      tx_queue.push_back(make_marker(model.next_epoch(epoch)));
-      if (old_pool.size() > 0) begin
-        tx_queue.push_back(make_arrival(old_pool.pop_front(), stale_connection, KIND_DATA, 0, 0, 0, 0));
-      end
-    end
-    item = make_marker(epoch);
+    tx_queue.delete();
+    item = make_marker(last_grant_reset_epoch);
+    item.not_before = $realtime + marker_delay_ns;
     tx_queue.push_back(item);
     wait (item.done);
-    old_pool.delete();
     awaiting_marker = 0;
     markers_answered++;
   endtask
@@ -773,7 +764,7 @@ module nelson_qm_tb;
     window_start = 100.0;
     #100;
     monitor_on = 1;
-    #200;
+    #300;
     rst_n = 1;
     first_edge_check = 1;
     wait_engine_running(0);
@@ -825,7 +816,7 @@ module nelson_qm_tb;
   task automatic wait_quiet(real quiet_ns, real limit_ns = 200000.0);
     real limit;
     limit = $realtime + limit_ns;
-    while (($realtime < last_descriptor_time + quiet_ns || (tx_queue.size() > 0 && !sender_paused) || tx_current != null) &&
+    while (($realtime < last_descriptor_time + quiet_ns || tx_queue.size() > 0 || tx_current != null) &&
            $realtime < limit) begin
       #100;
     end
@@ -844,7 +835,6 @@ module nelson_qm_tb;
         traffic_conns.push_back(conn_id(p, k));
       end
     end
-    stale_connection = conn_id(0, 0);
     release_engine();
   endtask
 

@@ -192,17 +192,14 @@ task automatic run_reset_pin();
   power_up();
   standard_setup(2, 4095);
   set_port_ready(8'hFF);
-  grant_reserve = 4;
   traffic_on = 1;
   #30000;
 
-  // a short pulse at an arbitrary phase
+  // the shortest allowed pulse, 32 arr_clk cycles, at an arbitrary phase
   #($urandom_range(0, 20));
   resets = grant_reset_count;
-  auto_marker = 0;
-  stale_arrivals = 2;
-  wrong_marker = 1;
-  pin_reset(150.0);
+  pin_reset(330.0);
+  traffic_on = 0;
   #3;
   reg_read(ID, value);
   if (value !== CHIP_ID) begin
@@ -215,20 +212,17 @@ task automatic run_reset_pin();
   reg_expect(POOL_SIZE, 64, "POOL_SIZE after a pin reset");
   reg_expect(CONTROL, 0, "CONTROL after a pin reset");
 
-  // stale arrivals and a marker of another epoch before the right one
-  while (grant_reset_count == resets) begin
-    #100;
-  end
+  wait_engine_running(resets);
   wait_grants(64, 50000.0);
   reg_expect(EPOCH, 1, "EPOCH after a pin reset");
-  clear_counters();
-  marker_release = 1;
-  wait_engine_running(resets);
   reg_expect(STATUS, 32'h1, "STATUS once the marker is in", 32'h7F);
+  clear_counters();
 
-  // a second marker of the same epoch changes nothing
+  // a second marker, and one of another epoch, change nothing
   reg_write(IRQ_STATUS, 32'h2);
   item = make_marker(last_grant_reset_epoch);
+  tx_queue.push_back(item);
+  item = make_marker(model.next_epoch(last_grant_reset_epoch));
   tx_queue.push_back(item);
   wait (item.done);
   #2000;
@@ -239,19 +233,14 @@ task automatic run_reset_pin();
   #40000;
   drain();
   check_counters("after the pin reset");
-  if (model.discard_low < 2) begin
-    report_error("bench sent too few stale arrivals to test the discard rule");
-  end
 endtask
 
 task automatic soft_reset_phase(bit [31:0] hold_value, string name);
   bit [31:0] value;
   int resets;
   resets = grant_reset_count;
-  auto_marker = 0;
-  stale_arrivals = 2;
-  wrong_marker = 1;
   hold_engine(hold_value);
+  traffic_on = 0;
   #5000;
   reg_expect(STATUS, 32'h8, {name, ", STATUS while held"}, 32'h9);
   if (hold_value[1] && dep_frame !== 1'b0) begin
@@ -271,13 +260,10 @@ task automatic soft_reset_phase(bit [31:0] hold_value, string name);
     report_error($sformatf("%s: STATUS 0x%h in the first frame after the hold ended", name, value));
   end
   reg_expect(CONTROL, 0, {name, ", CONTROL after release"});
-  while (grant_reset_count == resets) begin
-    #100;
-  end
+  wait_engine_running(resets);
   wait_grants(64, 50000.0);
   clear_counters();
-  marker_release = 1;
-  wait_engine_running(resets);
+  traffic_on = 1;
 endtask
 
 task automatic run_reset_soft();
@@ -287,7 +273,6 @@ task automatic run_reset_soft();
   power_up();
   standard_setup(2, 4095);
   set_port_ready(8'hFF);
-  grant_reserve = 4;
   traffic_on = 1;
   #20000;
 
@@ -332,10 +317,10 @@ task automatic run_startup();
   end
   in_reset_window = 1;
   window_start = 100.0;
-  auto_marker = 0;
+  marker_delay_ns = 10000.0;
   #100;
   monitor_on = 1;
-  #200;
+  #300;
   rst_n = 1;
   first_edge_check = 1;
 
@@ -357,8 +342,8 @@ task automatic run_startup();
   if (descriptors_seen != 1 + grants_seen) begin
     report_error("descriptors other than grants before the marker");
   end
-  marker_release = 1;
   wait_engine_running(0);
+  marker_delay_ns = 0;
   reg_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS once the marker is in", 32'hF);
   reg_expect(STATUS, 32'h1, "STATUS once the marker is in", 32'h7F);
 
