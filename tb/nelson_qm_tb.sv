@@ -534,7 +534,6 @@ module nelson_qm_tb;
   endtask
 
   // SPI master, mode 0, 20 MHz
-  // spi master
   // One process shifts every frame, so that the frame loop is built once: as a task inlined at every register
   // access it made the bench's C++ take a quarter of an hour to compile.
   bit spi_request;
