@@ -154,18 +154,22 @@ The kit's density deck (``run_drc.py --density_only``) on the GDS with the
 metal fill alone found:
 
 ============ ================================================= ==================
-Rule         Markers                                           After the tiles
+Rule         Markers with the kit's metal fill alone           With the tiles
 ============ ================================================= ==================
-AFil.g       global Activ 28.9% (35% at least)                 40.8%
-GFil.g       global GatPoly 9.2% (15% at least)                18.8%
-AFil.g2      5 windows of 800 um, northeast and southeast      not yet read
-M2Fil.h to   3 to 6 windows each, all in the central band      unchanged
+AFil.g       global Activ 28.9% (35% at least)                 40.8%, pass
+GFil.g       global GatPoly 9.2% (15% at least)                18.8%, pass
+AFil.g2      5 windows of 800 um, northeast and southeast      pass
+M2Fil.h to   3 to 6 windows each, all in the logic band        unchanged
 M5Fil.h      (400 to 2,000 um), under 25% metal
 ============ ================================================= ==================
 
-The kit's metal fill finds little room between the routed wires of the logic
-band, so the local metal windows there stay under 25%. Fill in the database
-after routing, which works around the wires track by track, is the next step.
+The local metal windows are not a fill problem. A trial that put 2 x 2 um
+metal tiles, 0.6 um from all metal, between the
+routed wires of Metal2 to Metal5 placed only 5,400 to 27,000 um2 a layer in
+seven minutes, because the gaps between the wires of the band are narrower than
+a tile. The band routes on 13% of the tracks, so those windows need more metal
+of the design itself, such as core grid stripes on Metal2 to Metal5, and the
+trial was dropped.
 
 Open points
 -----------
@@ -177,8 +181,7 @@ Open points
 - The sign-off configuration names no LEF for the I/O cells and the bond pad,
   so every layout and timing check of the committed configuration stops on
   ``sg13g2_Corner`` and ``bondpad_70x70``.
-- Local metal density in the logic band (M2Fil.h to M5Fil.h), and the local
-  Activ windows once the tiles are in, are not passed.
+- Local metal density in the logic band (M2Fil.h to M5Fil.h) is not passed.
 - The clock trees take 2,926 buffers (9% of the cells) and 2.6 ns of
   latency, because the tree builder balances the ``arr_clk`` and ``spi_sclk``
   trees against ``core_clk`` through the test clock muxes.
