@@ -83,12 +83,12 @@ module nelson_qm_tb;
   wire [15:0] dep_data;
   wire dep_frame;
   logic core_clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic [7:0] port_ready = 0;
   wire arr_hold;
   wire irq;
   logic spi_sclk = 0;
-  logic spi_cs_n = 1;
+  logic spi_cs_n = 0;
   logic spi_mosi = 0;
   wire spi_miso;
   logic test_mode = 0;
@@ -215,6 +215,11 @@ module nelson_qm_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     nominal_period_ns = core_period_ns;
     slot_ns = 9.0 * core_period_ns;
+
+    // From a random start an asynchronous clear acts only on an edge, so rst_n falls and spi_cs_n rises after time 0.
+    #1;
+    rst_n = 0;
+    spi_cs_n = 1;
     fork
       forever #(core_period_ns / 2.0) core_clk = ~core_clk;
       begin
