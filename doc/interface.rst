@@ -140,7 +140,8 @@ Word Bits    Field
 ==== ======= ==========================================================
 
 Without a departure, words 2 to 4 are zero and word 0 carries only the grant
-bits. A grant reset descriptor carries no departure and no grant.
+bits. A grant reset descriptor carries no departure and no grant; every
+other descriptor carries a departure, a grant or both.
 
 The cell-memory chip must handle departure descriptors in order. It sends a
 departing cell's payload before it writes a later grant of the same buffer,
@@ -224,8 +225,8 @@ not send a burst afterwards. An interval of zero turns pacing off.
 Explicit rate
 ~~~~~~~~~~~~~
 
-Every averaging interval (``AVG_INTERVAL`` slots, at least 1,024) the rate
-unit computes for each port p:
+Every averaging interval (``AVG_INTERVAL`` slots, at least 1,024, the first
+starting when a sweep ends) the rate unit computes for each port p:
 
 - the target rate ``TR[p]``, the port's ``LINK_RATE`` reduced by the port's
   live depth ``D[p]`` (cells queued on all its connections):
@@ -254,7 +255,10 @@ descriptor carries
 
 - ``ER = encode(min(TR[q], max(FS[q], scale(CCR[f], LR[q]))))``, where
   ``CCR[f]`` is the CCR of the latest forward RM cell that arrived on f
-  (kept in the RM table, zero before the first one),
+  (kept in the RM table; a forward RM cell writes it even when the cell is
+  dropped at its queue limit, but not while arrivals are discarded; the
+  table holds no defined value after power-up until a cell, the host or the
+  BIST writes it),
 - ``CI = D[q] > CI_TH`` and ``NI = D[q] > NI_TH``.
 
 A data cell departing on port p has its EFCI bit set if it arrived with EFCI
@@ -374,7 +378,7 @@ Bits  Name           Meaning
 4     bist_running   the memory BIST runs
 5     bist_done      the last march has finished (cleared by a new start); the sweep follows
 6     overflow       a descriptor was lost at a full arrival FIFO (sticky; cleared by rst_n or interface_hold)
-14:8  bist_fail      one bit per table: 8 to 11 link0 to link3, 12 conn, 13 rm, 14 act
+14:8  bist_fail      one bit per table: 8 to 11 link0 to link3, 12 conn, 13 rm, 14 act; valid while bist_done is set
 ===== ============== ==========================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
@@ -421,7 +425,8 @@ Table  Name    Width  Row contents
 ====== ======= ====== ============================================================
 
 Buffer b lives in table ``b[11:10]`` at row ``b[9:0]``. Narrow tables use the
-low bits of the data registers.
+low bits of the data registers, and the other bits of ``MEM_RDATA`` read
+zero.
 
 Accesses are refused (``MEM_CMD.refused`` set, nothing written, read data
 unchanged) in these cases:
