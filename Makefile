@@ -279,14 +279,15 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # continuous integration
-# The bench runs under sign-off, then the flow goes through placement with its checks, the placed netlist is proved
+# The bench, its coverage and its mutants run under sign-off, then the flow goes through placement with its checks, the placed netlist is proved
 # equal to the RTL, and the placed DEF gets the early sign-off run.
 bench-check:
-	signoff run signoff/nelson_qm.toml -j $(LAYOUT_THREADS) --only lock,design,bench --out build/signoff/nelson_qm.bench
+	signoff run signoff/nelson_qm.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/nelson_qm.bench
 
 ci: tools-present bench-check ci-place ci-place-broken
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken
 	@echo "ci: all steps passed"
 
 # reset and scan checks
