@@ -82,6 +82,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/post_global_route.tcl
+# The hook repairs antennas with a margin, in place of the stock repair.
 export SKIP_ANTENNA_REPAIR = 1
 export ROW_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export FILL_CELLS = $(ROW_FILL_CELLS)
