@@ -2,6 +2,7 @@
   "top": "nelson_qm",
   "files": [
     "rtl/qm_sync.sv",
+    "rtl/qm_reset_mux.sv",
     "rtl/qm_reset_sync.sv",
     "rtl/qm_clock_gate.sv",
     "rtl/qm_clock_mux.sv",

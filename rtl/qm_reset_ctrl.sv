@@ -71,7 +71,12 @@ module qm_reset_ctrl (
     end
   end
 
-  assign arr_rst_n = test_mode ? rst_n : !arr_logic_reset;
+  qm_reset_mux u_arr_bypass (
+    .functional_rst_n(!arr_logic_reset),
+    .test_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(arr_rst_n)
+  );
 
   // FIFO flush handshake
   // Both FIFOs are flushed by a four-phase handshake started from the core
@@ -129,10 +134,33 @@ module qm_reset_ctrl (
 
   assign engine_hold = flush_request || flush || flush_ack || core_fifo_reset;
 
-  assign arr_fifo_wr_rst_n = test_mode ? rst_n : !arr_flush;
-  assign dep_fifo_rd_rst_n = test_mode ? rst_n : !arr_flush;
-  assign arr_fifo_rd_rst_n = test_mode ? rst_n : !core_fifo_reset;
-  assign dep_fifo_wr_rst_n = test_mode ? rst_n : !core_fifo_reset;
+  qm_reset_mux u_arr_fifo_wr_bypass (
+    .functional_rst_n(!arr_flush),
+    .test_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(arr_fifo_wr_rst_n)
+  );
+
+  qm_reset_mux u_dep_fifo_rd_bypass (
+    .functional_rst_n(!arr_flush),
+    .test_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(dep_fifo_rd_rst_n)
+  );
+
+  qm_reset_mux u_arr_fifo_rd_bypass (
+    .functional_rst_n(!core_fifo_reset),
+    .test_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(arr_fifo_rd_rst_n)
+  );
+
+  qm_reset_mux u_dep_fifo_wr_bypass (
+    .functional_rst_n(!core_fifo_reset),
+    .test_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(dep_fifo_wr_rst_n)
+  );
 
   // arrival hold request
   logic accepting_arr;

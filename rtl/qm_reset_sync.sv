@@ -30,6 +30,11 @@ module qm_reset_sync #(
   end
 
   // scan bypass
-  assign sync_rst_n = test_mode ? rst_n : stage2;
+  qm_reset_mux u_bypass (
+    .functional_rst_n(stage2),
+    .test_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(sync_rst_n)
+  );
 
 endmodule
