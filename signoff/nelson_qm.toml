@@ -118,6 +118,55 @@ scheme = "synchroniser"
 from = ["port_ready*"]
 reason = "port-ready pins from the line interfaces, asynchronous to core_clk"
 
+# the spi domain has no free-running clock, so the pin reset clears its frame and request registers at once
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "the SPI frame logic and request registers are cleared asynchronously by the pin reset, and no frame may straddle its release (interface specification, Resets); the bench's reset_pin run accesses the first frame after a reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the pin reset reaches the core and interface domains through their reset synchronizers"
+
+# test modes bypass the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the reset synchronizers are bypassed, so that rst_n controls every reset directly from the tester"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_arr_fifo.rd_gray", "u_core.u_arr_fifo.wr_gray", "u_core.u_dep_fifo.rd_gray", "u_core.u_dep_fifo.wr_gray", "u_core.u_arr_rx.overflow", "u_core.u_engine.accepting", "u_core.u_regs.interface_hold", "u_core.u_reset_ctrl.arr_flush", "u_core.u_reset_ctrl.flush", "u_core.u_reset_ctrl.pin_pending", "u_core.u_spi.req_toggle"]
+reason = "Gray-coded FIFO pointers, the overflow flag, hold, flush and accept levels and the SPI request toggle, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_arr_fifo.g_entry[*].stored", "u_core.u_dep_fifo.g_entry[*].stored"]
+reason = "descriptor FIFO entries, written in the write domain and read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_addr", "u_core.u_spi.req_wdata", "u_core.u_spi.req_write"]
+reason = "SPI request fields, held from before the request toggle until the next request and read when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regs.spi_rdata"]
+to = ["u_core.u_spi.shift_out"]
+reason = "read data is loaded within a few core cycles of the read request and shifted out eight spi_sclk periods (400 ns at 20 MHz) later, held until the next read; the bench's regmap run reads every register"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the clock trees inside scan chain 0"
+
 # the layout's views: the flow's technology and cell LEFs, with the pad ring and bond pads beside the core
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
