@@ -249,3 +249,104 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 utl::info FLW 950 "$flop_total scan flops in $chain_count chains, $lockups lockup latches"
+
+# scan_en tree
+# Each level groups up to 8 loads that lie next to each other in column order
+# and drives them from one buffer at their centre, up to the pad.
+set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set buffer_master [$db findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+
+# The buffers and inverter pairs that placement put on the enable go first, so
+# that the tree is built over the enable pins themselves.
+set pending [list $scan_enable 0]
+set leaves {}
+set old_buffers {}
+while {[llength $pending] > 0} {
+  lassign $pending net inverted
+  set pending [lrange $pending 2 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend old_buffers [list $inst X]
+      lappend pending [[$inst findITerm X] getNet] $inverted
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend old_buffers [list $inst Y]
+      lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+    } elseif {$inverted} {
+      utl::error FLW 952 "[plain_name $inst] takes scan_en inverted"
+    } else {
+      lappend leaves $iterm
+    }
+  }
+}
+foreach iterm $leaves {
+  reconnect $iterm $scan_enable
+}
+foreach item $old_buffers {
+  lassign $item inst pin
+  set net [[$inst findITerm $pin] getNet]
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend loads [list $iterm $x $y]
+  }
+}
+set level 0
+set buffers 0
+while {[llength $loads] > 8} {
+  set columns [expr {max(1, int(sqrt([llength $loads] / 8.0)))}]
+  set width [expr {([$core dx] + $columns - 1) / $columns}]
+  set keyed {}
+  foreach load $loads {
+    lassign $load iterm x y
+    set column [expr {($x - [$core xMin]) / $width}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $load]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  set next {}
+  for {set start 0} {$start < [llength $ordered]} {incr start 8} {
+    set group [lrange $ordered $start [expr {$start + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buf_${level}_$buffers"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$buffers"]
+    [$buffer findITerm X] connect $net
+    foreach load $group {
+      reconnect [lindex $load 0] $net
+    }
+    [$buffer findITerm A] connect $scan_enable
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr buffers
+  }
+  set loads $next
+  incr level
+}
+utl::info FLW 951 "scan_en tree of $buffers buffers in $level levels over [llength $leaves] pins, [llength $old_buffers] placement buffers removed"
