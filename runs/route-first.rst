@@ -37,11 +37,26 @@ Chain   Flops    Clock trees, in shift order
 
 Two lockup latches join the trees in chain 0. No chain ends on a
 synchronizer's first stage, and ``build/flow/scan_chains.txt`` lists the order.
-Placement repair builds the ``scan_en`` tree: 1,002 buffers of fanout 8 at
-most, 17 deep. The placed and the routed netlists were both proved equal to the
-RTL with ``scan_en`` held low (``make eqcheck NETLIST=... SCAN=1``)::
+The placed and the routed netlists were both proved equal to the RTL with
+``scan_en`` held low (``make eqcheck NETLIST=... SCAN=1``)::
 
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+In this run placement repair built the ``scan_en`` tree, 1,002 buffers and
+inverter pairs of fanout 8 at most, 17 deep. The stitch script now removes them
+and builds its own tree by location (commit 5fb8515):
+
+=================== ============== ==========
+``scan_en`` tree    Buffers        Depth
+=================== ============== ==========
+placement repair    1,002          17
+stitch script       851            4
+=================== ============== ==========
+
+The flow at that commit, with the RTL of the day (5,919 flops), gives chains
+of 1,479, 1,480, 1,480 and 1,480 flops, +0.90 ns setup and +0.10 ns hold at
+global route and the same 56 router markers, and its placed netlist is proved
+equal to the RTL.
 
 Clock trees
 -----------
@@ -178,13 +193,12 @@ Open points
   grid stage must avoid.
 - Sign-off's routing check also fails on the bond pad ports: each port has two
   pins (DRT-0302) and 62 port pins lie on TopMetal2, above the Metal5 limit.
-- The sign-off configuration names no LEF for the I/O cells and the bond pad,
-  so every layout and timing check of the committed configuration stops on
-  ``sg13g2_Corner`` and ``bondpad_70x70``.
+- The sign-off configuration named no LEF for the I/O cells and the bond pad
+  when this layout was checked, so the timing above comes from a scratch copy
+  with those LEFs; commit 5aaeae8 has since added them.
 - Local metal density in the logic band (M2Fil.h to M5Fil.h) is not passed.
 - The clock trees take 2,926 buffers (9% of the cells) and 2.6 ns of
   latency, because the tree builder balances the ``arr_clk`` and ``spi_sclk``
   trees against ``core_clk`` through the test clock muxes.
-- The ``scan_en`` tree from placement repair is 17 buffers deep, and global
-  route left one gcell edge one track over.
+- Global route leaves one gcell edge one track over.
 - DRC, LVS, IR drop and power were not run on this layout.
