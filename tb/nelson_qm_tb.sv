@@ -165,7 +165,11 @@ module nelson_qm_tb;
   bit awaiting_marker = 0;
   real marker_delay_ns = 0;
   real hold_after_reset_until = 0;
-  event grant_reset_event;
+  tx_item pending_marker;
+  int markers_dropped = 0;
+  bit hold_in_force = 0;
+  real hold_effective = 0;
+  int kept_windows = 0;
 
   tx_item tx_queue[$];
   tx_item tx_current;
@@ -174,6 +178,7 @@ module nelson_qm_tb;
   int hold_cycles = 0;
   int hold_credit = 0;
   int hold_allowance = 2;
+  int late_begins[5];
   int arrivals_sent = 0;
   int arrivals_accepted = 0;
   real arrival_times[$];
@@ -278,6 +283,9 @@ module nelson_qm_tb;
     end
     model.descriptor(w, now);
     if (w[0][13]) begin
+      if (in_reset_window) begin
+        model.reset_begin();
+      end
       return;
     end
     if (w[0][14]) begin
@@ -289,16 +297,17 @@ module nelson_qm_tb;
     end
   endfunction
 
+  // The last word is sampled 5 ns after the edge that launched it, and arr_hold may fall on the edge 320 ns after
+  // that launch, where the bench still samples the old value.
   function automatic void grant_reset_seen(int epoch, real now);
-    if (in_reset_window && first_low_in_window > 0 && first_low_in_window < now - 400.0) begin
-      report_error($sformatf("arr_hold fell at %0.1f ns, before the sweep ended (grant reset seen at %0.1f ns)",
-                             first_low_in_window, now));
+    if (hold_in_force && hold_effective < now + 200.0) begin
+      kept_windows++;
+    end else begin
+      in_reset_window = 0;
+      first_low_in_window = 0;
     end
-    in_reset_window = 0;
-    first_low_in_window = 0;
-    hold_after_reset_until = now + 300.0;
+    hold_after_reset_until = now + 315.0;
     grant_pool.delete();
-    awaiting_marker = 1;
     grant_reset_count++;
     last_grant_reset_epoch = epoch;
     last_grant_reset_time = now;
@@ -306,7 +315,7 @@ module nelson_qm_tb;
     for (int p = 0; p < 8; p++) begin
       pace_count[p] = 0;
     end
-    ->grant_reset_event;
+    answer_grant_reset();
   endfunction
 
   function automatic void departure_seen(bit [15:0] w[6], real now);
@@ -351,6 +360,9 @@ module nelson_qm_tb;
   always @(posedge arr_clk) begin
     hold_seen <= arr_hold;
     hold_cycles <= (arr_hold === 1'b1) ? hold_cycles + 1 : 0;
+    if (arr_hold !== 1'b1) begin
+      hold_credit = hold_allowance;
+    end
     if (monitor_on) begin
       if (rst_n && $realtime < hold_after_reset_until && arr_hold !== 1'b1) begin
         report_error("arr_hold fell less than 32 arr_clk cycles after the grant reset left the bus");
@@ -374,6 +386,7 @@ module nelson_qm_tb;
       end
       if (in_reset_window && $realtime > window_start && arr_hold !== 1'b1 && first_low_in_window == 0) begin
         first_low_in_window = $realtime;
+        report_error("arr_hold low while a reset or hold is in force, before its grant reset left the bus");
       end
       if (arr_hold === 1'b1) begin
         hold_edges++;
@@ -390,11 +403,11 @@ module nelson_qm_tb;
       return 1;
     end
     if (hold_seen !== 1'b1) begin
-      hold_credit = hold_allowance;
       return 1;
     end
     if (hold_credit > 0 && hold_cycles <= 4) begin
       hold_credit--;
+      late_begins[hold_cycles]++;
       return 1;
     end
     return 0;
@@ -433,6 +446,11 @@ module nelson_qm_tb;
     item.done = 1;
     if (item.marker) begin
       model.marker_sent(item.marker_epoch);
+      if (item == pending_marker) begin
+        pending_marker = null;
+        awaiting_marker = 0;
+        markers_answered++;
+      end
       return;
     end
     arrivals_sent++;
@@ -478,26 +496,47 @@ module nelson_qm_tb;
   endfunction
 
   // answer to a grant reset: forget the grants, drop what has not begun, queue the marker
-  initial begin
-    forever begin
-      @(grant_reset_event);
-      answer_grant_reset();
-    end
-  end
-
-  task automatic answer_grant_reset();
-    tx_item item;
+  function automatic void answer_grant_reset();
     foreach (tx_queue[i]) begin
+      if (tx_queue[i].marker) begin
+        markers_dropped++;
+      end
       tx_queue[i].done = 1;
     end
     tx_queue.delete();
-    item = make_marker(last_grant_reset_epoch);
-    item.not_before = $realtime + marker_delay_ns;
-    tx_queue.push_back(item);
-    wait (item.done);
-    awaiting_marker = 0;
-    markers_answered++;
-  endtask
+    pending_marker = make_marker(last_grant_reset_epoch);
+    pending_marker.not_before = $realtime + marker_delay_ns;
+    tx_queue.push_back(pending_marker);
+    awaiting_marker = 1;
+  endfunction
+
+  // every buffer the bench holds is granted once and held once
+  function automatic void check_grants_unique(string when);
+    bit seen[int];
+    int held;
+    held = grant_pool.size();
+    foreach (grant_pool[i]) begin
+      if (seen.exists(grant_pool[i])) begin
+        report_error($sformatf("%s: buffer %0d held twice", when, grant_pool[i]));
+      end
+      seen[grant_pool[i]] = 1;
+      if (model.buffer_state[grant_pool[i]] != BUFFER_HELD) begin
+        report_error($sformatf("%s: held buffer %0d is %s in the model", when, grant_pool[i],
+                               model.buffer_state[grant_pool[i]].name()));
+      end
+    end
+    foreach (tx_queue[i]) begin
+      if (!tx_queue[i].marker) begin
+        held++;
+      end
+    end
+    if (tx_current != null && !tx_current.marker) begin
+      held++;
+    end
+    if (held != model.held) begin
+      report_error($sformatf("%s: bench holds %0d buffers, the model %0d", when, held, model.held));
+    end
+  endfunction
 
   // steady traffic over a list of connections
   always @(posedge arr_clk) begin
@@ -514,7 +553,8 @@ module nelson_qm_tb;
     end
   end
 
-  task automatic send_arrival(int c, int kind, bit clp, bit efci, bit [15:0] ccr, output tx_item item, input bit wait_done = 1);
+  task automatic send_arrival(int c, int kind, bit clp, bit efci, bit [15:0] ccr, output tx_item item, input bit wait_done = 1,
+                             input bit [15:0] mcr = 16'h4000);
     real limit;
     limit = $realtime + 100000.0;
     while ((awaiting_marker || grant_pool.size() == 0) && $realtime < limit) begin
@@ -523,7 +563,7 @@ module nelson_qm_tb;
     if (grant_pool.size() == 0) begin
       fail_now("no grant to send an arrival with");
     end
-    item = make_arrival(grant_pool.pop_front(), c, kind, clp, efci, ccr, 16'h4000);
+    item = make_arrival(grant_pool.pop_front(), c, kind, clp, efci, ccr, mcr);
     tx_queue.push_back(item);
     if (wait_done) begin
       wait (item.done);
@@ -547,6 +587,7 @@ module nelson_qm_tb;
   bit [31:0] spi_request_data;
   int spi_request_bits;
   bit [31:0] spi_request_result;
+  real spi_last_edge_time;
 
   always begin
     bit [47:0] frame;
@@ -561,6 +602,9 @@ module nelson_qm_tb;
       spi_sclk = 1;
       if (i < 48) begin
         received[47-i] = spi_miso;
+      end
+      if (i == 47) begin
+        spi_last_edge_time = $realtime;
       end
       #25;
       spi_sclk = 0;
@@ -723,7 +767,7 @@ module nelson_qm_tb;
   task automatic wait_engine_running(int resets_before, real limit_ns = 400000.0);
     real limit;
     limit = $realtime + limit_ns;
-    while (!(grant_reset_count > resets_before && markers_answered == grant_reset_count && !awaiting_marker) &&
+    while (!(grant_reset_count > resets_before && !awaiting_marker) &&
            $realtime < limit) begin
       #20;
     end
@@ -740,6 +784,8 @@ module nelson_qm_tb;
       interface_held = 1;
     end
     reg_write(CONTROL, value);
+    hold_in_force = 1;
+    hold_effective = spi_last_edge_time;
     open_reset_window(300.0);
   endtask
 
@@ -747,6 +793,7 @@ module nelson_qm_tb;
     int resets_earlier;
     resets_earlier = grant_reset_count;
     reg_write(CONTROL, 0);
+    hold_in_force = 0;
     fork
       begin
         #300;
@@ -779,6 +826,7 @@ module nelson_qm_tb;
     resets_earlier = grant_reset_count;
     rst_n = 0;
     rst_fall_time = $realtime;
+    hold_in_force = 0;
     model.pin_reset();
     in_reset_window = 1;
     window_start = $realtime + 1.0;

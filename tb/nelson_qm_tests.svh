@@ -101,6 +101,119 @@ task automatic run_paced();
   check_counters("after the paced run");
 endtask
 
+// One interval of the CCR sweep: backward RM cells against the rates of the last round, then the load that sets the
+// next round. Every row that the march cleared is a port 0 connection with limit 0, which gives the port hundreds of
+// active connections and so a fair share far below its target rate.
+task automatic ccr_round(int round, real from, real to, longint next_rate, longint next_cells);
+  int forward[4];
+  int backward[4];
+  bit [63:0] row;
+  tx_item item;
+  int start;
+  int scaled;
+  int saturated;
+  for (int i = 0; i < 4; i++) begin
+    forward[i] = 1000 + i;
+    backward[i] = 1010 + i;
+  end
+  if ($realtime < from) begin
+    #(from - $realtime);
+  end
+
+  // forward RM cells over every exponent, each followed by a paired backward RM cell
+  if (round > 0) begin
+    model.interval_end();
+    $display("bist: CCR round %0d, port 0 A %0d I %0d TR %0d FS %0d LR %0d", round, model.last_active[0],
+             model.last_inputs[0], model.tr[0], model.fs[0], model.lr[0]);
+    scaled = 0;
+    saturated = 0;
+    for (int batch = 0; batch < 8; batch++) begin
+      for (int i = 0; i < 4; i++) begin
+        int e;
+        int m;
+        longint value;
+        e = 4 * batch + i;
+        m = (e * 149 + round * 283 + 7) % 512;
+        value = model.scale({2'b01, 5'(e), 9'(m)}, model.lr[0]);
+        if (value > model.fs[0] && value < model.tr[0]) begin
+          scaled++;
+        end
+        if (value == 64'hFF_FFFF) begin
+          saturated++;
+        end
+        send_arrival(forward[i], KIND_FORWARD_RM, 0, e[0], {2'b01, 5'(e), 9'(m)}, item, 0,
+                     {2'b01, 5'(31 - e), 9'(m * 3 + round)});
+      end
+      start = departures_seen;
+      for (int i = 0; i < 4; i++) begin
+        send_arrival(backward[i], KIND_BACKWARD_RM, 0, 0, 0, item, 0);
+      end
+      wait_departures(start + 4, 20000.0, "backward RM cells of the CCR sweep");
+    end
+    $display("bist: CCR round %0d, %0d of 32 ER values follow the scaled CCR, %0d scaled CCRs saturate", round, scaled,
+             saturated);
+    if (scaled < 8) begin
+      report_error($sformatf("CCR round %0d exposed only %0d scaled CCRs between FS and TR", round, scaled));
+    end
+  end
+
+  // the next round's rates, its load, and the rm rows read back meanwhile
+  if (next_cells < 0) begin
+    return;
+  end
+  reg_write(port_reg(0, LINK_RATE), 32'(next_rate));
+  reg_write(port_reg(0, LINK_CELLS), 32'(next_cells));
+  model.link_rate[0] = next_rate;
+  model.link_cells[0] = next_cells;
+  fork
+    for (int c = 100; c < 900; c++) begin
+      send_arrival(c, KIND_DATA, 0, 0, 0, item, c == 899);
+    end
+    if (round > 0) begin
+      for (int i = 0; i < 4; i++) begin
+        mem_read(TABLE_RM, forward[i], row);
+        if (row != {32'h0, model.mcr_of[forward[i]], model.ccr_of[forward[i]]}) begin
+          report_error($sformatf("rm row %0d holds 0x%h, the last forward RM cell carried CCR %h MCR %h", forward[i],
+                                 row, model.ccr_of[forward[i]], model.mcr_of[forward[i]]));
+        end
+      end
+    end
+  join
+  if ($realtime > to) begin
+    fail_now($sformatf("CCR round %0d ran %0.0f ns into the next interval", round, $realtime - to));
+  end
+endtask
+
+task automatic ccr_sweep();
+  tx_item item;
+  real boundary;
+  real interval_ns;
+  longint rates[5];
+  longint cells[5];
+  interval_ns = 2048.0 * slot_ns;
+  for (int i = 0; i < 4; i++) begin
+    setup_connection(1010 + i, 0, 4095, 1000 + i, 0);
+  end
+  set_port_ready(8'hFF);
+
+  // an interval boundary from one arrival
+  send_arrival(50, KIND_DATA, 0, 0, 0, item);
+  wait_interval_change(0, 1, 1.2 * interval_ns);
+  boundary = $realtime;
+  #12000;
+  model.interval_begin();
+
+  // load factors of 65535 (two target rates), about 77 and 1
+  rates = '{24'hFF_FFFF, 24'h01_FFFF, 24'hFF_FFFF, 24'hFF_FFFF, 0};
+  cells = '{20'hF_FFFF, 20'hF_FFFF, 250, 4, -1};
+  for (int round = 0; round < 5; round++) begin
+    ccr_round(round, boundary + round * interval_ns + 12000.0, boundary + (round + 1) * interval_ns - 15000.0,
+              rates[round], cells[round]);
+  end
+  model.rates_known = 0;
+  model.drained();
+endtask
+
 task automatic run_bist();
   bit [31:0] value;
   bit [63:0] row;
@@ -108,6 +221,7 @@ task automatic run_bist();
   real finished;
   int resets;
   power_up();
+  reg_write(AVG_INTERVAL, 2048);
   standard_setup(2, 4095);
   reg_write(IRQ_ENABLE, 32'h1);
   set_port_ready(8'hFF);
@@ -174,7 +288,10 @@ task automatic run_bist();
   for (int c = 0; c < 1024; c++) begin
     model.set_connection(c, 0, 0, 0, 0);
     model.ccr_of[c] = 0;
+    model.mcr_of[c] = 0;
+    model.rm_known[c] = 1;
   end
+  ccr_sweep();
 
   // connections again, then traffic against the model
   standard_setup(2, 4095);
@@ -249,6 +366,7 @@ task automatic soft_reset_phase(bit [31:0] hold_value, string name);
 
   // an access in the first frame after the hold ends
   reg_write(CONTROL, 0);
+  hold_in_force = 0;
   fork
     begin
       #300;
@@ -426,6 +544,10 @@ task automatic run_drops();
   zero_conn = 301;
   setup_connection(main_conn, 0, 40);
   setup_connection(zero_conn, 1, 0);
+  setup_connection(410, 1, 300);
+  setup_connection(411, 1, 4095);
+  setup_connection(412, 2, 4095, 410, 1);
+  set_rm_row(410, 16'h4C00, 16'h4200);
   traffic_conns.delete();
   for (int p = 2; p < 8; p++) begin
     setup_connection(conn_id(p, 0), p, 4095);
@@ -488,6 +610,133 @@ task automatic run_drops();
     report_error($sformatf("only %0d drops, too few to test the pool", model.drop_count));
   end
   check_counters("after the drops");
+  deep_queues(410, 411, 412);
+endtask
+
+// a conn row against the model: setup fields, and the queue while it is still
+task automatic expect_conn_row(int c, string when);
+  bit [63:0] row;
+  int depth;
+  int head;
+  int tail;
+  mem_read(TABLE_CONN, c, row);
+  if (row[38:36] != 3'(model.port_of[c]) || row[50:39] != 12'(model.limit_of[c]) ||
+      row[60:51] != 10'(model.pair_of[c]) || row[63:61] != 3'(model.pair_port_of[c])) begin
+    report_error($sformatf("%s: conn row %0d holds 0x%h, port %0d limit %0d pair %0d on %0d expected", when, c, row,
+                           model.port_of[c], model.limit_of[c], model.pair_of[c], model.pair_port_of[c]));
+  end
+  depth = 0;
+  head = 0;
+  tail = 0;
+  foreach (model.connections[c].history[i]) begin
+    if (model.connections[c].history[i].fate == PENDING) begin
+      if (depth == 0) begin
+        head = model.connections[c].history[i].buffer;
+      end
+      tail = model.connections[c].history[i].buffer;
+      depth++;
+    end
+  end
+  if (row[35:24] != 12'(depth) || (depth > 0 && (row[11:0] != 12'(head) || row[23:12] != 12'(tail)))) begin
+    report_error($sformatf("%s: conn row %0d holds 0x%h, depth %0d head %0d tail %0d expected", when, c, row, depth,
+                           head, tail));
+  end
+endtask
+
+task automatic expect_pair_flags(int backward_conn, int ci_th, int ni_th);
+  tx_item item;
+  int start;
+  reg_write(CI_TH, ci_th);
+  reg_write(NI_TH, ni_th);
+  model.ci_th = ci_th;
+  model.ni_th = ni_th;
+  start = departures_seen;
+  send_arrival(backward_conn, KIND_BACKWARD_RM, 0, 0, 0, item);
+  wait_departures(start + 1, 20000.0, "backward RM cell against a deep port");
+endtask
+
+// queues past 256 cells on a connection and 512 on a port, and a host write to a live connection
+task automatic deep_queues(int deep_conn, int second_conn, int backward_conn);
+  bit [63:0] row;
+  int depth;
+  int start;
+  model.depth_exact = 1;
+  set_port_ready(8'hFD);
+  clear_counters();
+
+  // limit 300 on a port held off: exactly the excess is dropped
+  for (int i = 0; i < 320; i++) begin
+    tx_item item;
+    send_arrival(deep_conn, KIND_DATA, i[2], i[3], 0, item, i == 319);
+  end
+  #3000;
+  model.settle_connection(deep_conn);
+  reg_expect(CNT_DROPS, 32'(model.drop_count), "CNT_DROPS at a limit of 300");
+  reg_expect(port_reg(1, PORT_DEPTH), 300, "PORT_DEPTH at a limit of 300");
+  expect_conn_row(deep_conn, "limit of 300 reached");
+  $display("drops: %0d of 320 cells dropped at a limit of 300", model.drop_count);
+
+  // host write to a live connection: the limit changes by read-modify-write while the queue drains paced
+  traffic_gap_ns = 4.0 * slot_ns;
+  traffic_on = 1;
+  set_pace(1, 40 * 9 * 256);
+  set_port_ready(8'hFF);
+  start = port_departures[1];
+  mem_read(TABLE_CONN, deep_conn, row);
+  row[50:39] = 12'd340;
+  mem_write(TABLE_CONN, deep_conn, row);
+  model.limit_of[deep_conn] = 340;
+  set_port_ready(8'hFD);
+  #3000;
+  depth = model.connection_depth(deep_conn);
+  $display("drops: %0d cells of connection %0d left during the live conn write, depth %0d after it",
+           port_departures[1] - start, deep_conn, depth);
+  if (depth >= 300 || depth < 280) begin
+    report_error($sformatf("connection %0d at depth %0d after the paced read-modify-write", deep_conn, depth));
+  end
+  expect_conn_row(deep_conn, "after a read-modify-write on a live connection");
+
+  // the new limit applies
+  start = model.drop_count;
+  for (int i = 0; i < 340 - depth + 15; i++) begin
+    tx_item item;
+    send_arrival(deep_conn, KIND_DATA, 0, 0, 0, item, i == 340 - depth + 14);
+  end
+  #3000;
+  model.settle_connection(deep_conn);
+  if (model.drop_count - start != 15) begin
+    report_error($sformatf("%0d drops above the new limit of 340, 15 expected", model.drop_count - start));
+  end
+  reg_expect(CNT_DROPS, 32'(model.drop_count), "CNT_DROPS at the new limit of 340");
+  expect_conn_row(deep_conn, "new limit of 340 reached");
+
+  // a port depth of 600: CI and NI of a backward RM cell paired to it, thresholds on both sides
+  for (int i = 0; i < 260; i++) begin
+    tx_item item;
+    send_arrival(second_conn, KIND_DATA, 0, 0, 0, item, i == 259);
+  end
+  traffic_on = 0;
+  #3000;
+  model.settle_connection(second_conn);
+  reg_expect(port_reg(1, PORT_DEPTH), 600, "PORT_DEPTH with 600 cells queued");
+  expect_conn_row(second_conn, "260 cells queued");
+  expect_pair_flags(backward_conn, 580, 550);
+  expect_pair_flags(backward_conn, 550, 620);
+  expect_pair_flags(backward_conn, 620, 599);
+  expect_pair_flags(backward_conn, 600, 600);
+  expect_pair_flags(backward_conn, 599, 511);
+  expect_pair_flags(backward_conn, 4095, 4095);
+  model.ci_th = 4095;
+  model.ni_th = 4095;
+
+  // every queued cell departs once and in order
+  set_pace(1, 0);
+  start = departures_seen;
+  set_port_ready(8'hFF);
+  wait_departures(start + 600, 200000.0, "600 cells of port 1");
+  model.depth_exact = 0;
+  drain();
+  check_counters("after the deep queues");
 endtask
 
 task automatic run_same_slot();
