@@ -302,6 +302,9 @@ module nelson_qm_tb;
   function automatic void grant_reset_seen(int epoch, real now);
     if (hold_in_force && hold_effective < now + 200.0) begin
       kept_windows++;
+      if (window_start < hold_effective + 150.0) begin
+        window_start = hold_effective + 150.0;
+      end
     end else begin
       in_reset_window = 0;
       first_low_in_window = 0;

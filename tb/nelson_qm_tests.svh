@@ -350,6 +350,68 @@ task automatic run_reset_pin();
   #40000;
   drain();
   check_counters("after the pin reset");
+  reset_phases();
+endtask
+
+task automatic expect_rm_row(int c, string when);
+  bit [63:0] row;
+  mem_read(TABLE_RM, c, row);
+  if (row != {32'h0, model.mcr_of[c], model.ccr_of[c]}) begin
+    report_error($sformatf("%s: rm row %0d holds 0x%h, 0x%h expected", when, c, row, {model.mcr_of[c], model.ccr_of[c]}));
+  end
+endtask
+
+// reset assertion at any phase, and a pin reset while the chip holds an unsent marker
+task automatic reset_phases();
+  int resets;
+  int dropped;
+  foreach (traffic_conns[k]) begin
+    setup_connection(traffic_conns[k], model.port_of[traffic_conns[k]], 100 + 37 * k, 900 + k, (k + 3) % 8);
+    set_rm_row(traffic_conns[k], 16'(16'h4000 + 613 * k), 16'(16'h5A00 + 97 * k));
+  end
+  traffic_gap_ns = 0;
+  traffic_on = 1;
+  for (int phase = 0; phase < 6; phase++) begin
+    #8000;
+    @(posedge core_clk);
+    #(phase * core_period_ns / 6.0);
+    resets = grant_reset_count;
+    pin_reset(330.0 + 7.0 * phase);
+    wait_engine_running(resets);
+    for (int i = 0; i < 2; i++) begin
+      expect_conn_row(traffic_conns[(2 * phase + i) % traffic_conns.size()], $sformatf("pin reset at phase %0d", phase), 1);
+    end
+    expect_rm_row(traffic_conns[(5 * phase + 1) % traffic_conns.size()], $sformatf("pin reset at phase %0d", phase));
+  end
+
+  // the marker of the last grant reset is held back when rst_n falls, and must be dropped
+  marker_delay_ns = 4000.0;
+  resets = grant_reset_count;
+  pin_reset(330.0);
+  wait (grant_reset_count > resets);
+  #1000;
+  if (!awaiting_marker) begin
+    report_error("the marker was sent before its delay");
+  end
+  marker_delay_ns = 0;
+  dropped = markers_dropped;
+  resets = grant_reset_count;
+  pin_reset(400.0);
+  wait_engine_running(resets);
+  if (markers_dropped != dropped + 1) begin
+    report_error($sformatf("%0d markers dropped at the grant reset after a pin reset, 1 expected", markers_dropped - dropped));
+  end
+  reg_expect(EPOCH, 1, "EPOCH after a pin reset with a marker unsent");
+  check_grants_unique("after a pin reset with a marker unsent");
+  #20000;
+  drain();
+  check_counters("after resets at every phase");
+  foreach (traffic_conns[k]) begin
+    expect_conn_row(traffic_conns[k], "after resets at every phase");
+  end
+  for (int k = 0; k < traffic_conns.size(); k += 3) begin
+    expect_rm_row(traffic_conns[k], "after resets at every phase");
+  end
 endtask
 
 task automatic soft_reset_phase(bit [31:0] hold_value, string name);
@@ -384,6 +446,73 @@ task automatic soft_reset_phase(bit [31:0] hold_value, string name);
   traffic_on = 1;
 endtask
 
+// stale marker: holds in quick succession, each landing later against the grant reset, from inside the sweep to
+// after the descriptor has left
+task automatic flush_trials();
+  real reference;
+  real release_edge;
+  int resets;
+  int reached;
+  int flushed;
+  int dropped;
+  bit [31:0] value;
+  hold_engine(1);
+  traffic_on = 0;
+  #2000;
+  resets = grant_reset_count;
+  reg_write(CONTROL, 0);
+  hold_in_force = 0;
+  release_edge = spi_last_edge_time;
+  wait_engine_running(resets);
+  reference = last_grant_reset_time - release_edge;
+  traffic_on = 1;
+  #5000;
+
+  model.epoch_gaps = 1;
+  dropped = markers_dropped;
+  reached = 0;
+  flushed = 0;
+  hold_engine(1);
+  for (int trial = 0; trial < 24; trial++) begin
+    real target;
+    #2000;
+    resets = grant_reset_count;
+    reg_write(CONTROL, 0);
+    hold_in_force = 0;
+    release_edge = spi_last_edge_time;
+    target = release_edge + reference - 400.0 + 20.0 * trial;
+    #(target - 2375.0 - $realtime);
+    hold_in_force = 1;
+    hold_effective = target;
+    reg_write(CONTROL, 1);
+    if (spi_last_edge_time > target + 0.5 || spi_last_edge_time < target - 0.5) begin
+      report_error($sformatf("hold written at %0.1f ns, aimed at %0.1f ns", spi_last_edge_time, target));
+    end
+    open_reset_window(300.0);
+    #1000;
+    if (grant_reset_count > resets) begin
+      reached++;
+    end else begin
+      flushed++;
+    end
+  end
+  traffic_on = 0;
+  release_engine();
+  $display("reset_soft: %0d grant resets flushed by a hold, %0d reached the bus, %0d markers dropped, %0d epochs skipped",
+           flushed, reached, markers_dropped - dropped, model.epoch_gap_count);
+  model.epoch_gaps = 0;
+  if (flushed == 0 || reached == 0) begin
+    report_error("the holds never flushed a grant reset, or never came after one");
+  end
+  reg_read(EPOCH, value);
+  if (value != last_grant_reset_epoch) begin
+    report_error($sformatf("EPOCH %0d, the last grant reset on the bus started epoch %0d", value, last_grant_reset_epoch));
+  end
+  check_grants_unique("after holds in quick succession");
+  wait_grants(64, 50000.0);
+  clear_counters();
+endtask
+
 task automatic run_reset_soft();
   bit [31:0] value;
   int resets;
@@ -398,6 +527,7 @@ task automatic run_reset_soft();
   #20000;
   soft_reset_phase(32'h2, "interface_hold");
   #20000;
+  flush_trials();
 
   // frames cut short by spi_cs_n, each followed at once by a full one
   resets = grant_reset_count;
@@ -614,7 +744,7 @@ task automatic run_drops();
 endtask
 
 // a conn row against the model: setup fields, and the queue while it is still
-task automatic expect_conn_row(int c, string when);
+task automatic expect_conn_row(int c, string when, bit setup_only = 0);
   bit [63:0] row;
   int depth;
   int head;
@@ -637,7 +767,7 @@ task automatic expect_conn_row(int c, string when);
       depth++;
     end
   end
-  if (row[35:24] != 12'(depth) || (depth > 0 && (row[11:0] != 12'(head) || row[23:12] != 12'(tail)))) begin
+  if (!setup_only && (row[35:24] != 12'(depth) || (depth > 0 && (row[11:0] != 12'(head) || row[23:12] != 12'(tail))))) begin
     report_error($sformatf("%s: conn row %0d holds 0x%h, depth %0d head %0d tail %0d expected", when, c, row, depth,
                            head, tail));
   end
@@ -990,6 +1120,7 @@ task automatic run_holdoff();
   for (int p = 0; p < 8; p++) begin
     set_pace(p, OC12_INTERVAL);
   end
+  reg_write(AVG_INTERVAL, 1024);
   release_engine();
   clear_counters();
   set_port_ready(8'hFF);
@@ -1008,6 +1139,25 @@ task automatic run_holdoff();
   if (port_departures[3] - previous < int'(20000.0 / pace_ns[3]) - 2) begin
     report_error($sformatf("port 3 sent only %0d cells in 20 us after port_ready rose", port_departures[3] - previous));
   end
+
+  // hold-off: no burst, at most one cell ahead of the schedule that the first departure starts
+  begin
+    real first;
+    int k;
+    k = 0;
+    foreach (departure_times[i]) begin
+      if (departure_ports[i] == 3 && departure_times[i] > low_to) begin
+        if (k == 0) begin
+          first = departure_times[i];
+        end else if (departure_times[i] < first + (k - 1) * pace_ns[3] - pace_tolerance) begin
+          report_error($sformatf("port 3 departure %0d after the hold-off at %0.1f ns, %0.1f ns after the first",
+                                 k, departure_times[i], departure_times[i] - first));
+        end
+        k++;
+      end
+    end
+    $display("holdoff: %0d departures of port 3 after port_ready rose, the first at %0.1f ns", k, first);
+  end
   for (int p = 0; p < 8; p++) begin
     int n;
     n = 0;
@@ -1022,6 +1172,67 @@ task automatic run_holdoff();
   end
   drain();
   check_counters("after the hold-off");
+  interval_tags(conn_id(5, 0), conn_id(5, 1));
+endtask
+
+task automatic expect_tag(int c, int expected, string when);
+  bit [63:0] row;
+  mem_read(TABLE_ACT, c, row);
+  if (row[15:10] != 6'(expected)) begin
+    report_error($sformatf("%s: act row %0d holds tag %0d, %0d expected", when, c, row[15:10], expected));
+  end
+endtask
+
+function automatic int tag_after(int tag, int intervals);
+  return (tag - 1 + intervals) % 63 + 1;
+endfunction
+
+// interval tags: a connection idle for two intervals is no longer recent, and counts again when it sends
+task automatic interval_tags(int idle_conn, int probe_conn);
+  tx_item item;
+  bit [63:0] row;
+  real seen;
+  real interval_ns;
+  int tag;
+  interval_ns = 1024.0 * slot_ns;
+  wait_interval_change(5, 0, 3.0 * interval_ns);
+  send_arrival(probe_conn, KIND_DATA, 0, 0, 0, item);
+  wait_interval_change(5, 1, 1.2 * interval_ns);
+  seen = $realtime;
+
+  // one arrival in the next interval
+  #(seen + 12000.0 - $realtime);
+  send_arrival(idle_conn, KIND_DATA, 0, 0, 0, item);
+  mem_read(TABLE_ACT, idle_conn, row);
+  tag = row[15:10];
+  if (tag == 0) begin
+    report_error($sformatf("act row %0d holds tag 0 right after an arrival", idle_conn));
+  end
+  mem_read(TABLE_ACT, probe_conn, row);
+  if (row[15:10] != 0 && row[15:10] != 6'(tag_after(tag, 62))) begin
+    report_error($sformatf("act row %0d holds tag %0d, one interval before tag %0d", probe_conn, row[15:10], tag));
+  end
+  #(seen + interval_ns + 12000.0 - $realtime);
+  reg_expect(port_reg(5, ACTIVE_COUNT), 1, "ACTIVE_COUNT of port 5 after one arrival");
+  reg_expect(port_reg(5, INPUT_COUNT), 1, "INPUT_COUNT of port 5 after one arrival");
+
+  // no arrival for two intervals
+  #(seen + 3.0 * interval_ns + 12000.0 - $realtime);
+  expect_tag(idle_conn, 0, "two intervals without arrivals");
+  expect_tag(probe_conn, 0, "four intervals without arrivals");
+  reg_expect(port_reg(5, ACTIVE_COUNT), 0, "ACTIVE_COUNT of port 5 with no arrival");
+
+  // the return, three intervals on
+  send_arrival(idle_conn, KIND_DATA, 0, 0, 0, item);
+  expect_tag(idle_conn, tag_after(tag, 3), "arrival three intervals after the last");
+  $display("holdoff: interval tag %0d, then 0 after two idle intervals, then %0d", tag, tag_after(tag, 3));
+  #(seen + 4.0 * interval_ns + 12000.0 - $realtime);
+  reg_expect(port_reg(5, ACTIVE_COUNT), 1, "ACTIVE_COUNT of port 5 after the return");
+  reg_expect(port_reg(5, INPUT_COUNT), 1, "INPUT_COUNT of port 5 after the return");
+  if ($realtime > seen + 5.0 * interval_ns - 15000.0) begin
+    report_error("interval tag reads ran into the next interval");
+  end
+  drain();
 endtask
 
 task automatic run_fifo_full();
@@ -1044,6 +1255,9 @@ task automatic run_fifo_full();
 
   // flood within the allowance: arr_hold must rise and nothing may be lost
   edges = hold_edges;
+  for (int i = 0; i < 5; i++) begin
+    late_begins[i] = 0;
+  end
   traffic_budget = 300;
   traffic_on = 1;
   wait (traffic_budget == 0);
@@ -1052,6 +1266,13 @@ task automatic run_fifo_full();
   wait (tx_queue.size() == 0 && tx_current == null);
   #(20.0 * slot_ns);
   $display("fifo_full: arr_hold high at %0d arr_clk edges of the flood", hold_edges - edges);
+
+  // descriptors after arr_hold: the sender used the whole allowance, up to the fourth cycle
+  $display("fifo_full: descriptors begun 1 to 4 cycles after arr_hold was seen: %0d %0d %0d %0d", late_begins[1],
+           late_begins[2], late_begins[3], late_begins[4]);
+  if (late_begins[4] == 0) begin
+    report_error("no descriptor began in the fourth cycle after arr_hold was seen");
+  end
   if (hold_edges - edges < 10) begin
     report_error("arr_hold never rose while the arrival bus was flooded");
   end
@@ -1186,6 +1407,10 @@ task automatic run_regmap();
   check_mask(MEM_ADDR, 32'h7_03FF, "MEM_ADDR");
   check_mask(MEM_WDATA0, 32'hFFFF_FFFF, "MEM_WDATA0");
   check_mask(MEM_WDATA1, 32'hFFFF_FFFF, "MEM_WDATA1");
+  for (int p = 0; p < 8; p++) begin
+    reg_expect(port_reg(p, LINK_RATE), 0, $sformatf("LINK_RATE %0d after writes to global registers", p));
+    reg_expect(port_reg(p, LINK_CELLS), 0, $sformatf("LINK_CELLS %0d after writes to global registers", p));
+  end
   for (int p = 0; p < 8; p++) begin
     check_mask(port_reg(p, PACE_INTERVAL), 32'hF_FFFF, $sformatf("PACE_INTERVAL %0d", p));
     check_mask(port_reg(p, LINK_RATE), 32'hFF_FFFF, $sformatf("LINK_RATE %0d", p));

@@ -85,6 +85,8 @@ package qm_model_pkg;
     bit discarding;
     bit depth_exact;
     real limit_window_ns;
+    bit epoch_gaps;
+    int epoch_gap_count;
 
     // counters since the last clear
     longint queued_count;
@@ -205,8 +207,13 @@ package qm_model_pkg;
       if (!resetting) begin
         error("grant reset without a reset");
       end
+      // a grant reset flushed before the bus may have taken an epoch
       if (new_epoch != next_epoch(epoch)) begin
-        error($sformatf("grant reset starts epoch %0d, expected %0d", new_epoch, next_epoch(epoch)));
+        if (epoch_gaps && new_epoch >= 1 && new_epoch <= 15 && new_epoch != epoch) begin
+          epoch_gap_count++;
+        end else begin
+          error($sformatf("grant reset starts epoch %0d, expected %0d", new_epoch, next_epoch(epoch)));
+        end
       end
       pending = 0;
       for (int c = 0; c < CONNECTIONS; c++) begin
