@@ -350,3 +350,6 @@ while {[llength $loads] > 8} {
   incr level
 }
 utl::info FLW 951 "scan_en tree of $buffers buffers in $level levels over [llength $leaves] pins, [llength $old_buffers] placement buffers removed"
+
+# supplies of the new cells
+global_connect
