@@ -170,6 +170,9 @@ module nelson_qm_tb;
   bit hold_in_force = 0;
   real hold_effective = 0;
   int kept_windows = 0;
+  bit hold_before = 1;
+  real release_min = 1.0e9;
+  real release_max = 0;
 
   tx_item tx_queue[$];
   tx_item tx_current;
@@ -394,6 +397,15 @@ module nelson_qm_tb;
       if (arr_hold === 1'b1) begin
         hold_edges++;
       end
+      if (rst_n && hold_before && arr_hold === 1'b0 && grant_reset_count > 0 && $realtime < last_grant_reset_time + 2000.0) begin
+        if ($realtime - last_grant_reset_time < release_min) begin
+          release_min = $realtime - last_grant_reset_time;
+        end
+        if ($realtime - last_grant_reset_time > release_max) begin
+          release_max = $realtime - last_grant_reset_time;
+        end
+      end
+      hold_before = (arr_hold === 1'b1);
     end
   end
 
@@ -1071,6 +1083,7 @@ module nelson_qm_tb;
     if (error_count + model.errors == 0) begin
       $display("run %s done at %0.1f ns, %0d descriptors, %0d arrivals, %0d SPI frames", test_name, $realtime,
                descriptors_seen, arrivals_sent, spi_frames);
+      $display("arr_hold first seen low %0.1f to %0.1f ns after the last word of a grant reset", release_min, release_max);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors in run %s", error_count + model.errors, test_name);

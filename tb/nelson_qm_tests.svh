@@ -101,9 +101,8 @@ task automatic run_paced();
   check_counters("after the paced run");
 endtask
 
-// One interval of the CCR sweep: backward RM cells against the rates of the last round, then the load that sets the
-// next round. Every row that the march cleared is a port 0 connection with limit 0, which gives the port hundreds of
-// active connections and so a fair share far below its target rate.
+// The sweep runs right after the march because every cleared conn row is a port 0 connection with limit 0. Hundreds
+// of them give port 0 a fair share far below its target rate, so the scaled CCR shows in ER.
 task automatic ccr_round(int round, real from, real to, longint next_rate, longint next_cells);
   int forward[4];
   int backward[4];
@@ -446,8 +445,7 @@ task automatic soft_reset_phase(bit [31:0] hold_value, string name);
   traffic_on = 1;
 endtask
 
-// stale marker: holds in quick succession, each landing later against the grant reset, from inside the sweep to
-// after the descriptor has left
+// stale marker: holds in quick succession, from inside the sweep to past the grant reset's last word
 task automatic flush_trials();
   real reference;
   real release_edge;
@@ -743,7 +741,7 @@ task automatic run_drops();
   deep_queues(410, 411, 412);
 endtask
 
-// a conn row against the model: setup fields, and the queue while it is still
+// conn row against the model
 task automatic expect_conn_row(int c, string when, bit setup_only = 0);
   bit [63:0] row;
   int depth;
@@ -1012,6 +1010,12 @@ task automatic run_rm_rewrite();
     set_rm_row(forward[p], 16'h0, 16'h0);
   end
   set_rm_row(forward[1], ccr[1], 16'h4321);
+
+  // accesses to the other addresses ending in 2 leave LINK_CELLS alone, as LOAD_RECIP shows later
+  for (int k = 0; k < 8; k++) begin
+    bit [31:0] value;
+    reg_read(7'(8 * k + 2), value);
+  end
   release_engine();
   clear_counters();
 
