@@ -655,6 +655,34 @@ task automatic run_startup();
   reg_expect(OUTSTANDING, 3996, "OUTSTANDING after 100 drops with POOL_SIZE 10");
   model.drained();
   check_counters("after start-up");
+  test_mode_reset();
+endtask
+
+// In test mode rst_n reaches every reset directly. The arrival FIFO has taken 141 descriptors since its last reset, so
+// a FIFO side that missed this reset would replay old entries, which the engine would count.
+task automatic test_mode_reset();
+  int resets;
+  monitor_on = 0;
+  test_mode = 1;
+  #200;
+  rst_n = 0;
+  #400;
+  rst_n = 1;
+  #(200.0 * slot_ns);
+  test_mode = 0;
+  #1000;
+  reg_expect(CNT_DISCARDS, 0, "CNT_DISCARDS after a reset in test mode");
+  reg_expect(CNT_ARRIVALS, 0, "CNT_ARRIVALS after a reset in test mode");
+  reg_expect(CNT_DROPS, 0, "CNT_DROPS after a reset in test mode");
+  reg_expect(STATUS, 32'h4, "STATUS after a reset in test mode", 32'h7F);
+
+  // back to operation through a pin reset
+  resets = grant_reset_count;
+  monitor_on = 1;
+  pin_reset(400.0);
+  wait_engine_running(resets);
+  wait_grants(64, 20000.0);
+  check_grants_unique("after a reset in test mode");
 endtask
 
 task automatic run_drops();
