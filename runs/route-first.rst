@@ -186,6 +186,40 @@ a tile. The band routes on 13% of the tracks, so those windows need more metal
 of the design itself, such as core grid stripes on Metal2 to Metal5, and the
 trial was dropped.
 
+Rerun on the current RTL
+------------------------
+
+The whole flow was run again at commit eba5ab8, with the RTL of commit 1d24ce2
+(5,919 flops), the ``scan_en`` tree of the stitch script and the supplies of
+the stitch's cells joined, in 10 minutes from the netlist to the filled GDS.
+The committed sign-off configuration, which now names the pad LEFs, read the
+final DEF (``--only slack,clocks,electrical,antenna,routing``):
+
+========================= ========= ========= ========= ==========
+Figure                    func      shift     capture   Corner
+========================= ========= ========= ========= ==========
+setup slack               +0.892    +0.696    +0.696    slow
+hold slack                +0.057    +0.057    +0.057    fast
+========================= ========= ========= ========= ==========
+
+========================= ========== ============ =============
+Clock (slow corner)       Mean at    Port         Port skew
+                          registers  registers    (limit)
+========================= ========== ============ =============
+core_clk                  2.84 ns    5            0.07 (0.5) ns
+arr_clk                   2.46 ns    35           0.19 (0.5) ns
+spi_sclk                  1.50 ns    80           0.55 (1.5) ns
+========================= ========== ============ =============
+
+Clock skew is 0.66 ns and the clock slew 55 ps. Slack, clocks, electrical and
+antenna pass; routing fails on the same three points as before (the pad strap
+short, two pins per port and the port pins on TopMetal2). The layout has 32,899
+cells without fill (3,009 clock buffers, 307 hold buffers), 613,336 um2 or
+52.1% of the free core, 56 router markers and two gcell edges two tracks over
+at global route, and its routed netlist is proved equal to the RTL. The
+floorplan check of the routed DEF passes, with chains of 1,479, 1,480, 1,480
+and 1,480 flops.
+
 Open points
 -----------
 
@@ -197,8 +231,8 @@ Open points
   when this layout was checked, so the timing above comes from a scratch copy
   with those LEFs; commit 5aaeae8 has since added them.
 - Local metal density in the logic band (M2Fil.h to M5Fil.h) is not passed.
-- The clock trees take 2,926 buffers (9% of the cells) and 2.6 ns of
+- The clock trees take about 3,000 buffers (9% of the cells) and 2.8 ns of
   latency, because the tree builder balances the ``arr_clk`` and ``spi_sclk``
   trees against ``core_clk`` through the test clock muxes.
-- Global route leaves one gcell edge one track over.
+- Global route leaves one or two gcell edges over by a track or two.
 - DRC, LVS, IR drop and power were not run on this layout.

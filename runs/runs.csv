@@ -10,3 +10,4 @@ place,68b1ccc,0.58,0.00,-0.09,,,584328,29587,detailed placement; WNS is the wors
 cts,d0ef54d,0.823,0.00,0.100,,,607418,32319,clock trees through the test clock muxes with hold repaired in func shift and capture (placement estimates)
 global_route,d0ef54d,0.90,0.00,0.10,1,,,,one Metal2 gcell edge over by one track in u_rate; 11 antenna diodes
 route,d0ef54d,0.924,0.00,0.068,,56,610760,32722,sign-off timing of the routed DEF in a scratch configuration with the I/O LEFs; all 56 router markers are on the pad straps
+route,eba5ab8,0.696,0.00,0.057,2,56,613336,32899,sign-off of the routed DEF with the committed configuration; worst setup in shift and capture; RTL of 1d24ce2
