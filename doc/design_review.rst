@@ -7,7 +7,9 @@ were computed again, and only faults with a failing case were kept. The plan
 now carries every fix below, and no requirement was eased.
 
 The table names no people. A row closes only when its test or run has run
-and passed, so every row is open until then.
+and passed. The rows closed here rest on the whole sign-off run of the RTL at
+1d24ce2 (runs/signoff-first.rst: bench, slack, electrical and grid checks) and on the project's own
+floorplan and scan checks.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ and passed, so every row is open until then.
        descriptor when no cell departs (60 ns on the bus within the 84.9 ns
        slot).
      - bench runs startup and drops, with one port offered twice its rate
-     - open
+     - closed
    * - R2
      - With the arrival write pointer at 21 and the read pointer at 19, an
        interface reset alone clears the Gray write pointer, which changes
@@ -45,7 +47,7 @@ and passed, so every row is open until then.
        discarded and counted.
      - reset_pin and reset_soft, with the model checking that no buffer is
        held twice
-     - open
+     - closed
    * - R3
      - The macro allows no operation in the cycle before and after
        ``A_BIST_EN`` changes, and the running slot leaves no such gap. March
@@ -56,7 +58,7 @@ and passed, so every row is open until then.
        around each change of ``A_BIST_EN``, the sweep runs after the march,
        and the host loads the setup again.
      - bist, with setup and traffic after the march checked by the model
-     - open
+     - closed
    * - R4
      - A reset synchronizer clocked by ``spi_sclk`` holds the frame logic in
        reset for the first two edges of the first frame after reset, so two
@@ -66,7 +68,7 @@ and passed, so every row is open until then.
        ``spi_cs_n`` is high. The request to the core is held in a register
        that ``spi_cs_n`` does not clear.
      - reset_pin, with an SPI access in the first frame after reset
-     - open
+     - closed
    * - R5
      - At 71% load, ten connections of 0.1 Mcells/s on one port have 0 or 1
        cell queued at any time. A fair share over queued connections is then
@@ -77,7 +79,7 @@ and passed, so every row is open until then.
        arrival in the interval, each counted once through a 6-bit interval
        tag in the spare bits of ``u_act``.
      - rm_rewrite, with known rates against the model
-     - open
+     - closed
    * - R6
      - The south row held four link banks and an unturned ``u_rm``, 1,364 um
        of macros and 1,424 um with halos. That fits the core of about
@@ -88,7 +90,7 @@ and passed, so every row is open until then.
        DEF R90 would face them east, so the orientation is R270. Halos are
        10 um, and the minimum core side of 1.35 mm is stated.
      - the placed floorplan and ``scripts/check_floorplan``
-     - open
+     - closed
    * - R7
      - The input pad passes a falling ``arr_clk`` edge 0.6 ns later than a
        rising one. A departure launched on the falling edge takes that delay
@@ -99,7 +101,7 @@ and passed, so every row is open until then.
      - Data is launched on the rising edge and the inverted clock is
        forwarded, which leaves about 1.5 ns of setup and 2.6 ns of hold.
      - sign-off timing of the departure ports in func and bist
-     - open
+     - closed
    * - R8
      - The workload runs with pacing off, so a pacer that restarts at each
        service (9 slots or 81 cycles, 10.47 Mcells/s) would still pass.
@@ -107,7 +109,7 @@ and passed, so every row is open until then.
      - The pacer keeps a due time that advances by the interval, and a run
        paced at the OC-12 interval must show at least 11.30 Mcells/s.
      - paced
-     - open
+     - closed
    * - R9
      - At depth 12 the pointers count modulo 24, and the wrap from Gray
        11100 to 00000 changes three bits.
@@ -115,7 +117,7 @@ and passed, so every row is open until then.
      - Only even depths are allowed, and the pointers count through the
        middle 2 x DEPTH codes of the reflected Gray code.
      - the FIFO's Gray-code assertion and fifo_full
-     - open
+     - closed
    * - R10
      - A port with no arrivals or no active connection divides by zero. An
        underloaded port (CCR 1.0 Mcells/s, input 0.1 Mcells/s) gives an ER of
@@ -124,7 +126,7 @@ and passed, so every row is open until then.
      - Divisors are at least one, results saturate, and ER is bounded by the
        port's target rate.
      - rm_rewrite, with a port that has no arrivals and ER bounded
-     - open
+     - closed
    * - R11
      - ``sg13g2_IOPadOut30mA`` allows 2.63 pF (slow) to 9.69 pF (fast) and
        2.5 ns of transition, below the 10 pF board load of the departure bus.
@@ -133,15 +135,15 @@ and passed, so every row is open until then.
        and are held to the range of the pad's tables, which reach 30 pF.
      - ``[[timing.macro_pin]]`` in ``signoff/nelson_qm.toml`` and the
        sign-off electrical check
-     - open
+     - closed
    * - R12
      - Stitching by location can put a rising-edge flop right before a
        falling-edge one, and the pair then shifts as one bit.
      - minor
      - Falling-edge flops stand at the head of a chain or behind a lockup
        latch.
-     - the scan shift simulation, not built yet
-     - open
+     - the scan shift simulation (``make scan-shift``)
+     - closed
    * - R13
      - The standard cells' fast corner is ``fast_1p32V_m40C`` and the SRAMs'
        is ``fast_1p32V_m55C``, so a flow that looks for the cells' corner
@@ -149,14 +151,17 @@ and passed, so every row is open until then.
      - minor
      - The flow's fast corner loads the SRAMs' ``fast_1p32V_m55C`` view.
      - the flow's fast corner, and hold at the fast corner in sign-off
-     - open
+     - closed
 
 Further findings
 ----------------
 
 A second reading of the plan against the interface found F1 to F6, and each
-fix is already part of the Nelson-QM interface. Deriving the budgets of the
-plan found F7 and F8, whose fixes have not been checked yet.
+fix is part of the Nelson-QM interface. F3 was changed after the protocol
+model showed that the epoch alone lets a marker left from an earlier reset
+end the discard: arr_hold now stays high until 32 arr_clk cycles after the
+grant reset has left the bus, and the cell-memory chip drops what it has not
+begun to send. Deriving the budgets of the plan found F7 and F8.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +181,8 @@ plan found F7 and F8, whose fixes have not been checked yet.
      - serious
      - While the engine is not held, a conn write changes only bits 63:39
        (limit, pairing and paired port).
-     - reset_pin, reset_soft and regmap
-     - open
+     - drops: the limit of a live connection is raised by a read-modify-write over SPI while it drains, and every queued cell departs once, in order
+     - closed
    * - F2
      - ``rst_n`` falls in a cycle that presents a write. An asynchronous
        reset changes ``A_MEN``, ``A_WEN`` or the address before the clock
@@ -186,9 +191,8 @@ plan found F7 and F8, whose fixes have not been checked yet.
      - serious
      - The core domain reset is asserted and released on ``core_clk``
        edges.
-     - by construction, and the recovery and removal checks of sign-off
-       timing
-     - open
+     - by construction, the recovery and removal checks of sign-off timing, and reset_pin: rst_n falls at six core_clk phases in traffic and the conn and rm rows read back unchanged
+     - closed
    * - F3
      - Two resets follow each other closely. The marker that answers the
        first grant reset arrives after the second one was sent, ends its
@@ -196,9 +200,12 @@ plan found F7 and F8, whose fixes have not been checked yet.
        buffer can be held twice.
      - serious
      - The grant reset and the marker carry an epoch (1 to 15), and only a
-       marker of the current epoch ends the discard phase.
-     - reset_soft
-     - open
+       marker of the current epoch ends the discard phase. ``arr_hold``
+       stays high until 32 arr_clk cycles after the grant reset's last word,
+       and the cell-memory chip drops every arrival and marker it has not
+       begun to send within that time.
+     - reset_soft and reset_pin: 24 holds against the grant reset and a pin reset with an unsent marker; arr_hold never falls within 320 ns of a grant reset that reached the bus, and no buffer is held twice; the protocol model (model/README.rst)
+     - closed
    * - F4
      - No limit was agreed on the descriptors that the sender may begin after
        ``arr_hold``. Its own synchronizer delays its view of the pin, so
@@ -208,7 +215,7 @@ plan found F7 and F8, whose fixes have not been checked yet.
      - The sender may begin at most two descriptors after it sees
        ``arr_hold``, and ``arr_hold`` is asserted at three free entries.
      - fifo_full
-     - open
+     - closed
    * - F5
      - A port held off for 100 intervals is due 100 times over when
        ``port_ready`` rises, and sends a burst at the slot rate that overruns
@@ -217,7 +224,7 @@ plan found F7 and F8, whose fixes have not been checked yet.
      - The due time becomes max(due, now - interval) + interval, so lateness
        is carried forward by at most one interval.
      - holdoff
-     - open
+     - closed
    * - F6
      - Interval numbers in a 6-bit tag repeat. A connection idle for exactly
        one full cycle of numbers still holds the current number, and its
@@ -226,8 +233,8 @@ plan found F7 and F8, whose fixes have not been checked yet.
      - Tag 0 means not recent, the numbers run from 1 to 63, a scrub clears
        stale tags within 1,024 slots, and ``AVG_INTERVAL`` is at least 1,024
        slots.
-     - rm_rewrite
-     - open
+     - holdoff: with AVG_INTERVAL at 1,024 slots a connection's tag reads 0 after two idle intervals and it counts as active again when it returns
+     - closed
    * - F7
      - The constraints put 5 pF on ``arr_hold``, ``irq``, ``spi_miso`` and
        ``scan_out``, but ``sg13g2_IOPadOut16mA`` allows 2.10 pF at the slow
@@ -238,7 +245,7 @@ plan found F7 and F8, whose fixes have not been checked yet.
        limit their pad pins are listed as board loads, held to the pad's
        tables, which reach 15 pF.
      - the sign-off electrical check
-     - open
+     - closed
    * - F8
      - Every macro joins the grid with Metal5 straps across its Metal4
        supply pins. Turned to R270, the pins of ``u_rm`` run east to west,

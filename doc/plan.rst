@@ -467,6 +467,38 @@ is fixed.
 Both are above the 1.35 mm that the macros need. A core of 1.45 mm leaves a
 channel of 75 um on each side for the core ring inside the 1,600 um.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 1d24ce2. From then on an RTL change needs a reason
+from a report, a review or a failing test, and the outline below is fixed.
+
+The routed layout of that RTL (run record ``runs/route-first.rst``, flow of
+commit eba5ab8) holds 32,899 standard cells without fill, with 613,336 um2 of
+cell area. Its core of 1,450.08 x 1,451.52 um (2,104,840 um2) leaves
+1,177,453 um2 beside the macros (802,498 um2), their halos (62,389 um2 as
+the placement counts them at the core edges) and the keep-out (62,500 um2),
+so B = 927,387 um2 and the utilization is 52.1%, inside the 1.5-point window.
+
+For exactly 53%, S = sqrt(927,387 + 613,336 / 0.53) = sqrt(2,084,625) =
+1,443.8 um. The die stays pad-limited: 20 pads of 80 um with 2 um gaps, two
+180 um corners, 70 um bond pads and the 70 um seal ring offset on each side
+give 20 x 82 + 2 x 180 + 4 x 70 = 2,280 um.
+
+=============================== ==================== ====================
+Figure                          Layout at freeze     Outline for 53%
+=============================== ==================== ====================
+core side (um)                  1,450.08 x 1,451.52  1,443.8 x 1,443.8
+core area (um2)                 2,104,840            2,084,625
+free area (um2)                 1,177,453            1,157,238
+utilization                     52.1%                53.0%
+die side (um)                   2,280                2,280
+die area (um2)                  5,198,400            5,198,400
+=============================== ==================== ====================
+
+The die area of 5,198,400 um2 (2.28 x 2.28 mm) is the figure for the
+``die_area_um2`` goal.
+
 Regions
 ~~~~~~~
 

@@ -6,44 +6,59 @@ keeps the cells. Nelson-QM receives a six-word descriptor for every arriving cel
 linked queue per connection over 4,096 buffers, schedules departures per output port with
 OC-12 pacing, computes explicit rates for ABR connections, and sends a six-word descriptor
 for every departing cell. It is one flat chip, `nelson_qm`, with seven SRAM macros, about
-30,000 standard cells and 80 pads.
+33,000 standard cells and 80 pads.
 
-<img src="doc/layout_placed.png" width="320" alt="placed layout">
+<img src="doc/layout.png" width="320" alt="routed layout">
 
-The placed chip (commit 68b1ccc): north row `u_act` and `u_conn` with the keep-out in the
-northeast corner, south row `u_link0` to `u_link3`, `u_rm` turned in the southeast corner,
-logic in the central band.
+The routed chip: north row `u_act` and `u_conn` with the keep-out in the northeast corner,
+south row `u_link0` to `u_link3`, `u_rm` turned in the southeast corner, logic in the central
+band, 80 pads with bond pads and seal ring.
+
+The design is **not signed off**. The whole sign-off run of the frozen RTL ends in SIGNOFF
+FAIL on the layout items listed under Status; every miss stands in signoff/pending.
 
 ## Targets and results
 
-Figures are from commit 68b1ccc unless a row names another; each names its run.
+RTL frozen at commit 1d24ce2; layout from the flow of commit eba5ab8; figures from the
+whole sign-off run recorded in runs/signoff.csv (record runs/signoff-first.rst) unless a
+row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 106 MHz (9.43 ns), slow corner, 5% OCV, 3% uncertainty | +0.96 ns setup at placement (ideal clocks) | runs/place-spi-budget.rst |
-| interface clock | 100 MHz | +1.10 ns setup at placement | runs/place-spi-budget.rst |
-| departure bus | valid 3.0 ns before and 1.5 ns after `dep_clk`, 10 pF | +0.58 ns setup, +2.16 ns hold at placement, interface clocks propagated | runs/place-spi-budget.rst |
-| hold, fast corner | 50 ps uncertainty | -0.09 ns at SRAM inputs before repair (open: clock tree and repair not built) | runs/place-spi-budget.rst |
-| size | about 31,000 cells (estimate) | 25,686 synthesized, 29,587 placed with scan flops and ties, `DESC_FIFO_DEPTH` = 16 | runs/synth-count.rst, runs/place-first.rst |
-| utilization | 53% of core less macros, halos and keep-out | 49.6% at placement | runs/place-first.rst |
-| die | 80 pads, square | 2.28 mm die, core 1.450 x 1.452 mm | runs/place-floorplan.rst |
-| throughput | at least 11.7 Mcells/s (`bench_mcells_per_s`) | open: bench not yet passing | - |
-| BIST | under 40,000 cycles | 10,277 cycles in the unit test of the BIST controller; bench figure open | - |
-| IR drop | 3% per core rail | not measured (no routed layout yet) | - |
-| scan | four chains within 5% | flops swapped (5,907 of 5,907), chains not stitched | runs/place-first.rst |
+| core clock | 106 MHz (9.43 ns), slow corner, 5% OCV, 3% uncertainty | setup and hold met in func, bist, shift and capture at the slow and fast corners (slack 84 of 84) | runs/signoff-first.rst |
+| worst setup, routed | no negative slack | +0.70 ns (shift and capture), +0.89 ns (func) | runs/route-first.rst |
+| worst hold, routed | 50 ps uncertainty, fast corner | +0.057 ns | runs/route-first.rst |
+| departure bus | valid 3.0 ns before and 1.5 ns after `dep_clk`, 10 pF | met in the port budgets of the slack and clocks checks | runs/signoff-first.rst |
+| throughput | at least 11.7 Mcells/s | 11.783 Mcells/s (workload run) | runs/signoff-first.rst |
+| paced throughput | at least 11.30 Mcells/s | 11.309 Mcells/s (paced run) | runs/signoff-first.rst |
+| BIST | under 40,000 cycles | 10,277 cycles | runs/signoff-first.rst |
+| size | about 31,000 cells (estimate) | 25,795 synthesized; 32,899 routed without fill, `DESC_FIFO_DEPTH` = 16 | runs/synth-count.rst, runs/route-first.rst |
+| utilization | 53% of core less macros, halos and keep-out, within 1.5 points | 52.1% routed | runs/route-first.rst |
+| die | square, 80 pads | 2.28 x 2.28 mm (5,198,400 um2), core 1.450 x 1.452 mm | doc/plan.rst, Outline at RTL freeze |
+| scan | four chains within 5% | 1,479 / 1,480 / 1,480 / 1,480 flops, shift simulation passes | runs/scan-checks.rst |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | runs/signoff-first.rst |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 (CI run of commit 022fea1) | CI |
+| IR drop | 3% per core rail | see runs/signoff-first.rst | runs/signoff-first.rst |
 
 ## Status
 
-Closed: the interface specification and plan, the full-size RTL of every unit with all seven
-macros and the 80-pad ring, synthesis at 106 MHz, equivalence of the synthesized and placed
-netlists with the RTL, constraints for the `func`, `bist`, `shift` and `capture` modes (the
-early sign-off run passes its `sdc`, `constrained` and `exceptions` checks on the placed
-DEF), the floorplan with pads, macros, keep-out and power grid, placement with scan flops,
-and the floorplan check.
+Closed: the specification (doc/interface.rst, doc/plan.rst) and its review table
+(doc/design_review.rst, all of R1 to R13 and F1 to F7 covered by passing tests); the RTL
+of every unit at full size with all seven macros and the 80-pad ring, frozen at 1d24ce2;
+the testbench (twelve runs, all passing, with coverage and mutants over their bars); the
+protocol models (model/README.rst); synthesis, equivalence of every netlist with the RTL;
+constraints for the four modes; floorplan, power grid, scan stitching, clock trees,
+routing and a GDS with seal ring and fill; sign-off's timing, clocks, electrical,
+crossings, structure, equivalence, gate simulation, power, grid, antenna and placement
+checks; the project's own reset, scan shift and floorplan checks.
 
-Open: the testbench does not pass yet on the RTL (tb/pending lists the runs), mutants and
-coverage are not in CI, scan stitching, clock trees, routing, GDS and the full sign-off run
-have not been done, and the design is not signed off.
+Open, each in signoff/pending with its figure:
+
+- routing: a VDD to VSS short and 55 via spacing markers where the north and south pad
+  supply straps meet the core grid; every signal port has two pins (the pad pin and its
+  bond pad); the 62 ports lie on TopMetal2 at the bond pads, above the Metal5 signal limit.
+- lvs: the same VDD to VSS short.
+- drc: see signoff/pending (metal density windows in the logic band among them).
 
 ## Building and testing
 
@@ -51,24 +66,29 @@ The test command, run by CI, is:
 
     make ci
 
-It runs the testbench under the sign-off command (`lock`, `design`, `bench`), the flow
-through placement with the placement checks and their deliberately broken cases, the
-equivalence check of the globally placed netlist, the early sign-off run on the placed DEF,
-and the floorplan check. Other targets: `make synth`, `make place`, `make place-timing`,
-`make picture`, `make eqcheck NETLIST=... [SCAN=1]`, `make model` (protocol models, outside
-CI). `build/` may be a link to a cache folder; every result is rebuilt from committed files.
+It checks that the tools are present, runs the testbench, its coverage and its mutants
+under the sign-off command, then the flow through placement with the placement checks and
+their deliberately broken cases, the equivalence check of the globally placed netlist, the
+early sign-off run on the placed DEF, the floorplan check, the four-state reset check and
+the scan shift simulation, each with its broken case. It takes about 12 minutes.
 
-Required tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs
-the design off), the synthesis, layout, simulation and equivalence tools named in
+Other targets: `make synth`, `make place`, `make gds` (to a GDS with seal ring and fill),
+`make final-def`, `make stage-timing STAGE=...`, `make eqcheck NETLIST=... [SCAN=1]`,
+`make check-floorplan-routed`, `make model` (the protocol models, outside CI). The whole
+sign-off run is `signoff run signoff/nelson_qm.toml` after `make gds final-def`.
+`build/` may be a link to a cache folder; every result is rebuilt from committed files.
+
+Required tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
+signs the design off), the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Verilator, KLayout, rumur (for `make model`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `nelson_qm` is the chip top |
-| tb/ | top-level testbench and reference model, tb/pending |
+| tb/ | top-level testbench and reference model |
 | constraints/ | SDC by mode |
 | flow/ | layout configuration and hook scripts |
 | scripts/ | the project's own checks |
@@ -76,5 +96,5 @@ Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | model/ | Murphi models of the grant protocol and the slot pipeline |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | plan.rst (specification, floorplan, clocking), interface.rst (pins, buses, registers, resets), design_review.rst |
-| runs/ | runs.csv and a record of each run that decided something |
+| runs/ | runs.csv, signoff.csv and a record of each run that decided something |
 | tests/cases/ | test inputs written for the project |
