@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: ci bench-check FORCE floorplan grid global-place place cts global-route route final final-def gds stage-timing route-picture placed-def placed-netlist ci-netlist early place-timing picture \
+.PHONY: ci bench-check signoff FORCE floorplan grid global-place place cts global-route route final final-def gds stage-timing route-picture placed-def placed-netlist ci-netlist early place-timing picture \
 	ci-place ci-place-broken check-floorplan check-floorplan-broken clean-flow
 
 include tools/synth.mk
@@ -340,3 +340,16 @@ scan-shift-broken: $(SCAN_NETLIST)
 check-floorplan-routed: $(FLOW_RESULTS)/5_route.odb
 	CHECK_DEF=$(FLOW_RESULTS)/5_route.def CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log
+
+# whole sign-off
+# Rebuilds the layout to GDS from committed files, runs the sign-off command on it and then the project's own checks:
+# the four-state reset check, the scan shift simulation through every chain and the routed floorplan check. The target
+# fails unless the verdict is SIGNOFF PASS and every own check passes.
+signoff: gds final-def
+	mkdir -p build/signoff
+	signoff run signoff/nelson_qm.toml -j 10 --out build/signoff/nelson_qm > build/signoff/nelson_qm.log 2>&1 || true
+	tail -2 build/signoff/nelson_qm.log
+	$(MAKE) --no-print-directory reset-xcheck RESET_NETLISTS="$(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v"
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory check-floorplan-routed
+	grep -q "^SIGNOFF PASS" build/signoff/nelson_qm.log
