@@ -37,8 +37,9 @@ row names another run.
 | die | square, 80 pads | 2.28 x 2.28 mm (5,198,400 um2), core 1.450 x 1.452 mm | doc/plan.rst, Outline at RTL freeze |
 | scan | four chains within 5% | 1,479 / 1,480 / 1,480 / 1,480 flops, shift simulation passes | runs/scan-checks.rst |
 | coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | runs/signoff-first.rst |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 (CI run of commit 022fea1) | CI |
-| IR drop | 3% per core rail | see runs/signoff-first.rst | runs/signoff-first.rst |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | runs/signoff-first.rst |
+| IR drop | 3% per core rail | 0.18% on VDD, 0.18% on VSS, fed at the pads | runs/signoff-first.rst |
+| power | (figure only) | 54.6 mW on the workload run, typical corner | runs/signoff.csv |
 
 ## Status
 
@@ -58,7 +59,8 @@ Open, each in signoff/pending with its figure:
   supply straps meet the core grid; every signal port has two pins (the pad pin and its
   bond pad); the 62 ports lie on TopMetal2 at the bond pads, above the Metal5 signal limit.
 - lvs: the same VDD to VSS short.
-- drc: see signoff/pending (metal density windows in the logic band among them).
+- drc: Metal2 to Metal5 density under 25% in 3 to 6 windows of 800 um each in the logic
+  band, and 55 TopVia2 markers where a pad strap overlaps a via array of the core grid.
 
 ## Building and testing
 
