@@ -61,6 +61,9 @@ Open, each in signoff/pending with its figure:
 - lvs: the same VDD to VSS short.
 - drc: Metal2 to Metal5 density under 25% in 3 to 6 windows of 800 um each in the logic
   band, and 55 TopVia2 markers where a pad strap overlaps a via array of the core grid.
+- the project's reset check on the routed netlist: `scan_out[3]` stays unknown after
+  reset, because scan chain 3 ends on a flop without a reset (the RTL and the synthesized
+  netlist pass; the scan shift simulation and the routed floorplan check pass).
 
 ## Building and testing
 
