@@ -23,7 +23,7 @@ SYNTH_LIBS := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	$(SYNTH_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach size,1024x16 1024x32 1024x64,$(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: synth eqcheck synth-inputs-changed
+.PHONY: synth equivalence synth-inputs-changed
 
 synth: $(SYNTH_NETLIST)
 
@@ -50,11 +50,11 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt &: $(SYNTH_DIR)/inputs.sha256
 # reaches the scan flops behind its pad.
 NETLIST ?= $(SYNTH_NETLIST)
 SCAN ?= 0
-EQ_DIR ?= build/eqcheck/$(basename $(notdir $(NETLIST)))$(if $(filter 1,$(SCAN)),_scan)
+EQ_DIR ?= build/equivalence/$(basename $(notdir $(NETLIST)))$(if $(filter 1,$(SCAN)),_scan)
 EQ_WALL ?= 3600
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I ,$(SYNTH_INCLUDE)) \
