@@ -285,7 +285,7 @@ bench-check:
 	signoff run signoff/nelson_qm.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/nelson_qm.bench
 
 ci: tools-present bench-check ci-place ci-place-broken
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken
 	@echo "ci: all steps passed"

@@ -38,7 +38,7 @@ Chain   Flops    Clock trees, in shift order
 Two lockup latches join the trees in chain 0. No chain ends on a
 synchronizer's first stage, and ``build/flow/scan_chains.txt`` lists the order.
 The placed and the routed netlists were both proved equal to the RTL with
-``scan_en`` held low (``make eqcheck NETLIST=... SCAN=1``)::
+``scan_en`` held low (``make equivalence NETLIST=... SCAN=1``)::
 
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 

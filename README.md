@@ -78,7 +78,7 @@ early sign-off run on the placed DEF, the floorplan check, the four-state reset 
 the scan shift simulation, each with its broken case. It takes about 12 minutes.
 
 Other targets: `make synth`, `make place`, `make gds` (to a GDS with seal ring and fill),
-`make final-def`, `make stage-timing STAGE=...`, `make eqcheck NETLIST=... [SCAN=1]`,
+`make final-def`, `make stage-timing STAGE=...`, `make equivalence NETLIST=... [SCAN=1]`,
 `make check-floorplan-routed`, `make model` (the protocol models, outside CI). The whole
 sign-off run is `signoff run signoff/nelson_qm.toml` after `make gds final-def`.
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
