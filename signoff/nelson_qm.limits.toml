@@ -89,3 +89,8 @@ min = 11.7
 [[goal]]
 figure = "bench_bist_cycles"
 max = 39999
+
+# square outline fixed at RTL freeze: pad-limited 2,280 um side, core sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5198400
