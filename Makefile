@@ -10,7 +10,7 @@ include tools/layout.mk
 include tools/present.mk
 include tools/sim.mk
 
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/nelson_qm/base
 FLOW_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/nelson_qm/base
 STAMPS := $(FLOW_DIR)/stamps
@@ -56,7 +56,7 @@ $(STAMPS)/macros.sha256: $(STAMPS)/floorplan.sha256 FORCE
 	$(call write_stamp,$< flow/macro_place.tcl flow/rows.tcl)
 
 $(STAMPS)/grid.sha256: $(STAMPS)/macros.sha256 FORCE
-	$(call write_stamp,$< flow/pdn.tcl flow/pad_straps.tcl)
+	$(call write_stamp,$< flow/pdn.tcl flow/pad_straps.tcl flow/rail_straps.tcl)
 
 $(STAMPS)/global_place.sha256: $(STAMPS)/grid.sha256 FORCE
 	$(call write_stamp,$< flow/scan_stitch.tcl)
@@ -195,6 +195,17 @@ stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
 	  echo "$(STAGE) $$mode $$corner:" $$(grep -E "^(worst slack|tns)" $$report); \
 	done; done
 
+# clock trees of a saved stage, one corner and one mode a session
+.PHONY: clock-report
+clock-report: $(FLOW_RESULTS)/$(STAGE).odb
+	for corner in slow fast; do for mode in func bist shift capture; do \
+	  libs=$$([ $$corner = slow ] && echo "$(LAYOUT_LIBS)" || echo "$(LAYOUT_FAST_LIBS)"); \
+	  report=$(FLOW_DIR)/clock_$(STAGE)_$${mode}_$$corner.rpt; \
+	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(STAGE_PARASITICS) MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" $(LAYOUT_SCRIPT) flow/clock_report.tcl > $$report 2>&1 || { tail -5 $$report; exit 1; }; \
+	  echo "$(STAGE) $$mode $$corner:"; grep -E "^clock |^  (registers|SRAM)|^Clock +[0-9]" $$report; \
+	done; done
+
 picture: $(FLOW_DIR)/layout_placed.png
 # Cells under a pixel are not drawn, so the picture is drawn large and shrunk.
 $(FLOW_DIR)/layout_placed.png: $(FLOW_RESULTS)/3_place.odb
@@ -248,7 +259,7 @@ check-floorplan-broken: $(FLOW_RESULTS)/3_place.odb
 	done
 
 .PHONY: model
-MODEL_DIR := /var/cache/nelson_qm/f2/model
+MODEL_DIR := build/model
 model:
 	mkdir -p $(MODEL_DIR)
 	for variant in without_drop:CHIP_DROPS_UNSENT without_gating:ARR_HOLD_GATES late_allowance:ALLOWANCE_IN_HOLD; do \
@@ -287,13 +298,13 @@ bench-check:
 ci: tools-present bench-check ci-place ci-place-broken
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
-	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken
 	@echo "ci: all steps passed"
 
 # reset and scan checks
 # The reset check runs the RTL and the synthesized netlist from X in four states, and the scan check shifts a pattern
 # through every chain of the stitched netlist. Each broken case must fail on the fault that it plants.
-.PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken check-floorplan-routed
+.PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken check-floorplan-routed
 CHECK_DIR ?= build/checks
 RESET_NETLISTS ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(FLOW_DIR)/nelson_qm.placed.v
@@ -335,6 +346,25 @@ scan-shift-broken: $(SCAN_NETLIST)
 	  "after 50 flops has 0 scan loads" "chain 3: the link into .* is inverted" "differ by more than 5%"; do \
 	  grep -qE "$$fault" $(CHECK_DIR)/scan/broken.out || { echo "missed: $$fault"; exit 1; }; \
 	done
+
+# RM rewrite latency
+# A monitor bound into the bench counts core cycles from the scheduler's pick to the departure FIFO push of every
+# backward RM cell, in every bench run. It reaches inside the design, so it stays out of the sign-off bench.
+rm-latency:
+	python3 scripts/rm_latency.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/rm_latency --name rtl
+
+# The patch puts one more register stage in front of the departure FIFO, and the rm_rewrite run must then fail on the
+# latency alone, with the bench's own checks passing.
+rm-latency-broken:
+	mkdir -p $(CHECK_DIR)/rm_latency_broken
+	if python3 scripts/rm_latency.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/rm_latency_broken --name broken \
+	  --patch tests/cases/rm_latency_broken.patch --runs rm_rewrite 2>&1 | tee $(CHECK_DIR)/rm_latency_broken/broken.out; then \
+	  echo "rm_latency passed an RTL with a late backward RM push"; exit 1; fi
+	for fault in "entered the departure FIFO 9 core cycles after its pick, limit 8" "worst pick to push 9 core cycles" \
+	  "rm_latency broken: FAIL in rm_rewrite"; do \
+	  grep -qF "$$fault" $(CHECK_DIR)/rm_latency_broken/broken.out || { echo "missed: $$fault"; exit 1; }; \
+	done
+	grep -qx "BENCH PASS" $(CHECK_DIR)/rm_latency_broken/broken_rm_rewrite.log || { echo "the bench failed on more than the latency"; exit 1; }
 
 # A routed design must also hold utilization within the plan's window.
 check-floorplan-routed: $(FLOW_RESULTS)/5_route.odb
