@@ -550,6 +550,18 @@ vertical TopMetal1 straps with stacked vias down to Metal4. Signals route on
 Metal1 to Metal5 only, and the Metal5 strap pitch must leave tracks for the
 signals that cross the macros.
 
+In the rows, the rails alternate between VDD and VSS every 3.78 um, and each
+TopMetal1 stripe reaches the rails of its net through via stacks that pass
+Metal5. A Metal5 strap laid across the rows would cut the stacks of every rail
+of the other net beneath it, so the core's Metal5 straps lie along the rails
+instead, each over a rail of its own net, where it merges with that rail's
+stacks and needs no via of its own. They take the macro grid's width and pitch:
+2.2 um wide, one VDD and one VSS strap every eight rows (30.24 um), three rows
+apart. They cover 2 x 2.2 / 30.24 = 14.6% of Metal5 in the rows, which is more
+than half of the 25% that the kit's density rule asks of every 800 um window,
+and a strap with its spacing takes about 6 of the 72 horizontal Metal5 tracks
+of a pitch, so 17% of them.
+
 The static IR drop must stay within 3% on each of VDD and VSS, which is
 36 mV at the 1.2 V typical supply. The chip is signed off flat, so the whole
 3% belongs to this level.

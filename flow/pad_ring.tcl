@@ -90,9 +90,50 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 
-# bond pads outside the pad cells, chip ports on them
+# bond pads outside the pad cells
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 [expr {-$bond_pad_size}]]
-place_io_terminals u_pad_*/pad
+
+# one terminal a signal port
+# The bond pads get terminals of their own on TopMetal2, which gives each port two
+# pins. Signal routing ends on Metal5, so every signal port keeps a single pin, on
+# the Metal5 shape of its pad cell's pad pin. The bond pad and the rest of the pin
+# stack are kit cells and stay connected by abutment.
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] != "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set pad_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin == ""} {
+    utl::error FLW 903 "port [$bterm getName] has no pad cell"
+  }
+  set transform [[$pad_pin getInst] getTransform]
+  set shapes 0
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] != $port_layer} {
+        continue
+      }
+      set rect [$box getBox]
+      $transform apply $rect
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $port_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      $bpin setPlacementStatus FIRM
+      incr shapes
+    }
+  }
+  if {$shapes != 1} {
+    utl::error FLW 904 "port [$bterm getName] has $shapes Metal5 pad pin shapes, not one"
+  }
+}
 
 remove_io_rows
 global_connect
