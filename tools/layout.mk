@@ -12,6 +12,7 @@ LAYOUT_SCRIPT = $(LAYOUT_TOOL) -no_init -threads $(LAYOUT_THREADS) -exit
 
 LAYOUT_TOOL_VERSION = $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1)
 
-# The ports' bond pads only abut the pad cells' pins, which extraction takes for
-# opens on 62 nets outside the core, so it is told to keep its result.
-LAYOUT_EXTRACT_OPTIONS = -for_timing -allow_connection_faults
+LAYOUT_EXTRACT_OPTIONS = -for_timing
+
+# The set and reset arcs, which timing leaves out, would go into SDF without a value.
+LAYOUT_SDF_OPTIONS = -compute_unused_arcs
