@@ -304,7 +304,8 @@ ci: tools-present bench-check ci-place ci-place-broken
 # reset and scan checks
 # The reset check runs the RTL and the synthesized netlist from X in four states, and the scan check shifts a pattern
 # through every chain of the stitched netlist. Each broken case must fail on the fault that it plants.
-.PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken check-floorplan-routed
+.PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken scan-shift-timed scan-shift-timed-broken \
+	rm-latency rm-latency-broken check-floorplan-routed
 CHECK_DIR ?= build/checks
 RESET_NETLISTS ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(FLOW_DIR)/nelson_qm.placed.v
@@ -365,6 +366,43 @@ rm-latency-broken:
 	  grep -qF "$$fault" $(CHECK_DIR)/rm_latency_broken/broken.out || { echo "missed: $$fault"; exit 1; }; \
 	done
 	grep -qx "BENCH PASS" $(CHECK_DIR)/rm_latency_broken/broken_rm_rewrite.log || { echo "the bench failed on more than the latency"; exit 1; }
+
+# timed shift
+# SDF is written from the routed database one corner a session. The slow corner's file runs with its late delays and
+# the fast corner's with its early ones, and each run fails on a timing check violation as on a wrong bit.
+TIMED_DB ?= $(FLOW_RESULTS)/6_final.odb
+TIMED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+TIMED_DIR = $(CHECK_DIR)/timed
+
+$(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf: $(TIMED_DIR)/%.sdf: $(TIMED_DB) flow/write_sdf.tcl constraints/environment.sdc
+	mkdir -p $(@D)
+	DB_IN=$(TIMED_DB) CORNER_LIBS="$(if $(filter fast,$*),$(LAYOUT_FAST_LIBS),$(LAYOUT_LIBS))" \
+	  EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" SDF_OPTIONS="$(LAYOUT_SDF_OPTIONS)" \
+	  ENVIRONMENT_SDC=constraints/environment.sdc SDF_OUT=$@ \
+	  $(LAYOUT_SCRIPT) flow/write_sdf.tcl > $(TIMED_DIR)/$*_sdf.log 2>&1 || { tail -5 $(TIMED_DIR)/$*_sdf.log; exit 1; }
+
+scan-shift-timed: $(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf $(TIMED_NETLIST)
+	status=0; \
+	for corner in slow:max fast:min; do \
+	  python3 scripts/scan_shift.py --simulator $(SIMULATOR) --work $(TIMED_DIR) --name $${corner%:*} \
+	    --netlist $(TIMED_NETLIST) --chains $(SCAN_CHAINS) --sdf $(TIMED_DIR)/$${corner%:*}.sdf \
+	    --sdf-delay $${corner#*:} || status=1; \
+	done; \
+	exit $$status
+
+# At the fast corner the faults delay the link into position 200 of chain 1 by one and a half shift periods, which
+# no bit outlasts, and give position 300 of chain 2 a 5 ns hold limit on its scan input. Chains 0 and 3 must still
+# shift.
+scan-shift-timed-broken: $(TIMED_DIR)/fast.sdf $(TIMED_NETLIST)
+	if python3 scripts/scan_shift.py --simulator $(SIMULATOR) --work $(TIMED_DIR) --name broken \
+	  --netlist $(TIMED_NETLIST) --chains $(SCAN_CHAINS) --sdf $(TIMED_DIR)/fast.sdf --sdf-delay min \
+	  --faults tests/cases/scan_shift_timed_broken.txt 2>&1 | tee $(TIMED_DIR)/broken.out; then \
+	  echo "scan_shift passed a netlist with broken chain timing"; exit 1; fi
+	for fault in "chain 1: [0-9]+ flops, [0-9]+ of [0-9]+ bits wrong" "chain 2: [0-9]+ flops, [0-9]+ of [0-9]+ bits wrong" \
+	  "chain 0: [0-9]+ flops, [0-9]+ shift cycles deep" "chain 3: [0-9]+ flops, [0-9]+ shift cycles deep" \
+	  "violation: [a-z]*hold at .* on .*/" "timing check violations during the shift"; do \
+	  grep -qE "$$fault" $(TIMED_DIR)/broken.out || { echo "missed: $$fault"; exit 1; }; \
+	done
 
 # A routed design must also hold utilization within the plan's window.
 check-floorplan-routed: $(FLOW_RESULTS)/5_route.odb

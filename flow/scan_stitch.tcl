@@ -70,6 +70,45 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
+# nets that the chip reset reaches through logic
+set reset_pad [$block findInst u_pad_rst_n]
+if {$reset_pad == "NULL"} {
+  utl::error FLW 953 "no reset pad u_pad_rst_n"
+}
+set reset_nets [dict create]
+set pending [list [[$reset_pad findITerm p2c] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {$net == "NULL" || [dict exists $reset_nets [$net getId]]} {
+    continue
+  }
+  dict set reset_nets [$net getId] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master getType] != "CORE"
+        || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
+proc reset_cleared {inst reset_nets} {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL" && [dict exists $reset_nets [[$iterm getNet] getId]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # scan flops by clock root and edge
 set flops {}
 foreach inst [$block getInsts] {
@@ -81,7 +120,7 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set first_stage [regexp {/stage1(\[[0-9]+\])?\$} [plain_name $inst]]
-  lappend flops [list $inst $root $edge $x $y $first_stage]
+  lappend flops [list $inst $root $edge $x $y $first_stage [reset_cleared $inst $reset_nets]]
 }
 set flop_total [llength $flops]
 if {$flop_total < $chain_count} {
@@ -123,28 +162,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start $end
 }
 
-# A chain must not end on a synchronizer's first stage, so such a flop is swapped
-# with the nearest earlier flop of the same clock.
-set swapped_chains {}
+# chain tails
+# scan_out follows the last flop of its chain in mission mode too, so that flop must be
+# one that the reset clears, or the pad stays unknown after reset. Nor may it be a
+# synchronizer's first stage. Where the tail breaks either rule, the nearest earlier flop
+# of the same clock and edge that keeps both moves to the end of the chain.
+set moved_chains {}
+set tails_moved 0
 foreach members $chains {
   set last [expr {[llength $members] - 1}]
-  if {[lindex $members $last 5]} {
-    set tail [lindex $members $last]
+  set tail [lindex $members $last]
+  if {[lindex $tail 5] || ![lindex $tail 6]} {
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
       set candidate [lindex $members $index]
-      if {![lindex $candidate 5] && [lindex $candidate 1] == [lindex $tail 1] && [lindex $candidate 2] == [lindex $tail 2]} {
+      if {![lindex $candidate 5] && [lindex $candidate 6]
+          && [lindex $candidate 1] == [lindex $tail 1] && [lindex $candidate 2] == [lindex $tail 2]} {
         break
       }
     }
     if {$index < 0} {
-      utl::error FLW 945 "no flop to end a chain in place of [plain_name [lindex $tail 0]]"
+      utl::error FLW 945 "no flop with a reset to end a chain in place of [plain_name [lindex $tail 0]]"
     }
-    lset members $last $candidate
-    lset members $index $tail
+    set members [lreplace $members $index $index]
+    lappend members $candidate
+    incr tails_moved
   }
-  lappend swapped_chains $members
+  lappend moved_chains $members
 }
-set chains $swapped_chains
+set chains $moved_chains
 
 # falling-edge flops only at the head of a chain
 foreach members $chains {
@@ -248,7 +293,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 949 "chain $chain traces to $count flops and does not end at scan_out\[$chain\]"
   }
 }
-utl::info FLW 950 "$flop_total scan flops in $chain_count chains, $lockups lockup latches"
+utl::info FLW 950 "$flop_total scan flops in $chain_count chains, $lockups lockup latches, $tails_moved tails moved"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  utl::info FLW 954 "chain $chain ends on [plain_name [lindex $chains $chain end 0]]"
+}
 
 # scan_en tree
 # Each level groups up to 8 loads that lie next to each other in column order

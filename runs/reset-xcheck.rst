@@ -39,7 +39,8 @@ chain 0 ends on ``u_engine/arrival_rates[24]``, which loads unwritten FIFO data 
   X: scan_out[3] unknown in 53204 samples, first at 100.2 ns (reset)
 
 Either the scan outputs must be gated with ``scan_en`` or ``test_mode`` ahead of their pads, or each chain must end on
-a register whose reset value holds until traffic writes it. This is open, with the stitch.
+a register whose reset value holds until traffic writes it. The stitch now ends every chain on a flop that the reset
+clears, and the placed and routed netlists pass (record Scan chain ends after reset).
 
 The broken case (``make reset-xcheck-broken``) applies ``tests/cases/reset_xcheck_broken.patch`` to a copy of the RTL.
 It takes the reset off the engine's ``epoch`` register, and the run names the four epoch bits of the grant reset

@@ -13,6 +13,11 @@ CHAINS = 4
 SPREAD = 0.05
 SRAM_SIZES = ["1024x16", "1024x32", "1024x64"]
 
+SCOPE = f"{TOP}.dut"
+# The bench's first rising edge of core_clk comes 40 ns in. Every input leaves X at time 0 together with the clock
+# pin, so timing checks before that edge are start-up events, not shift faults.
+FIRST_EDGE_NS = 40.0
+
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
@@ -70,6 +75,7 @@ def read_netlist(text):
 def plant_faults(text, instances, chains, fault_path):
     edits = {}
     inverters = []
+    timing_faults = []
     for number, line in enumerate(fault_path.read_text().splitlines(), 1):
         fields = line.split("#")[0].split()
         if not fields:
@@ -82,6 +88,8 @@ def plant_faults(text, instances, chains, fault_path):
                 edits[second] = instances[first][1]["SCD"]
             elif fields[0] == "cut" and len(fields) == 3:
                 edits[chains[int(fields[1])][int(fields[2])][0]] = ""
+            elif fields[0] in ("delay", "hold") and len(fields) == 4:
+                timing_faults.append((fields[0], chains[int(fields[1])][int(fields[2])][0], float(fields[3])))
             elif fields[0] == "invert" and len(fields) == 3:
                 name = chains[int(fields[1])][int(fields[2])][0]
                 inverted = f"broken_inverted_{len(inverters)}"
@@ -98,7 +106,56 @@ def plant_faults(text, instances, chains, fault_path):
         statement = re.sub(r"\.SCD\(\s*(\\\S+|[^()\s]*)\s*\)", lambda match: f".SCD({edits[name]} )", text[start:end])
         text = text[:start] + statement + text[end:]
     end = text.rindex("endmodule")
-    return text[:end] + "".join(inverters) + text[end:]
+    return text[:end] + "".join(inverters) + text[end:], timing_faults
+
+
+def sdf_name(text):
+    return re.sub(r"\\(.)", r"\1", text)
+
+
+def sdf_pin(text):
+    # the pin follows the last divider that no backslash escapes
+    match = re.match(r"^(.*[^\\])/([^/]+)$", text)
+    return (sdf_name(match.group(1)), match.group(2)) if match else (None, text)
+
+
+# Entries that the simulator cannot apply are those on instances that the netlist leaves out (bond pads and
+# antenna diodes). Their number must equal the simulator's count of entries not applied.
+def sdf_entries_outside(sdf_text, instances):
+    outside = 0
+    for line in sdf_text.splitlines():
+        fields = line.split()
+        if len(fields) > 2 and fields[0] == "(INTERCONNECT":
+            if any(inst is not None and inst not in instances for inst, _ in map(sdf_pin, fields[1:3])):
+                outside += 1
+    return outside
+
+
+# A delay fault sets the wire delay into a flop's scan input, and a hold fault the flop's hold limit on it, in a
+# copy of the SDF.
+def plant_sdf_faults(sdf_text, faults):
+    lines = sdf_text.splitlines(keepends=True)
+    targets = {(name, kind): value for kind, name, value in faults}
+    planted = set()
+    instance = None
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) > 1 and fields[0] == "(INSTANCE":
+            instance = sdf_name(fields[1].rstrip(")"))
+        elif len(fields) > 2 and fields[0] == "(INTERCONNECT":
+            name, pin = sdf_pin(fields[2])
+            if pin == "SCD" and (name, "delay") in targets:
+                value = targets[(name, "delay")]
+                lines[index] = f"    (INTERCONNECT {fields[1]} {fields[2]} ({value}::{value}) ({value}::{value}))\n"
+                planted.add((name, "delay"))
+        elif len(fields) > 3 and fields[0] == "(HOLD" and fields[2] == "SCD)" and (instance, "hold") in targets:
+            value = targets[(instance, "hold")]
+            lines[index] = f"    (HOLD {fields[1]} SCD) {fields[3]} {fields[4]} ({value}::{value}))\n"
+            planted.add((instance, "hold"))
+    missed = set(targets) - planted
+    if missed:
+        raise SystemExit(f"scan_shift: no SDF entry for the faults on {sorted(missed)}")
+    return "".join(lines)
 
 
 def trace_chains(instances):
@@ -166,6 +223,42 @@ def trace_chains(instances):
     return traced, problems
 
 
+def timing_problems(lines, timing_report, entries_outside):
+    problems = []
+    summary = next((line for line in lines if line.startswith("sdf annotation:")), None)
+    if summary is None:
+        return ["the simulator gave no SDF annotation summary"]
+    print("  " + summary)
+    counts = dict((key, int(value)) for key, value in
+                  re.findall(r"(not found|wrong cell|entries not applied|unparsed) (\d+)", summary))
+    if len(counts) != 4:
+        problems.append(f"unread SDF annotation summary '{summary}'")
+    elif counts["not found"] or counts["wrong cell"] or counts["unparsed"]:
+        problems.append(f"the SDF does not fit the netlist: {summary}")
+    elif counts["entries not applied"] != entries_outside:
+        problems.append(f"{counts['entries not applied']} SDF entries not applied, {entries_outside} of them on "
+                        "instances outside the netlist")
+
+    if not timing_report.is_file():
+        return problems + ["no timing check report"]
+    early = []
+    late = []
+    for number, line in enumerate(timing_report.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            violation = (float(fields[0]), fields[1], fields[2])
+        except (ValueError, IndexError):
+            problems.append(f"{timing_report.name}:{number}: unread line '{line}'")
+            continue
+        (early if violation[0] < FIRST_EDGE_NS else late).append(violation)
+    print(f"  timing checks: {len(late)} violations from the first shift edge on, {len(early)} at start-up")
+    for time, instance, check in late[:5]:
+        print(f"  violation: {check} at {time:.3f} ns on {instance}")
+    if late:
+        problems.append(f"{len(late)} timing check violations during the shift, first at {late[0][0]:.3f} ns")
+    return problems
+
+
 def spread_problem(lengths, source):
     longest = max(lengths)
     shortest = min(lengths)
@@ -182,10 +275,13 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
     parser.add_argument("--faults", type=Path)
+    parser.add_argument("--sdf", type=Path)
+    parser.add_argument("--sdf-delay", choices=["min", "max"], default="max")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    for path in [args.netlist, args.chains, BENCH] + kit_models() + ([args.faults] if args.faults else []):
+    optional = [path for path in (args.faults, args.sdf) if path]
+    for path in [args.netlist, args.chains, BENCH] + kit_models() + optional:
         if not path.is_file():
             print(f"scan_shift {args.name}: FAIL, missing {path}")
             return 1
@@ -217,11 +313,24 @@ def main():
     absent = [name for chain in chains.values() for name, _, _ in chain if name not in instances]
     if absent:
         failures.append(f"{len(absent)} listed flops are not in the netlist, first {absent[0]}")
+    timing_faults = []
     if args.faults:
         netlist = args.work / f"{args.name}.v"
-        text = plant_faults(text, instances, chains, args.faults)
+        text, timing_faults = plant_faults(text, instances, chains, args.faults)
         netlist.write_text(text)
         instances = read_netlist(text)
+    if timing_faults and not args.sdf:
+        failures.append("delay and hold faults need an SDF file")
+
+    # delays, with the planted timing faults in a copy
+    sdf = args.sdf
+    entries_outside = 0
+    if sdf:
+        sdf_text = sdf.read_text()
+        entries_outside = sdf_entries_outside(sdf_text, instances)
+        if timing_faults:
+            sdf = args.work / f"{args.name}.sdf"
+            sdf.write_text(plant_sdf_faults(sdf_text, timing_faults))
 
     # chains as wired
     traced, problems = trace_chains(instances)
@@ -244,7 +353,13 @@ def main():
     plusargs = [f"+length{chain}={lengths[chain]}" for chain in range(CHAINS)]
     plusargs += [f"+falling_head{chain}={falling_head[chain]}" for chain in range(CHAINS)]
     log = args.work / f"{args.name}.log"
-    command = args.simulator.split() + ["--netlist", str(file_list), TOP] + plusargs
+    timing_report = args.work / f"{args.name}.timing.tsv"
+    if sdf:
+        command = args.simulator.split() + ["--sdf", str(sdf.resolve()), "--sdf-scope", SCOPE, "--sdf-delay",
+                                            args.sdf_delay, "--timing-report", str(timing_report)]
+    else:
+        command = args.simulator.split() + ["--netlist"]
+    command += [str(file_list), TOP] + plusargs
     try:
         with log.open("w") as stream:
             status = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT,
@@ -261,6 +376,8 @@ def main():
             print("  " + line)
     if status is not None and (status != 0 or "SCAN SHIFT PASS" not in lines):
         failures.append(f"the shift simulation failed (exit {status}, log {log})")
+    if sdf and status is not None:
+        failures += timing_problems(lines, timing_report, entries_outside)
 
     for failure in failures:
         print(f"FAIL: {failure}")
