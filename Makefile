@@ -196,14 +196,16 @@ stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
 	done; done
 
 # clock trees of a saved stage, one corner and one mode a session
+# A globally routed stage has no wires to extract, so its guides give the estimate.
 .PHONY: clock-report
+CLOCK_PARASITICS = $(if $(filter 5_1_%,$(STAGE)),global_routing,$(STAGE_PARASITICS))
 clock-report: $(FLOW_RESULTS)/$(STAGE).odb
 	for corner in slow fast; do for mode in func bist shift capture; do \
 	  libs=$$([ $$corner = slow ] && echo "$(LAYOUT_LIBS)" || echo "$(LAYOUT_FAST_LIBS)"); \
 	  report=$(FLOW_DIR)/clock_$(STAGE)_$${mode}_$$corner.rpt; \
-	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(STAGE_PARASITICS) MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(CLOCK_PARASITICS) MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" $(LAYOUT_SCRIPT) flow/clock_report.tcl > $$report 2>&1 || { tail -5 $$report; exit 1; }; \
-	  echo "$(STAGE) $$mode $$corner:"; grep -E "^clock |^  (registers|SRAM)|^Clock +[0-9]" $$report; \
+	  echo "$(STAGE) $$mode $$corner:"; grep -E "^clock |^  (registers|inverted|clock gates|SRAM)" $$report; \
 	done; done
 
 picture: $(FLOW_DIR)/layout_placed.png

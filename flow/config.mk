@@ -65,10 +65,18 @@ export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.txt
 
 # clock trees
 # The fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+# The registers behind each clock gate spread over a whole FIFO, so a leaf may
+# span 160 um to fill up. The tree is built of buffers alone, without the smallest
+# size, and the skew limit also holds the trees behind the test clock muxes to
+# the core tree. The tree builder needs no buffer distance on this kit.
+# CTS_ARGS replaces the single settings, so it repeats them.
 export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 150
+export CTS_CLUSTER_DIAMETER = 160
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_MAX_SKEW = 0.3
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(LAYOUT_SDC)
