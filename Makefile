@@ -123,8 +123,8 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha256 | $(FLOW_RESULTS)/5_1
 	$(call write_def,5_route)
 
 # final database, DEF and netlist
-# The stock final report is not run, because its extraction stops on the ports, whose bond pads only abut the pad
-# cells' pins. Sign-off extracts the DEF itself.
+# The stock final report is not run. Sign-off extracts the DEF itself, and the hand-off views are extracted from this
+# database.
 $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.odb
 	DB_IN=$(FLOW_RESULTS)/5_route.odb DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v \
 	  $(LAYOUT_SCRIPT) flow/final.tcl > $(FLOW_LOGS)/6_final.log
@@ -149,6 +149,139 @@ $(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb flow/activ_fill.py
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/nelson_qm.metal.gds -rd no_activ \
 	  $(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_metal_fill.log 2>&1
 	python3 flow/activ_fill.py $(FLOW_DIR)/nelson_qm.metal.gds $@ > $(FLOW_LOGS)/6_activ_fill.log
+
+# hand-off views
+# The final database gives the chip's abstract, its netlist with the pad cells, and parasitics and a timing model at
+# each of sign-off's corners. The sealed GDS and every mode's constraints join them, so that the folder stands alone.
+# Each view is rebuilt when the content of its inputs changes.
+.PHONY: handoff handoff-check handoff-check-broken pads
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func bist shift capture
+FINAL_DB := $(FLOW_RESULTS)/6_final.odb
+TECH_LEF := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef
+RCX_RULES := $(PLATFORM_VIEWS)/rcx_patterns.rules
+LAYOUT_TYP_LIBS := $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+corner_libs = $(if $(filter slow%,$(1)),$(LAYOUT_LIBS),\
+	$(if $(filter fast%,$(1)),$(LAYOUT_FAST_LIBS),$(LAYOUT_TYP_LIBS)))
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nelson_qm_$(corner).spef)
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nelson_qm_$(corner).lib)
+HANDOFF_MODEL_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAMPS)/model_$(corner).sha256)
+HANDOFF_SDCS := $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(wildcard constraints/*.sdc))
+handoff: $(HANDOFF_DIR)/nelson_qm.gds $(HANDOFF_DIR)/nelson_qm.lef $(HANDOFF_DIR)/nelson_qm.v $(HANDOFF_SPEFS) \
+	$(HANDOFF_MODELS) $(HANDOFF_SDCS)
+
+$(HANDOFF_STAMPS)/gds.sha256: $(FLOW_DIR)/nelson_qm.gds FORCE
+	$(call write_stamp,$(FLOW_DIR)/nelson_qm.gds)
+
+$(HANDOFF_DIR)/nelson_qm.gds: $(HANDOFF_STAMPS)/gds.sha256
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/nelson_qm.gds $@
+
+$(HANDOFF_STAMPS)/abstract.sha256: $(FINAL_DB) FORCE
+	$(call write_stamp,$(FINAL_DB) $(LAYOUT_LEFS) flow/handoff_abstract.tcl)
+
+$(HANDOFF_DIR)/nelson_qm.lef: $(HANDOFF_STAMPS)/abstract.sha256
+	mkdir -p $(@D)
+	DB_IN=$(FINAL_DB) LEF_OUT=$@ $(LAYOUT_SCRIPT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log
+
+$(HANDOFF_STAMPS)/netlist.sha256: $(FINAL_DB) FORCE
+	$(call write_stamp,$(FINAL_DB) $(LAYOUT_LEFS) $(LAYOUT_LIBS) flow/handoff_netlist.tcl)
+
+$(HANDOFF_DIR)/nelson_qm.v: $(HANDOFF_STAMPS)/netlist.sha256
+	mkdir -p $(@D)
+	DB_IN=$(FINAL_DB) VERILOG_OUT=$@ $(LAYOUT_SCRIPT) flow/handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log
+
+# Extraction takes the flow's options, less the one that hands the result straight to the timer.
+$(HANDOFF_STAMPS)/spef.sha256: $(FINAL_DB) FORCE
+	$(call write_stamp,$(FINAL_DB) $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(TECH_LEF) $(RCX_RULES) flow/handoff_spef.tcl \
+	  tools/layout.mk)
+
+$(HANDOFF_SPEFS) &: $(HANDOFF_STAMPS)/spef.sha256
+	mkdir -p $(HANDOFF_DIR)
+	DB_IN=$(FINAL_DB) TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) \
+	  SPEF_OUT="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nelson_qm_$(corner).spef $(firstword $(subst _, ,$(corner))))" \
+	  EXTRACT_OPTIONS="$(filter-out -for_timing,$(LAYOUT_EXTRACT_OPTIONS))" \
+	  $(LAYOUT_SCRIPT) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log
+
+$(HANDOFF_MODEL_STAMPS): $(HANDOFF_STAMPS)/model_%.sha256: $(HANDOFF_STAMPS)/spef.sha256 FORCE
+	$(call write_stamp,$< $(FINAL_DB) $(LAYOUT_LEFS) $(call corner_libs,$*) $(wildcard constraints/*.sdc) \
+	  flow/handoff_model.tcl)
+
+# The model is timed in func, from a copy of the constraints without set_driving_cell.
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/nelson_qm_%.lib: $(HANDOFF_STAMPS)/model_%.sha256 | $(HANDOFF_SPEFS)
+	rm -rf $(HANDOFF_WORK)/model_$*
+	mkdir -p $(HANDOFF_WORK)/model_$*
+	cp constraints/*.sdc $(HANDOFF_WORK)/model_$*
+	sed -i '/^\s*set_driving_cell/d' $(HANDOFF_WORK)/model_$*/*.sdc
+	! grep -n set_driving_cell $(HANDOFF_WORK)/model_$*/*.sdc
+	DB_IN=$(FINAL_DB) CORNER_LIBS="$(call corner_libs,$*)" SPEF_IN=$(HANDOFF_DIR)/nelson_qm_$*.spef \
+	  MODE_SDC=$(HANDOFF_WORK)/model_$*/func.sdc LIB_NAME=nelson_qm_$* LIB_OUT=$@ \
+	  $(LAYOUT_SCRIPT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log
+
+# pad list
+pads: $(FINAL_DB)
+	mkdir -p $(HANDOFF_WORK)
+	DB_IN=$(FINAL_DB) PADS_OUT=doc/pads.rst $(LAYOUT_SCRIPT) flow/pad_list.tcl > $(HANDOFF_WORK)/pad_list.log
+
+# constraints as sign-off reads them, each mode's file beside those that it sources
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# read-back
+# The netlist with each corner's parasitics and each mode's constraints must time within 25 ps of sign-off's setup and
+# hold slack, the abstract and the models must load in fresh sessions, and the GDS must be the merged layout. A whole
+# sign-off run newer than the DEF gives the reference figures, or else a run of the slack check alone. The netlist is
+# timed by OpenSTA, as in sign-off, so that only the parasitics differ, and the tolerance covers the two extractions,
+# which share the rules but not the engine.
+HANDOFF_TOLERANCE_NS := 0.025
+HANDOFF_TIMER = sta -no_splash -no_init -threads $(LAYOUT_THREADS) -exit
+HANDOFF_SLACK := build/signoff/handoff_slack
+WHOLE_REPORT := build/signoff/nelson_qm/report.json
+HANDOFF_REFERENCE = $(if $(shell test $(WHOLE_REPORT) -nt $(FLOW_DIR)/nelson_qm.final.def && echo newer),\
+	$(WHOLE_REPORT),$(HANDOFF_SLACK)/report.json)
+HANDOFF_CHECK = python3 scripts/handoff_check.py --layout-script "$(LAYOUT_SCRIPT)" --timer "$(HANDOFF_TIMER)" \
+	--signoff $(HANDOFF_REFERENCE) --def $(FLOW_DIR)/nelson_qm.final.def --final-def $(FLOW_RESULTS)/6_final.def \
+	--gds $(FLOW_DIR)/nelson_qm.gds --tech-lef $(TECH_LEF) --die-side $(DIE_SIDE) --modes $(HANDOFF_MODES) \
+	--tolerance-ns $(HANDOFF_TOLERANCE_NS) \
+	$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)="$(call corner_libs,$(corner))")
+
+$(HANDOFF_SLACK)/report.json: $(FLOW_DIR)/nelson_qm.final.def $(wildcard constraints/*.sdc)
+	mkdir -p $(HANDOFF_WORK)
+	signoff run signoff/nelson_qm.toml -j $(LAYOUT_THREADS) --only slack --out $(HANDOFF_SLACK) \
+	  > $(HANDOFF_WORK)/signoff_slack.log 2>&1 || true
+	tail -3 $(HANDOFF_WORK)/signoff_slack.log
+	test -f $@
+
+handoff-check: handoff $(HANDOFF_REFERENCE)
+	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check 2>&1 | tee $(HANDOFF_WORK)/check.log
+
+# The broken case cuts the abstract, the typical model and the fast parasitics short, drops the fast model, gives the
+# slow corner the fast parasitics and func the shift constraints, and the check must fail on each.
+BROKEN_VIEWS := $(HANDOFF_WORK)/broken
+handoff-check-broken: handoff $(HANDOFF_REFERENCE)
+	rm -rf $(BROKEN_VIEWS)
+	mkdir -p $(BROKEN_VIEWS)
+	for view in nelson_qm.gds nelson_qm.v nelson_qm_slow_1p08V_125C.lib nelson_qm_typ_1p20V_25C.spef; do \
+	  ln -s $(CURDIR)/$(HANDOFF_DIR)/$$view $(BROKEN_VIEWS)/$$view; done
+	ln -s $(CURDIR)/$(HANDOFF_DIR)/nelson_qm_fast_1p32V_m40C.spef $(BROKEN_VIEWS)/nelson_qm_slow_1p08V_125C.spef
+	cp -r $(HANDOFF_DIR)/constraints $(BROKEN_VIEWS)
+	cp $(HANDOFF_DIR)/constraints/shift.sdc $(BROKEN_VIEWS)/constraints/func.sdc
+	for view in nelson_qm.lef nelson_qm_typ_1p20V_25C.lib nelson_qm_fast_1p32V_m40C.spef; do \
+	  head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/$$view) / 2 )) $(HANDOFF_DIR)/$$view > $(BROKEN_VIEWS)/$$view; done
+	if $(HANDOFF_CHECK) --views $(BROKEN_VIEWS) --work $(HANDOFF_WORK)/check_broken 2>&1 \
+	  | tee $(HANDOFF_WORK)/check_broken.log; then \
+	  echo "handoff_check passed broken views"; exit 1; fi
+	for fault in "missing view $(BROKEN_VIEWS)/nelson_qm_fast_1p32V_m40C.lib" "abstract: the view does not load" \
+	  "model typ_1p20V_25C: the view does not load" "timing shift fast_1p32V_m40C: a view does not load" \
+	  "setup shift slow_1p08V_125C: " "setup func typ_1p20V_25C: "; do \
+	  grep -qF "$$fault" $(HANDOFF_WORK)/check_broken.log || { echo "missed: $$fault"; exit 1; }; \
+	done
 
 floorplan: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
 grid: $(FLOW_RESULTS)/2_floorplan.odb
@@ -413,13 +546,16 @@ check-floorplan-routed: $(FLOW_RESULTS)/5_route.odb
 
 # whole sign-off
 # Rebuilds the layout to GDS from committed files, runs the sign-off command on it and then the project's own checks:
-# the four-state reset check, the scan shift simulation through every chain and the routed floorplan check. The target
-# fails unless the verdict is SIGNOFF PASS and every own check passes.
+# the four-state reset check, the scan shift simulation through every chain with zero delays and with the SDF of the
+# slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against the run's
+# slack. The target fails unless the verdict is SIGNOFF PASS and every own check passes.
 signoff: gds final-def
 	mkdir -p build/signoff
 	signoff run signoff/nelson_qm.toml -j 10 --out build/signoff/nelson_qm > build/signoff/nelson_qm.log 2>&1 || true
 	tail -2 build/signoff/nelson_qm.log
 	$(MAKE) --no-print-directory reset-xcheck RESET_NETLISTS="$(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v"
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-shift-timed
 	$(MAKE) --no-print-directory check-floorplan-routed
+	$(MAKE) --no-print-directory handoff handoff-check
 	grep -q "^SIGNOFF PASS" build/signoff/nelson_qm.log
