@@ -1,0 +1,326 @@
+Nelson-QM chip integration
+==========================
+
+Nelson-QM is the queue manager of a two-chip ATM switch core for eight OC-12
+ports. The cell-memory chip beside it stores the cells. For every arriving
+cell the cell-memory chip sends a six-word arrival descriptor, and for every
+departing cell Nelson-QM answers with a six-word departure descriptor, which
+also grants free buffers. Both buses are 16 bits wide and run on the
+cell-memory chip's 100 MHz ``arr_clk``. A host sets up connections and reads
+status over SPI, the line interfaces hold off output ports with
+``port_ready``, and the board supplies the 106 MHz ``core_clk``. The engine
+takes at most one arrival and sends at most one departure every nine core
+cycles, up to 11.78 million cells a second in each direction.
+
+The chip is built in IHP SG13G2 on a square die of 2.28 x 2.28 mm with 80
+pads. Behaviour at the pins is specified in the Nelson-QM interface, and the
+pad order and floorplan in the Nelson-QM plan.
+
+
+Connections
+-----------
+
+============== ================================================ ====================== ======================================
+Group          Pins                                             Connected to           Notes
+============== ================================================ ====================== ======================================
+arrival bus    ``arr_clk``, ``arr_data[15:0]``, ``arr_frame``   cell-memory chip       100 MHz, driven by the cell-memory
+                                                                                       chip
+departure bus  ``dep_clk``, ``dep_data[15:0]``, ``dep_frame``   cell-memory chip       ``dep_clk`` is ``arr_clk`` inverted
+                                                                                       on chip
+arrival hold   ``arr_hold``                                     cell-memory chip       synchronized by the cell-memory chip
+port ready     ``port_ready[7:0]``                              line interfaces, one   asynchronous, synchronized on chip
+                                                                a port
+core clock     ``core_clk``                                     board clock            106 MHz, the scan clock in test mode
+reset          ``rst_n``                                        board reset            asynchronous, active low
+SPI            ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,        host                   mode 0, 20 MHz at most
+               ``spi_miso``
+interrupt      ``irq``                                          host                   active high, read as a level
+test           ``test_mode``, ``scan_en``, ``scan_in[3:0]``,    tester                 ``test_mode`` and ``scan_en`` are
+               ``scan_out[3:0]``                                                       held low in operation
+============== ================================================ ====================== ======================================
+
+Rules for the cell-memory chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell-memory chip must keep to the rules below. Each is specified in full
+in the Nelson-QM interface, in the section that the table names.
+
+=============================== ========================================================================
+Nelson-QM interface             Rule
+=============================== ========================================================================
+Descriptor buses, Arrival bus   After ``arr_hold`` is seen high at a rising edge of ``arr_clk``, at most
+                                two more arrival descriptors may begin, and only within the next four
+                                ``arr_clk`` cycles.
+Descriptor buses, Arrival bus   Only buffers that were granted and not yet returned are used.
+Descriptor buses, Departure bus Departure descriptors are handled in order, and a departing cell's
+                                payload is sent before a later grant of the same buffer is written.
+Resets                          Within 32 ``arr_clk`` cycles (320 ns) of the last word of a grant reset
+                                descriptor, unused grants are forgotten, every arrival and marker not
+                                yet begun is dropped, and a marker with the grant reset's epoch is
+                                queued.
+Pins                            A pulse on ``rst_n`` lasts at least 32 ``arr_clk`` cycles (320 ns).
+=============================== ========================================================================
+
+
+Supplies and pads
+-----------------
+
+The 80 pads are 62 signal pads and 18 supply pads, 20 on each side. Inputs
+use ``sg13g2_IOPadIn``, the departure bus and ``dep_clk`` use
+``sg13g2_IOPadOut30mA``, and the other outputs use ``sg13g2_IOPadOut16mA``.
+Every signal pad switches between IOVSS and IOVDD. Each pad carries a
+70 x 70 um bond pad whose top layer is TopMetal2. The pad order on each side
+is given in the Nelson-QM plan, section Pads.
+
+======== ===== ================================= ======== =========== ===========
+Supply   Pads  Sides                             Typical  Slow        Fast
+======== ===== ================================= ======== =========== ===========
+VDD      5     one west, two north, two south    1.20 V   1.08 V      1.32 V
+VSS      5     one west, two north, two south    0 V      0 V         0 V
+IOVDD    4     one east, two north, one south    3.3 V    3.0 V       3.6 V
+IOVSS    4     one east, two north, one south    0 V      0 V         0 V
+======== ===== ================================= ======== =========== ===========
+
+The corners are those of the kit's Liberty that sign-off uses (typical at
+25 C, slow at 125 C, fast at -40 C). The core ring on TopMetal1 and TopMetal2
+is fed from the ten core supply pads.
+
+==================== ============ ===================================== ==================================
+Figure               Value        Condition                             Run
+==================== ============ ===================================== ==================================
+power                54.6 mW      workload run, typical corner          first whole sign-off run
+                                                                        (``runs/signoff.csv``)
+static IR drop, VDD  0.18%        at that power, fed at the pads,       ``runs/signoff-first.rst``
+                                  limit 3% (36 mV)
+static IR drop, VSS  0.18%        as for VDD                            ``runs/signoff-first.rst``
+==================== ============ ===================================== ==================================
+
+The power figure rests on the activity of the testbench's workload run,
+simulated on the routed netlist, and is computed with the extracted parasitics
+in the func mode. All eight ports are loaded and ready with pacing off, and the run
+measured 11.783 Mcells/s (``runs/signoff.csv``). ``core_clk`` runs at 9.43 ns,
+and the outputs drive the board loads of the constraints. The record gives
+the total only, with no split between the core and I/O supplies.
+
+
+Timing at the pads
+------------------
+
+Clocks
+~~~~~~
+
+``core_clk``, ``arr_clk`` and ``spi_sclk`` are asynchronous to each other.
+Cells and nets are derated by 5% for on-chip variation.
+
+============ ============== ============================ ==========================
+Clock        Pin            Period                       Uncertainty, setup / hold
+============ ============== ============================ ==========================
+core_clk     ``core_clk``   9.43 ns, 40 ns in test modes 0.283 / 0.05 ns, in test
+                                                         modes 1.2 / 0.05 ns
+arr_clk      ``arr_clk``    10.0 ns                      0.3 / 0.05 ns
+dep_clk      ``dep_clk``    10.0 ns, ``arr_clk``         0.3 / 0.05 ns
+                            inverted
+spi_sclk     ``spi_sclk``   50.0 ns                      1.5 / 0.05 ns
+============ ============== ============================ ==========================
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints and the sign-off port budgets hold the pins to the figures
+below in the func and bist modes. Delays are given against the clock at its
+pin, and the analysis drives every input from a ``sg13g2_buf_4`` in place of
+the board's driver.
+
+============================ ====================== ============================== ==========================================
+Pins                         Reference              Constraint                     At the pads
+============================ ====================== ============================== ==========================================
+``arr_data``, ``arr_frame``  rising ``arr_clk``     input delay 1.5 to 7.0 ns      valid from 3.0 ns before to 1.5 ns after
+                                                                                   the edge
+``dep_data``, ``dep_frame``  rising ``dep_clk``     output delay -1.5 to 3.0 ns,   valid 3.0 ns before and 1.5 ns after the
+                                                    10 pF                          edge
+``dep_clk``                  ``arr_clk``            generated clock, 10 pF         rises in the middle of each word
+``arr_hold``                 rising ``arr_clk``     output delay -1.0 to 2.0 ns,   changes after the edge, with no setup or
+                                                    2 pF                           hold requirement
+``irq``                      ``core_clk``           output delay 0 ns, 2 pF        a level, with no setup or hold
+                                                                                   requirement
+``spi_mosi``                 rising ``spi_sclk``    input delay 10 to 40 ns        valid from 10 ns before to 10 ns after
+                                                                                   the edge
+``spi_cs_n``                 falling ``spi_sclk``   input delay 0 to 15 ns         changes only while ``spi_sclk`` is low,
+                                                                                   and is high for at least 100 ns between
+                                                                                   frames
+``spi_miso``                 rising ``spi_sclk``    output delay -2.0 to 10.0 ns,  valid from 0 to 15 ns after each falling
+                                                    2 pF                           edge
+``port_ready``, ``rst_n``    none                   9.43 ns from the pad, no hold  asynchronous, synchronized on chip
+                                                    check
+``scan_in``                  none                   9.43 ns from the pad, no hold  not driven in operation
+                                                    check
+``scan_out``                 ``core_clk``           output delay 0 ns, 2 pF        not read in operation
+``test_mode``, ``scan_en``   none                   held at 0                      held low
+============================ ====================== ============================== ==========================================
+
+In the shift and capture modes ``core_clk`` runs at 40 ns and clocks every
+register. The tester changes ``arr_data``, ``arr_frame``, ``spi_cs_n``,
+``spi_mosi``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in`` 5 to 10 ns
+after the scan clock edge, and strobes every output 10 ns before the next
+edge (output delay 0 to 10 ns, with the loads above). ``port_ready`` keeps its
+9.43 ns bound. In test mode ``rst_n`` bypasses the reset synchronizers.
+
+Signed-off figures
+~~~~~~~~~~~~~~~~~~
+
+The first whole sign-off run timed all four modes at the slow, typical and
+fast corners. Its worst slacks cover the whole chip, port paths included, and
+the records give no figure for a single port. The run ended in SIGNOFF FAIL
+on layout checks (routing, LVS and DRC), so the chip is not yet signed off,
+but every timing check passed.
+
+============================== ========================================================= ==========================
+Figure                         Value                                                     Run
+============================== ========================================================= ==========================
+worst setup slack              +0.696 ns                                                 ``runs/signoff.csv``
+worst hold slack               +0.057 ns                                                 ``runs/signoff.csv``
+max delay bound                9.43 ns on asynchronous inputs and crossings              ``runs/signoff.csv``
+slack                          84 of 84 items pass (setup, hold, recovery, removal and   ``runs/signoff-first.rst``
+                               pulse width)
+clocks                         32 of 32 items pass                                       ``runs/signoff-first.rst``
+electrical                     37 of 37 items pass                                       ``runs/signoff-first.rst``
+crossings                      14 of 14 items pass                                       ``runs/signoff-first.rst``
+============================== ========================================================= ==========================
+
+
+Start-up and reset
+------------------
+
+A start-up from power-on runs as follows.
+
+1. ``test_mode`` and ``scan_en`` are held low, and ``core_clk`` and
+   ``arr_clk`` run. ``core_clk`` must run while ``rst_n`` is low, because the
+   core domain asserts its reset on a ``core_clk`` edge.
+2. ``rst_n`` is held low for at least 320 ns. Meanwhile ``arr_hold`` is high,
+   the departure bus is idle with its frame low, and SPI frames are ignored.
+3. ``rst_n`` rises while no SPI frame is under way. The engine sweeps its
+   tables in 128 slots (1,152 core cycles, 10.9 us) and then sends a grant
+   reset descriptor that starts epoch 1.
+4. The cell-memory chip answers with a marker of that epoch. ``arr_hold``
+   falls 32 ``arr_clk`` cycles after the last word of the grant reset has left
+   the bus, so that marker is the first descriptor that Nelson-QM receives.
+   The marker sets ``IRQ_STATUS.engine_running``, and the engine queues
+   arrivals from then on. With no cells queued, each slot sends a grant-only
+   descriptor until ``POOL_SIZE`` buffers (64 after reset) are outstanding.
+5. The host loads the tables over SPI, and the first frame that starts after
+   ``rst_n`` rises is served. The SRAM tables hold no defined value after
+   power-up. A BIST (``BIST_CONTROL.start``) clears every word in 10,277 core
+   cycles (``runs/signoff.csv``), and is followed by a sweep and a grant reset
+   like any hold. Connections are then written with ``CONTROL.engine_hold``
+   set, because the port of a connection can only be changed while the engine
+   is held. The port registers (``PACE_INTERVAL`` is 19,207 for OC-12), the
+   thresholds and ``POOL_SIZE`` are written as needed.
+6. ``CONTROL.engine_hold`` is cleared. The engine sweeps again and sends a
+   grant reset with the next epoch, which the cell-memory chip answers with a
+   marker as in step 4.
+7. Each line interface raises its ``port_ready`` when it can take cells.
+
+In operation, ``CONTROL.engine_hold``, ``CONTROL.interface_hold`` and a BIST
+start each hold the engine and flush both FIFOs. When the last hold ends, the
+engine sweeps and sends a grant reset as in steps 3 and 4, and the cells that
+were queued are lost. A pin reset does the same and also returns every
+register to its reset value. What each reset clears and what survives is
+given in the Nelson-QM interface, section Resets.
+
+
+Departure pad load
+------------------
+
+Each pad of the departure bus and ``dep_clk`` drives a 10 pF board load. That
+is above the ``max_capacitance`` of the ``sg13g2_IOPadOut30mA`` pad pin at
+every corner, but inside the range of its delay and transition tables, which
+run from 2 to 30 pF of load and from 0.02 to 2.5 ns of input transition. The
+delays are therefore read from the tables and not extrapolated. The Nelson-QM
+plan (Timing budgets, Departure bus) gives 4.11 ns rising and 3.91 ns falling
+into 10 pF at the slow corner. The 2 pF on the other outputs is inside the
+limit of ``sg13g2_IOPadOut16mA`` at every corner.
+
+=============================== ========================== ==========================
+Corner (kit's pad Liberty)      ``sg13g2_IOPadOut30mA``    ``sg13g2_IOPadOut16mA``
+=============================== ========================== ==========================
+slow, 1.08 V, 3.0 V, 125 C      2.63 pF                    2.10 pF
+typical, 1.2 V, 3.3 V, 25 C     4.53 pF                    4.21 pF
+fast, 1.32 V, 3.6 V, -40 C      9.69 pF                    6.50 pF
+=============================== ========================== ==========================
+
+Sign-off lists the 18 pad pins (``u_pad_dep_data_*/pad``,
+``u_pad_dep_frame/pad`` and ``u_pad_dep_clk/pad``) under
+``[[timing.macro_pin]]`` in ``signoff/nelson_qm.toml``, with the 10 pF board
+load as the written reason. Its electrical check then holds them to the range
+of their tables instead of the capacitance limit, and the first whole
+sign-off run passed them on that basis (``runs/signoff-first.rst``).
+
+
+Process monitor keep-out
+------------------------
+
+The northeast corner of the core is kept free for a process monitor. It is a
+square of 250 x 250 um that touches the core's north and east edges. The
+macro placement script sets a placement blockage and routing blockages on
+Metal1 to Metal5 over it, and the rows are cut there. The coordinates below
+are die coordinates with the origin at the die's southwest corner, as in the
+placed and final DEF.
+
+============== ==================== ====================
+Edge           Keep-out (um)        Core (um)
+============== ==================== ====================
+west           x = 1615.28          x = 415.2
+east           x = 1865.28          x = 1865.28
+south          y = 1617.32          y = 415.8
+north          y = 1867.32          y = 1867.32
+============== ==================== ====================
+
+No cell and no signal wire on Metal1 to Metal5 lies over the keep-out. The
+floorplan check of the routed DEF of the layout of commit eba5ab8 finds no
+instance, row or signal wire segment in it (``runs/route-first.rst``). Metal
+fill must leave Metal1 to Metal5 free there as well. Note that the GDS of the
+first whole sign-off run was filled with the kit's metal fill, which covers
+the keep-out on every metal layer, and with Activ and GatPoly fill tiles,
+which cover it too. The NWell of the fill cells in the rows beside its west
+edge reaches 0.16 um into it.
+
+The core grid's TopMetal1 stripes (vertical) and TopMetal2 stripes
+(horizontal) pass over the keep-out, and the monitor can connect to them.
+They are 4.0 um wide at a pitch of 75.6 um for each net, with VDD and VSS
+alternating 37.8 um apart, and a TopVia2 array joins the two layers where
+stripes of one net cross. The VDD stripes on TopMetal2 end at the last VDD
+stripe on TopMetal1, at x = 1829.4 um.
+
+The two tables below are generated by ``scripts/keepout_supplies.py`` from the
+final DEF of the layout of commit eba5ab8, the layout of the first whole
+sign-off run. Run on a later final DEF, the script gives the tables of that
+layout, and it fails if a supply shape on Metal1 to Metal5 lies over the
+keep-out.
+
+.. generated by scripts/keepout_supplies.py from nelson_qm.final.def, keep-out x 1615.28 to 1865.28 um, y 1617.32 to 1867.32 um
+
+========= === ================ ========== =========================================
+Layer     Net Centre line (um) Width (um) Over the keep-out (um)
+========= === ================ ========== =========================================
+TopMetal1 VDD x = 1676.2       4.0        x 1674.2 to 1678.2, y 1617.32 to 1867.32
+TopMetal1 VDD x = 1751.8       4.0        x 1749.8 to 1753.8, y 1617.32 to 1867.32
+TopMetal1 VDD x = 1827.4       4.0        x 1825.4 to 1829.4, y 1617.32 to 1867.32
+TopMetal1 VSS x = 1638.4       4.0        x 1636.4 to 1640.4, y 1617.32 to 1867.32
+TopMetal1 VSS x = 1714.0       4.0        x 1712.0 to 1716.0, y 1617.32 to 1867.32
+TopMetal1 VSS x = 1789.6       4.0        x 1787.6 to 1791.6, y 1617.32 to 1867.32
+TopMetal1 VSS x = 1865.2       4.0        x 1863.2 to 1865.28, y 1617.32 to 1867.32
+TopMetal2 VDD y = 1676.8       4.0        x 1615.28 to 1829.4, y 1674.8 to 1678.8
+TopMetal2 VDD y = 1752.4       4.0        x 1615.28 to 1829.4, y 1750.4 to 1754.4
+TopMetal2 VDD y = 1828.0       4.0        x 1615.28 to 1829.4, y 1826.0 to 1830.0
+TopMetal2 VSS y = 1639.0       4.0        x 1615.28 to 1865.28, y 1637.0 to 1641.0
+TopMetal2 VSS y = 1714.6       4.0        x 1615.28 to 1865.28, y 1712.6 to 1716.6
+TopMetal2 VSS y = 1790.2       4.0        x 1615.28 to 1865.28, y 1788.2 to 1792.2
+TopMetal2 VSS y = 1865.8       4.0        x 1615.28 to 1865.28, y 1863.8 to 1867.32
+========= === ================ ========== =========================================
+
+========= === ======================== ===== ============================== ==============================
+Cut layer Net Via                      Count Centres, x (um)                Centres, y (um)
+========= === ======================== ===== ============================== ==============================
+TopVia2   VDD 2 x 2 cuts, 4.0 x 4.0 um 9     1676.2, 1751.8, 1827.4         1676.8, 1752.4, 1828.0
+TopVia2   VSS 2 x 2 cuts, 4.0 x 4.0 um 16    1638.4, 1714.0, 1789.6, 1865.2 1639.0, 1714.6, 1790.2, 1865.8
+========= === ======================== ===== ============================== ==============================
