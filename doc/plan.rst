@@ -581,6 +581,8 @@ clock muxes, so a lockup latch joins two clock trees where a chain passes
 from one to the other. The falling-edge register of ``spi_miso`` stands at the
 head of a chain, because a falling-edge flop right behind a rising-edge flop
 would pass a bit through both in one shift cycle. No chain ends on the first stage of a synchronizer.
+Every chain ends on a flop that the reset clears, because ``scan_out`` follows
+that flop in operation too and must not be unknown after reset.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -589,11 +591,12 @@ The BIST runs March C- on all seven macros at once through their BIST ports,
 one operation a cycle. March C- has ten operations a word (w0, then r0 w1,
 r1 w0, r0 w1 and r1 w0, then r0), so 1,024 words take 10,240 cycles. The
 engine holds when the BIST starts and stops its accesses within 2 cycles.
-``A_BIST_EN`` rises 4 cycles after the start, and ``A_MEN`` and
-``A_BIST_MEN`` are low in the cycle before and after each change of
-``A_BIST_EN``, as the macro datasheet requires. With these guard cycles and
-the 2-cycle read latency of the last compare, the BIST takes about 10,260
-cycles, and about 11,400 with the sweep that follows. Both are well under the
+``A_BIST_EN`` rises 32 cycles after the start, because a host memory access
+sent just before the start can still reach a macro up to 24 cycles later, and
+``A_MEN`` and ``A_BIST_MEN`` are low in the cycle before and after each change
+of ``A_BIST_EN``, as the macro datasheet requires. With these guard cycles and
+the 2-cycle read latency of the last compare, the BIST takes 10,277 cycles in
+the bench's bist run, and about 11,400 with the sweep that follows. Both are well under the
 limit of 40,000 cycles. The march leaves every word at zero, so connection
 setup and the RM table must be loaded again after a BIST.
 
