@@ -433,14 +433,15 @@ bench-check:
 ci: tools-present bench-check ci-place ci-place-broken
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
-	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
+	  bist-fault bist-fault-broken
 	@echo "ci: all steps passed"
 
 # reset and scan checks
 # The reset check runs the RTL and the synthesized netlist from X in four states, and the scan check shifts a pattern
 # through every chain of the stitched netlist. Each broken case must fail on the fault that it plants.
 .PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken scan-shift-timed scan-shift-timed-broken \
-	rm-latency rm-latency-broken check-floorplan-routed
+	rm-latency rm-latency-broken bist-fault bist-fault-broken check-floorplan-routed
 CHECK_DIR ?= build/checks
 RESET_NETLISTS ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(FLOW_DIR)/nelson_qm.placed.v
@@ -501,6 +502,28 @@ rm-latency-broken:
 	  grep -qF "$$fault" $(CHECK_DIR)/rm_latency_broken/broken.out || { echo "missed: $$fault"; exit 1; }; \
 	done
 	grep -qx "BENCH PASS" $(CHECK_DIR)/rm_latency_broken/broken_rm_rewrite.log || { echo "the bench failed on more than the latency"; exit 1; }
+
+# failing macros
+# A monitor bound into the bench holds one read data bit of one macro stuck during the march, and reads STATUS from
+# the SPI frames of the bench's bist run. Each macro's run must read bist_done with its own fail bit alone, and a run
+# without a fault no fail bit. The monitor forces a pin inside the design, so it stays out of the sign-off bench.
+BIST_FAULT_DIR := $(CHECK_DIR)/bist_fault
+bist-fault:
+	python3 scripts/bist_fault.py --simulator $(SIMULATOR) --work $(BIST_FAULT_DIR) --name rtl --cpus $(SIM_THREADS)
+
+# The patch keeps the conn wrapper's fail flag from being set. The bench passes on it, and the conn run must fail.
+bist-fault-broken:
+	mkdir -p $(BIST_FAULT_DIR)_broken
+	if python3 scripts/bist_fault.py --simulator $(SIMULATOR) --work $(BIST_FAULT_DIR)_broken --name broken \
+	  --patch tests/cases/bist_fault_broken.patch --faults conn --cpus $(SIM_THREADS) \
+	  2>&1 | tee $(BIST_FAULT_DIR)_broken/broken.out; then \
+	  echo "bist_fault passed an RTL whose conn wrapper never fails"; exit 1; fi
+	for fault in "u_core/u_conn/u_mem A_DOUT[37] stuck at 0, STATUS 0x00000022 after the march, expected bist_done and bist_fail 0010000" \
+	  "bist_fault broken conn: STATUS 0x00000022, bist_fail 0000000, FAIL, exit 1, bist_fail 0000000, expected 0010000" \
+	  "bist_fault broken: FAIL in conn"; do \
+	  grep -qF "$$fault" $(BIST_FAULT_DIR)_broken/broken.out || { echo "missed: $$fault"; exit 1; }; \
+	done
+	grep -qx "BENCH PASS" $(BIST_FAULT_DIR)_broken/broken_conn.log || { echo "the bench failed on the broken RTL"; exit 1; }
 
 # timed shift
 # SDF is written from the routed database one corner a session. The slow corner's file runs with its late delays and

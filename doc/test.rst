@@ -304,7 +304,25 @@ The bench's bist run starts the BIST in mid-traffic, checks STATUS during and af
 cycle count and the zeroed tables, and then runs traffic again. It ran on the RTL and, in the gate simulation of the
 whole sign-off run, on the synthesized and the final netlists with three random start states and all ones (record
 First whole sign-off run). Every run read ``FIGURE bist_cycles 10277`` and STATUS ``0x00000022``, every macro passing.
-No run put a fault into a macro, so the fail path is known from the RTL alone.
+
+The fail path is checked on the RTL by ``make bist-fault``, which repeats the bist run once for each macro with one bit
+of that macro's ``A_DOUT`` held stuck from the rise of ``A_BIST_EN`` until four cycles after its fall, and once without
+a fault. STATUS is taken from the bench's own SPI read after the interrupt. Each faulted run read its own fail bit
+alone, with ``BIST_CYCLES`` at 10,277 and the interrupt as for a pass, and the bench then failed on that STATUS read
+and on nothing else (record BIST with a failing macro):
+
+======  =======================  ==============  =========
+Fault   Pin held                 STATUS          Bits 14:8
+======  =======================  ==============  =========
+none    none                     ``0x00000022``  0000000
+link0   ``A_DOUT[0]`` at 0       ``0x00000122``  0000001
+link1   ``A_DOUT[7]`` at 1       ``0x00000222``  0000010
+link2   ``A_DOUT[15]`` at 0      ``0x00000422``  0000100
+link3   ``A_DOUT[9]`` at 1       ``0x00000822``  0001000
+conn    ``A_DOUT[37]`` at 0      ``0x00001022``  0010000
+rm      ``A_DOUT[31]`` at 1      ``0x00002022``  0100000
+act     ``A_DOUT[4]`` at 0       ``0x00004022``  1000000
+======  =======================  ==============  =========
 
 
 Test work not done
