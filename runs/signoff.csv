@@ -2,16 +2,16 @@ name,figure,value
 nelson_qm,bench_bist_cycles,10277
 nelson_qm,bench_mcells_per_s,11.783
 nelson_qm,bench_paced_mcells_per_s,11.3089
-nelson_qm,cell_area_um2,613336
+nelson_qm,cell_area_um2,607985
 nelson_qm,core_area_um2,2.10482e+06
 nelson_qm,die_area_um2,5.1984e+06
 nelson_qm,excepted_endpoints,5088
 nelson_qm,exceptions,18
-nelson_qm,hold_slack_ns,0.057071
+nelson_qm,hold_slack_ns,0.04307
 nelson_qm,max_delays_ns,9.43
 nelson_qm,period_ns,9.43
-nelson_qm,power_mw,54.5558
-nelson_qm,setup_slack_ns,0.695689
+nelson_qm,power_mw,54.9273
+nelson_qm,setup_slack_ns,0.983412
 nelson_qm,synth_cells,25795
 nelson_qm,timed_endpoints,62766
-nelson_qm,wire_length_um,1.99226e+06
+nelson_qm,wire_length_um,1.99198e+06
