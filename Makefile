@@ -136,19 +136,23 @@ $(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.def $@
 
 # GDS
-# The merged layout gets the kit's seal ring at the die edge and the kit's metal fill inside it. The kit's Activ and
-# GatPoly fill takes most of an hour at this die size, so those two are filled in tiles outside the cells instead.
+# The merged layout gets the kit's seal ring at the die edge and the kit's TopMetal fill inside it. The kit's Metal1 to
+# Metal5 fill leaves the logic band's windows under the density minimum, so those layers get fill sized to the gaps
+# between the wires. The kit's Activ and GatPoly fill takes most of an hour at this die size, so those two are filled
+# in tiles outside the cells instead.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIDE := $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
 gds: $(FLOW_DIR)/nelson_qm.gds
-$(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb flow/activ_fill.py
+$(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb flow/metal_fill.py flow/activ_fill.py
 	$(LAYOUT_FLOW) do-gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
 	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_seal.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/nelson_qm.metal.gds -rd no_activ \
-	  $(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_metal_fill.log 2>&1
-	python3 flow/activ_fill.py $(FLOW_DIR)/nelson_qm.metal.gds $@ > $(FLOW_LOGS)/6_activ_fill.log
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/nelson_qm.topmetal.gds -rd no_activ -rd no_metal \
+	  $(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_topmetal_fill.log 2>&1
+	python3 flow/metal_fill.py $(FLOW_DIR)/nelson_qm.topmetal.gds $(FLOW_DIR)/nelson_qm.metal.gds \
+	  $(FLOW_RESULTS)/6_final.def $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef > $(FLOW_LOGS)/6_metal_fill.log
+	python3 flow/activ_fill.py $(FLOW_DIR)/nelson_qm.metal.gds $@ $(FLOW_RESULTS)/6_final.def > $(FLOW_LOGS)/6_activ_fill.log
 
 # hand-off views
 # The final database gives the chip's abstract, its netlist with the pad cells, and parasitics and a timing model at
@@ -572,9 +576,11 @@ check-floorplan-routed: $(FLOW_RESULTS)/5_route.odb
 # the four-state reset check, the scan shift simulation through every chain with zero delays and with the SDF of the
 # slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against the run's
 # slack. The target fails unless the verdict is SIGNOFF PASS and every own check passes.
+# SIGNOFF_OPTIONS=--release applies the release bars.
+SIGNOFF_OPTIONS ?=
 signoff: gds final-def
 	mkdir -p build/signoff
-	signoff run signoff/nelson_qm.toml -j 10 --out build/signoff/nelson_qm > build/signoff/nelson_qm.log 2>&1 || true
+	signoff run signoff/nelson_qm.toml -j 10 $(SIGNOFF_OPTIONS) --out build/signoff/nelson_qm > build/signoff/nelson_qm.log 2>&1 || true
 	tail -2 build/signoff/nelson_qm.log
 	$(MAKE) --no-print-directory reset-xcheck RESET_NETLISTS="$(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v"
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v

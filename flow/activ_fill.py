@@ -2,7 +2,7 @@ import sys
 
 import klayout.db as db
 
-source, target = sys.argv[1:3]
+source, target, final_def = sys.argv[1:4]
 layout = db.Layout()
 layout.read(source)
 top = layout.top_cell()
@@ -24,6 +24,28 @@ for instance in top.each_inst():
     keepout.insert(instance.bbox())
 keepout.merge()
 keepout.size(microns(1.2))
+
+# process monitor keep-out
+# The monitor goes into the hard placement blockage of the final DEF at
+# assembly, so no device-layer fill may lie there either.
+monitor = db.Region()
+with open(final_def) as lines:
+    for line in lines:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            def_units = int(words[3])
+        elif words[:1] == ["BLOCKAGES"]:
+            break
+    for line in lines:
+        words = line.replace("(", " ").replace(")", " ").split()
+        if words[:1] == ["END"]:
+            break
+        if words[:2] == ["-", "PLACEMENT"] and "RECT" in words and "SOFT" not in words and "PARTIAL" not in words:
+            corners = [microns(int(value) / def_units) for value in words[words.index("RECT") + 1:][:4]]
+            monitor.insert(db.Box(*corners))
+if monitor.is_empty():
+    sys.exit(f"activ_fill: {final_def} has no hard placement blockage for the process monitor")
+keepout += monitor.sized(microns(1.2))
 
 seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0)))
 inside = seal.holes() if not seal.is_empty() else db.Region(top.bbox())
