@@ -255,5 +255,6 @@ begun to send. Deriving the budgets of the plan found F7 and F8.
      - ``u_rm`` gets vertical TopMetal1 straps with stacked vias down to
        Metal4, crossing it more than 45.5 um from its pin edge so that they
        reach ``VDDARRAY!`` as well as ``VDD!`` and ``VSS!``.
-     - the sign-off grid check and the IR drop
-     - open
+     - the sign-off grid check (every supply pin on its net) and the IR
+       drop (0.18% on VSS) of the release run
+     - closed

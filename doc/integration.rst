@@ -88,11 +88,10 @@ is fed from the ten core supply pads.
 ==================== ============ ===================================== ==================================
 Figure               Value        Condition                             Run
 ==================== ============ ===================================== ==================================
-power                54.6 mW      workload run, typical corner          first whole sign-off run
-                                                                        (``runs/signoff.csv``)
-static IR drop, VDD  0.18%        at that power, fed at the pads,       ``runs/signoff-first.rst``
+power                54.9 mW      workload run, typical corner          ``runs/signoff-release.rst``
+static IR drop, VDD  0.17%        at that power, fed at the pads,       ``runs/signoff-release.rst``
                                   limit 3% (36 mV)
-static IR drop, VSS  0.18%        as for VDD                            ``runs/signoff-first.rst``
+static IR drop, VSS  0.18%        as for VDD                            ``runs/signoff-release.rst``
 ==================== ============ ===================================== ==================================
 
 The power figure rests on the activity of the testbench's workload run,
@@ -168,23 +167,21 @@ edge (output delay 0 to 10 ns, with the loads above). ``port_ready`` keeps its
 Signed-off figures
 ~~~~~~~~~~~~~~~~~~
 
-The first whole sign-off run timed all four modes at the slow, typical and
-fast corners. Its worst slacks cover the whole chip, port paths included, and
-the records give no figure for a single port. The run ended in SIGNOFF FAIL
-on layout checks (routing, LVS and DRC), so the chip is not yet signed off,
-but every timing check passed.
+The release sign-off run timed all four modes at the slow, typical and fast
+corners and ended in SIGNOFF PASS. Its worst slacks cover the whole chip, port
+paths included, and the records give no figure for a single port.
 
 ============================== ========================================================= ==========================
 Figure                         Value                                                     Run
 ============================== ========================================================= ==========================
-worst setup slack              +0.696 ns                                                 ``runs/signoff.csv``
-worst hold slack               +0.057 ns                                                 ``runs/signoff.csv``
+worst setup slack              +0.983 ns                                                 ``runs/signoff-release.rst``
+worst hold slack               +0.043 ns                                                 ``runs/signoff-release.rst``
 max delay bound                9.43 ns on asynchronous inputs and crossings              ``runs/signoff.csv``
-slack                          84 of 84 items pass (setup, hold, recovery, removal and   ``runs/signoff-first.rst``
+slack                          84 of 84 items pass (setup, hold, recovery, removal and   ``runs/signoff-release.rst``
                                pulse width)
-clocks                         32 of 32 items pass                                       ``runs/signoff-first.rst``
-electrical                     37 of 37 items pass                                       ``runs/signoff-first.rst``
-crossings                      14 of 14 items pass                                       ``runs/signoff-first.rst``
+clocks                         32 of 32 items pass                                       ``runs/signoff-release.rst``
+electrical                     37 of 37 items pass                                       ``runs/signoff-release.rst``
+crossings                      14 of 14 items pass                                       ``runs/signoff-release.rst``
 ============================== ========================================================= ==========================
 
 
@@ -252,8 +249,8 @@ Sign-off lists the 18 pad pins (``u_pad_dep_data_*/pad``,
 ``u_pad_dep_frame/pad`` and ``u_pad_dep_clk/pad``) under
 ``[[timing.macro_pin]]`` in ``signoff/nelson_qm.toml``, with the 10 pF board
 load as the written reason. Its electrical check then holds them to the range
-of their tables instead of the capacitance limit, and the first whole
-sign-off run passed them on that basis (``runs/signoff-first.rst``).
+of their tables instead of the capacitance limit, and the release sign-off
+run passed them on that basis (``runs/signoff-release.rst``).
 
 
 Process monitor keep-out
@@ -276,12 +273,11 @@ north          y = 1867.32          y = 1867.32
 ============== ==================== ====================
 
 No cell and no signal wire on Metal1 to Metal5 lies over the keep-out. The
-floorplan check of the routed DEF of the layout of commit eba5ab8 finds no
-instance, row or signal wire segment in it (``runs/route-first.rst``). Metal
-fill must leave Metal1 to Metal5 free there as well. Note that the GDS of the
-first whole sign-off run was filled with the kit's metal fill, which covers
-the keep-out on every metal layer, and with Activ and GatPoly fill tiles,
-which cover it too. The NWell of the fill cells in the rows beside its west
+floorplan check of the routed DEF of the layout of commit f370e4e finds no
+instance, row or signal wire segment in it. The metal fill of Metal1 to Metal5
+keeps 0.42 um from its edge, and the Activ and GatPoly fill 1.2 um, so those
+layers are free over it in the GDS. Only the kit's TopMetal1 and TopMetal2 fill
+covers it. Note that the NWell of the fill cells in the rows beside its west
 edge reaches 0.16 um into it.
 
 The core grid's TopMetal1 stripes (vertical) and TopMetal2 stripes
@@ -292,8 +288,7 @@ stripes of one net cross. The VDD stripes on TopMetal2 end at the last VDD
 stripe on TopMetal1, at x = 1829.4 um.
 
 The two tables below are generated by ``scripts/keepout_supplies.py`` from the
-final DEF of the layout of commit eba5ab8, the layout of the first whole
-sign-off run. Run on a later final DEF, the script gives the tables of that
+final DEF of the layout of commit f370e4e, the layout of release 1.0. Run on a later final DEF, the script gives the tables of that
 layout, and it fails if a supply shape on Metal1 to Metal5 lies over the
 keep-out.
 

@@ -12,3 +12,4 @@ global_route,d0ef54d,0.90,0.00,0.10,1,,,,one Metal2 gcell edge over by one track
 route,d0ef54d,0.924,0.00,0.068,,56,610760,32722,sign-off timing of the routed DEF in a scratch configuration with the I/O LEFs; all 56 router markers are on the pad straps
 route,eba5ab8,0.696,0.00,0.057,2,56,613336,32899,sign-off of the routed DEF with the committed configuration; worst setup in shift and capture; RTL of 1d24ce2
 route,f370e4e,0.983,0.00,0.043,2,12,607985,30998,one pin a port; pad straps clear of the grid; Metal5 rail straps; new clock trees (1250 tree cells); chain tails with reset; whole sign-off at b1024c3: 28 checks pass; drc fails only M2Fil.h to M4Fil.h (12 windows) with the kit's metal fill
+signoff,1c61cce,0.983,0.00,0.043,2,0,607985,30998,release run of make signoff from a clean clone: SIGNOFF PASS (30 checks) and every own check passes; layout identical to f370e4e

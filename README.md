@@ -6,64 +6,92 @@ keeps the cells. Nelson-QM receives a six-word descriptor for every arriving cel
 linked queue per connection over 4,096 buffers, schedules departures per output port with
 OC-12 pacing, computes explicit rates for ABR connections, and sends a six-word descriptor
 for every departing cell. It is one flat chip, `nelson_qm`, with seven SRAM macros, about
-33,000 standard cells and 80 pads.
+31,000 standard cells and 80 pads.
 
 <img src="doc/layout.png" width="320" alt="routed layout">
 
-The routed chip: north row `u_act` and `u_conn` with the keep-out in the northeast corner,
-south row `u_link0` to `u_link3`, `u_rm` turned in the southeast corner, logic in the central
-band, 80 pads with bond pads and seal ring.
+The routed chip: north row `u_act` and `u_conn` with the process-monitor keep-out in the
+northeast corner, south row `u_link0` to `u_link3`, `u_rm` turned in the southeast corner,
+logic in the central band, 80 pads with bond pads and seal ring.
 
-The design is **not signed off**. The whole sign-off run of the frozen RTL ends in SIGNOFF
-FAIL on the layout items listed under Status; every miss stands in signoff/pending.
+The design is **signed off**: `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout
+of commit 1c61cce gave SIGNOFF PASS, and every own check of the project passed
+(runs/signoff-release.rst).
 
 ## Targets and results
 
-RTL frozen at commit 1d24ce2; layout from the flow of commit eba5ab8; figures from the
-whole sign-off run recorded in runs/signoff.csv (record runs/signoff-first.rst) unless a
-row names another run.
+RTL frozen at commit 1d24ce2. Layout from the flow of commit f370e4e (the flow scripts have
+not changed since; later commits add the fill step, checks and documents). Figures come
+from the whole sign-off run of the release (runs/signoff-release.rst, commit 1c61cce) unless
+a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 106 MHz (9.43 ns), slow corner, 5% OCV, 3% uncertainty | setup and hold met in func, bist, shift and capture at the slow and fast corners (slack 84 of 84) | runs/signoff-first.rst |
-| worst setup, routed | no negative slack | +0.70 ns (shift and capture), +0.89 ns (func) | runs/route-first.rst |
-| worst hold, routed | 50 ps uncertainty, fast corner | +0.057 ns | runs/route-first.rst |
-| departure bus | valid 3.0 ns before and 1.5 ns after `dep_clk`, 10 pF | met in the port budgets of the slack and clocks checks | runs/signoff-first.rst |
-| throughput | at least 11.7 Mcells/s | 11.783 Mcells/s (workload run) | runs/signoff-first.rst |
-| paced throughput | at least 11.30 Mcells/s | 11.309 Mcells/s (paced run) | runs/signoff-first.rst |
-| BIST | under 40,000 cycles | 10,277 cycles | runs/signoff-first.rst |
-| size | about 31,000 cells (estimate) | 25,795 synthesized; 32,899 routed without fill, `DESC_FIFO_DEPTH` = 16 | runs/synth-count.rst, runs/route-first.rst |
-| utilization | 53% of core less macros, halos and keep-out, within 1.5 points | 52.1% routed | runs/route-first.rst |
-| die | square, 80 pads | 2.28 x 2.28 mm (5,198,400 um2), core 1.450 x 1.452 mm | doc/plan.rst, Outline at RTL freeze |
-| scan | four chains within 5% | 1,479 / 1,480 / 1,480 / 1,480 flops, shift simulation passes | runs/scan-checks.rst |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | runs/signoff-first.rst |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | runs/signoff-first.rst |
-| IR drop | 3% per core rail | 0.18% on VDD, 0.18% on VSS, fed at the pads | runs/signoff-first.rst |
-| power | (figure only) | 54.6 mW on the workload run, typical corner | runs/signoff.csv |
+| core clock | 106 MHz (9.43 ns), slow corner, 5% OCV, 3% uncertainty | setup and hold met in func, bist, shift and capture at the slow and fast corners (84 of 84) | release run |
+| worst setup | no negative slack | +0.983 ns | release run |
+| worst hold | 50 ps uncertainty, fast corner | +0.043 ns | release run |
+| departure bus | valid 3.0 ns before and 1.5 ns after `dep_clk`, 10 pF | met in the port budgets of the slack and clocks checks | release run |
+| throughput | at least 11.7 Mcells/s | 11.783 Mcells/s (workload run) | release run |
+| paced throughput | at least 11.30 Mcells/s | 11.309 Mcells/s (paced run) | release run |
+| BIST | under 40,000 cycles, pass or fail per macro over SPI | 10,277 cycles; each of the seven macros' faults read as its own fail bit | release run, runs/bist-fault.rst |
+| RM departure word | in the departure FIFO within 8 core cycles of the pick | 8 cycles at worst (bist, drops, rm_rewrite runs) | runs/rm-latency.rst |
+| size | about 31,000 cells (estimate) | 25,795 synthesized; 30,998 placed and routed without fill, `DESC_FIFO_DEPTH` = 16 | release run |
+| utilization | 53% of core less macros, halos and keep-out, within 1.5 points | 51.6% routed | release run (routed floorplan check) |
+| die | square, 80 pads, at most 5,198,400 um2 | 2.28 x 2.28 mm (5,198,400 um2), core 1.450 x 1.452 mm | release run |
+| layers | signals on Metal1 to Metal5 | 0 nets above Metal5 | release run |
+| IR drop | 3% per core rail | 0.17% on VDD, 0.18% on VSS, fed at the pads | release run |
+| scan | four chains within 5% | 1,479 / 1,480 / 1,480 / 1,480 flops; shift simulation passes zero-delay and with SDF at the slow and fast corners | release run, runs/scan-chain-end.rst |
+| clock trees | (plan) | 1,250 tree cells, core_clk insertion 2.03 ns at the slow corner | runs/clock-trees.rst |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | release run |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | release run |
+| power | (figure only) | 54.9 mW on the workload run, typical corner (27.3 mW in the pads, 7.7 mW in the clocks) | release run |
 
 ## Status
 
 Closed: the specification (doc/interface.rst, doc/plan.rst) and its review table
-(doc/design_review.rst, all of R1 to R13 and F1 to F7 covered by passing tests); the RTL
-of every unit at full size with all seven macros and the 80-pad ring, frozen at 1d24ce2;
-the testbench (twelve runs, all passing, with coverage and mutants over their bars); the
-protocol models (model/README.rst); synthesis, equivalence of every netlist with the RTL;
-constraints for the four modes; floorplan, power grid, scan stitching, clock trees,
-routing and a GDS with seal ring and fill; sign-off's timing, clocks, electrical,
-crossings, structure, equivalence, gate simulation, power, grid, antenna and placement
-checks; the project's own reset, scan shift and floorplan checks.
+(doc/design_review.rst); the RTL of every unit at full size with all seven macros and the
+80-pad ring, frozen at 1d24ce2; the testbench (twelve runs, with coverage and mutants over
+their bars); the protocol models (model/README.rst); synthesis and equivalence of every
+netlist with the RTL; constraints for the four modes; floorplan, power grid with Metal5
+straps over the rails, scan stitching, clock trees, routing, metal and device fill and a
+GDS with seal ring; every check of the sign-off command; the project's own reset, scan
+shift, floorplan, RM latency, BIST fault and hand-off checks; the hand-off views.
 
-Open, each in signoff/pending with its figure:
+Open: nothing in signoff/pending; every check of the sign-off command passes, and so do
+the project's own checks.
 
-- routing: a VDD to VSS short and 55 via spacing markers where the north and south pad
-  supply straps meet the core grid; every signal port has two pins (the pad pin and its
-  bond pad); the 62 ports lie on TopMetal2 at the bond pads, above the Metal5 signal limit.
-- lvs: the same VDD to VSS short.
-- drc: Metal2 to Metal5 density under 25% in 3 to 6 windows of 800 um each in the logic
-  band, and 55 TopVia2 markers where a pad strap overlaps a via array of the core grid.
-- the project's reset check on the routed netlist: `scan_out[3]` stays unknown after
-  reset, because scan chain 3 ends on a flop without a reset (the RTL and the synthesized
-  netlist pass; the scan shift simulation and the routed floorplan check pass).
+Known weaknesses, not failures of any check:
+
+- Four mutants of the sign-off draw survive the bench (runs/mutant-tests.rst). Two are
+  equivalent at every output. One only delays `arr_hold` by one `arr_clk` cycle when a hold
+  starts, and one needs an `rst_n` pulse shorter than the specification allows; the
+  specification bounds neither, so no pin-level test can fail on them. The fifth survivor,
+  a BIST fail flag held clear, is caught by `make bist-fault`.
+- The RM latency and BIST fault checks reach inside the design, so they run on the RTL in
+  the simulator only, not on the netlists and not inside the sign-off bench.
+- Hold slack is +0.043 ns at the fast corner, into the SRAM data inputs.
+- No test patterns were generated; the scan chains are checked by shift simulation only
+  (doc/test.rst).
+
+## Hand-off views
+
+`make handoff` writes into `build/handoff/`: the GDS with seal ring and fill (the one that
+sign-off reads), a LEF abstract of the chip, the final Verilog netlist with the pad cells,
+SPEF and a func-mode Liberty model at the slow, typical and fast corners, and the SDC of each
+mode. `make handoff-check` loads each view in a fresh session and times the netlist with
+each corner's SPEF and each mode's SDC against sign-off's slack (within 25 ps;
+runs/handoff.rst). `make signoff` builds and checks them too. The pad list is doc/pads.rst
+(generated by `make pads`), the test description doc/test.rst, and the integration notes
+doc/integration.rst.
+
+## Release 1.0
+
+Release 1.0 is commit 1c61cce. Its `make signoff SIGNOFF_OPTIONS=--release`, run from a
+clean checkout with an empty `build/`, gave SIGNOFF PASS (30 checks pass; frozen, rebuilt,
+levels and faults have nothing to judge) and passed the reset check, the scan shift
+simulations, the routed floorplan check and the hand-off read-back. The kit's extra DRC
+rules are not part of a release run above 10,000 cells. Every figure in the table above
+comes from that run or names its own run.
 
 ## Building and testing
 
@@ -74,32 +102,42 @@ The test command, run by CI, is:
 It checks that the tools are present, runs the testbench, its coverage and its mutants
 under the sign-off command, then the flow through placement with the placement checks and
 their deliberately broken cases, the equivalence check of the globally placed netlist, the
-early sign-off run on the placed DEF, the floorplan check, the four-state reset check and
-the scan shift simulation, each with its broken case. It takes about 12 minutes.
+early sign-off run on the placed DEF, the floorplan check, the four-state reset check, the
+scan shift simulation, the RM latency check and the BIST fault check, each with its broken
+case. It takes about 13 minutes.
 
-Other targets: `make synth`, `make place`, `make gds` (to a GDS with seal ring and fill),
-`make final-def`, `make stage-timing STAGE=...`, `make equivalence NETLIST=... [SCAN=1]`,
-`make check-floorplan-routed`, `make model` (the protocol models, outside CI). The whole
-sign-off run is `signoff run signoff/nelson_qm.toml` after `make gds final-def`.
-`build/` may be a link to a cache folder; every result is rebuilt from committed files.
+`make signoff` rebuilds the layout from committed files to the GDS, runs the whole sign-off
+command on it, then the reset check on the RTL, synthesized and final netlists, the scan
+shift simulation of the final netlist (zero-delay and with SDF at the slow and fast
+corners), the routed floorplan check and the hand-off views with their read-back. It fails
+unless the verdict is SIGNOFF PASS and every own check passes. `make signoff
+SIGNOFF_OPTIONS=--release` applies the release bars. It takes about 75 minutes from an
+empty `build/`.
+
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make final-def`,
+`make stage-timing STAGE=...`, `make clock-report STAGE=...`, `make equivalence NETLIST=...
+[SCAN=1]`, `make check-floorplan-routed`, `make handoff`, `make pads`, `make model` (the
+protocol models, outside CI). `build/` may be a link to a cache folder; every result is
+rebuilt from committed files.
 
 Required tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 signs the design off), the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Verilator, KLayout, rumur (for `make model`) and the IHP SG13G2 kit in `$PDK_ROOT`.
+[tools/README.rst](tools/README.rst), OpenROAD with OpenSTA and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Verilator, KLayout with its Python module, rumur (for `make model`) and the
+IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `nelson_qm` is the chip top |
-| tb/ | top-level testbench and reference model |
+| tb/ | top-level testbench and reference model; monitors of the own checks |
 | constraints/ | SDC by mode |
-| flow/ | layout configuration and hook scripts |
+| flow/ | layout configuration, hook scripts, fill and hand-off scripts |
 | scripts/ | the project's own checks |
 | tools/ | everything that names the tools |
 | model/ | Murphi models of the grant protocol and the slot pipeline |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | plan.rst (specification, floorplan, clocking), interface.rst (pins, buses, registers, resets), design_review.rst |
+| doc/ | plan.rst (specification, floorplan, clocking), interface.rst (pins, buses, registers, resets), design_review.rst, pads.rst, test.rst, integration.rst |
 | runs/ | runs.csv, signoff.csv and a record of each run that decided something |
 | tests/cases/ | test inputs written for the project |
