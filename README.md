@@ -62,14 +62,15 @@ the project's own checks.
 
 Known weaknesses, not failures of any check:
 
-- Four mutants of the sign-off draw survive the bench (runs/mutant-tests.rst). Two are
-  equivalent at every output. One only delays `arr_hold` by one `arr_clk` cycle when a hold
-  starts, and one needs an `rst_n` pulse shorter than the specification allows; the
-  specification bounds neither, so no pin-level test can fail on them. The fifth survivor,
-  a BIST fail flag held clear, is caught by `make bist-fault`.
+- Four mutants of the sign-off draw survive the bench (runs/mutant-tests.rst). Two showed
+  no difference at any output in bounded proofs (30 and 6 cycles), which are not full
+  proofs. One only delays `arr_hold` by one `arr_clk` cycle when a hold starts, which the
+  specification does not bound, and one showed no difference at the pins for any legal
+  `rst_n` pulse that was tried. The fifth survivor, a BIST fail flag held clear, is caught
+  by `make bist-fault`, outside the sign-off bench.
 - The RM latency and BIST fault checks reach inside the design, so they run on the RTL in
   the simulator only, not on the netlists and not inside the sign-off bench.
-- Hold slack is +0.043 ns at the fast corner, into the SRAM data inputs.
+- Hold slack is +0.043 ns at the fast corner, the smallest margin of the chip.
 - No test patterns were generated; the scan chains are checked by shift simulation only
   (doc/test.rst).
 
