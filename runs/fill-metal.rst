@@ -101,6 +101,14 @@ the GDS step runs it::
   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=final.gds --topcell=nelson_qm \
     --density_only --density_thr=2
 
+and for the before column, with ``every_window.json`` a copy of
+``sg13g2_tech_mod.json`` whose MFil_h is 1.0::
+
+  PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+    -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd output_file=kit_metal.gds -rd no_activ sealed.gds
+  python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=kit_metal.gds --topcell=nelson_qm \
+    --density_only --density_thr=2 --drc_json=every_window.json
+
 ====================================== ==========================================
 Step                                   Run time
 ====================================== ==========================================
@@ -109,7 +117,7 @@ kit's TopMetal fill                    7 s
 ``flow/metal_fill.py``                 4 min 15 s to 5 min 18 s, Metal1 about 3 min
 ``flow/activ_fill.py``                 8 s
 metal filler rules (MFil.c, MFil.a2)   4 min 3 s
-density deck                           8 min 6 s (50 min with every window listed)
+density deck                           8 min 6 s (45 min with every window listed)
 ====================================== ==========================================
 
 Fill is in the GDS only: sign-off's timing extracts the DEF, which has no fill,
@@ -119,7 +127,8 @@ Open points
 -----------
 
 - The kit's TopMetal1 and TopMetal2 fill does not know the process-monitor
-  keep-out and still fills it.
+  keep-out and still fills it (15,294 and 14,950 um2 of the 62,500 um2 on the
+  filled copy). Metal1 to Metal5, Activ and GatPoly have no fill there.
 - With the layout rules' filler width and space (1.0 and 0.42 um) the worst
   band windows of Metal2 and Metal3 would have room for about 46% before
   thinning, against 35% now, and would reach the 42.5% target. The rule file's
