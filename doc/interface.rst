@@ -329,42 +329,82 @@ value at a pin reset (``rst_n``) only.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-======= ============== ==== =========== ====================================================
-Address Name           Type Reset       Fields
-======= ============== ==== =========== ====================================================
-0x00    ID             RO   0x4E514D01  chip identity and version
-0x01    CONTROL        RW   0           [0] engine_hold, [1] interface_hold
-0x02    BIST_CONTROL   WO   0           [0] start: writing 1 starts the memory BIST; reads zero
-0x03    STATUS         RO   -           see below
-0x04    IRQ_STATUS     W1C  0           [0] bist_done, [1] engine_running, [2] overflow, [3] drop
-0x05    IRQ_ENABLE     RW   0           same bits as IRQ_STATUS
-0x06    BIST_CYCLES    RO   0           [16:0] core cycles of the last march, start to done
-0x07    POOL_SIZE      RW   64          [12:0] granted but unreturned buffers allowed (0 to 4,096)
-0x08    AVG_INTERVAL   RW   11,776      [19:0] averaging interval in slots; values below 1,024 act as 1,024
-0x09    DEPTH_TH1      RW   4,095       [12:0] first target-rate threshold
-0x0A    DEPTH_TH2      RW   4,095       [12:0] second target-rate threshold
-0x0B    DEPTH_TH3      RW   4,095       [12:0] third target-rate threshold
-0x0C    EFCI_TH        RW   4,095       [12:0] EFCI marking threshold
-0x0D    CI_TH          RW   4,095       [12:0] CI threshold
-0x0E    NI_TH          RW   4,095       [12:0] NI threshold
-0x10    MEM_ADDR       RW   0           [9:0] row, [18:16] table (see Memory access)
-0x11    MEM_WDATA0     RW   0           write data bits 31:0
-0x12    MEM_WDATA1     RW   0           write data bits 63:32
-0x13    MEM_CMD        RW   0           write: [0] read, [1] write (both or neither: ignored); read: [0] busy, [1] refused
-0x14    MEM_RDATA0     RO   0           read data bits 31:0
-0x15    MEM_RDATA1     RO   0           read data bits 63:32
-0x18    CNT_ARRIVALS   CW   0           cells queued
-0x19    CNT_DROPS      CW   0           cells dropped at the queue limit
-0x1A    CNT_DISCARDS   CW   0           arrivals discarded while waiting for a marker
-0x1B    CNT_DEPARTURES CW   0           cells departed
-0x1C    CNT_GRANTS     CW   0           buffers granted
-0x1D    OUTSTANDING    RO   0           [12:0] granted but unreturned buffers
-0x1E    FREE_COUNT     RO   0           [12:0] buffers on the free list
-0x1F    EPOCH          RO   0           [3:0] epoch of the last grant reset
-======= ============== ==== =========== ====================================================
+======= ================ ==== =========== ====================================================
+Address Name             Type Reset       Fields
+======= ================ ==== =========== ====================================================
+0x00    ID               RO   0x4E514D01  chip identity and version
+0x01    CONTROL          RW   0           [0] engine_hold, [1] interface_hold
+0x02    BIST_CONTROL     WO   0           [0] start: writing 1 starts the memory BIST; reads zero
+0x03    STATUS           RO   -           see below
+0x04    IRQ_STATUS       W1C  0           [0] bist_done, [1] engine_running, [2] overflow, [3] drop
+0x05    IRQ_ENABLE       RW   0           same bits as IRQ_STATUS
+0x06    BIST_CYCLES      RO   0           [16:0] core cycles of the last march, start to done
+0x07    POOL_SIZE        RW   64          [12:0] granted but unreturned buffers allowed (0 to 4,096)
+0x08    AVG_INTERVAL     RW   11,776      [19:0] averaging interval in slots; values below 1,024 act as 1,024
+0x09    DEPTH_TH1        RW   4,095       [12:0] first target-rate threshold
+0x0A    DEPTH_TH2        RW   4,095       [12:0] second target-rate threshold
+0x0B    DEPTH_TH3        RW   4,095       [12:0] third target-rate threshold
+0x0C    EFCI_TH          RW   4,095       [12:0] EFCI marking threshold
+0x0D    CI_TH            RW   4,095       [12:0] CI threshold
+0x0E    NI_TH            RW   4,095       [12:0] NI threshold
+0x10    MEM_ADDR         RW   0           [9:0] row, [18:16] table (see Memory access)
+0x11    MEM_WDATA0       RW   0           write data bits 31:0
+0x12    MEM_WDATA1       RW   0           write data bits 63:32
+0x13    MEM_CMD          RW   0           write: [0] read, [1] write (both or neither: ignored); read: [0] busy, [1] refused
+0x14    MEM_RDATA0       RO   0           read data bits 31:0
+0x15    MEM_RDATA1       RO   0           read data bits 63:32
+0x16    FREE_LOW         RS   4,096       [12:0] lowest FREE_COUNT since the last write or pin reset (release 1.1)
+0x17    OUTSTANDING_HIGH RS   0           [12:0] highest OUTSTANDING since the last write or pin reset (release 1.1)
+0x18    CNT_ARRIVALS     CW   0           cells queued
+0x19    CNT_DROPS        CW   0           cells dropped at the queue limit
+0x1A    CNT_DISCARDS     CW   0           arrivals discarded while waiting for a marker
+0x1B    CNT_DEPARTURES   CW   0           cells departed
+0x1C    CNT_GRANTS       CW   0           buffers granted
+0x1D    OUTSTANDING      RO   0           [12:0] granted but unreturned buffers
+0x1E    FREE_COUNT       RO   0           [12:0] buffers on the free list
+0x1F    EPOCH            RO   0           [3:0] epoch of the last grant reset
+======= ================ ==== =========== ====================================================
 
 CW counters are 32 bits, wrap, and are cleared by a write of any value and
 by a pin reset. They keep counting across engine and interface holds.
+
+RS registers are watermarks: a write of any value restarts them (see
+Watermarks). In release 1.0, addresses 0x16 and 0x17 are unlisted and read
+zero.
+
+Watermarks
+~~~~~~~~~~
+
+``FREE_LOW`` and ``OUTSTANDING_HIGH`` keep the extremes of ``FREE_COUNT``
+and ``OUTSTANDING`` between reads, so that ``POOL_SIZE`` and the queue
+limits can be set from live traffic. A read does not change them. A write
+of any value restarts the register that it addresses, and leaves the other
+one alone.
+
+The watch runs while the engine is in operation, that is while
+``STATUS.running`` or ``STATUS.discarding`` is set. In each core cycle of
+the watch, ``FREE_LOW`` takes ``FREE_COUNT`` if that is lower, and
+``OUTSTANDING_HIGH`` takes ``OUTSTANDING`` if that is higher, so each
+register follows its count one core cycle late. While the engine is held,
+sweeps its tables, writes its grant reset or waits for the BIST march, both
+counts read zero and the watch is paused. The registers keep their values
+through a pause, so a hold, a sweep or a march neither pulls ``FREE_LOW``
+to zero nor clears ``OUTSTANDING_HIGH``. The engine runs again with 4,096
+buffers free and none outstanding, and the watch goes on from there.
+
+======================== ====================== ==========================
+Event                    FREE_LOW               OUTSTANDING_HIGH
+======================== ====================== ==========================
+pin reset (rst_n)        4,096                  0
+engine or interface hold kept, watch paused     kept, watch paused
+BIST march               kept, watch paused     kept, watch paused
+write while watching     FREE_COUNT             OUTSTANDING
+write while paused       4,096                  0
+======================== ====================== ==========================
+
+A write takes the count as it reads in the core cycle in which the write
+takes effect. A read returns the register as it stands in the core cycle in
+which it is sampled, which covers the counts up to the cycle before.
 
 STATUS:
 
@@ -528,4 +568,12 @@ BIST start while a BIST runs                       ignored
 engine_hold and interface_hold both set            the engine resumes when both are clear
 marker of another epoch, or a second marker        ignored
 arrival of a connection on a port being changed    port changes need the engine held, so this cannot occur
+write to FREE_LOW in a cycle in which FREE_COUNT    the register takes the count from before the change; the new
+changes                                            count is compared in the next cycle, so a fall is still recorded
+write to OUTSTANDING_HIGH in a cycle in which      the register takes the count from before the change; the new
+OUTSTANDING changes                                count is compared in the next cycle, so a rise is still recorded
+read of FREE_LOW or OUTSTANDING_HIGH in a cycle    the value from before the change; the change shows one core
+in which its count changes                         cycle later
+write to FREE_LOW or OUTSTANDING_HIGH during a     the register takes 4,096 or 0, and the watch resumes when the
+sweep, hold, grant reset or BIST march             engine runs again
 ================================================== ==============================================================
