@@ -5,6 +5,31 @@ SHELL := /bin/bash
 .PHONY: ci bench-check signoff FORCE floorplan grid global-place place cts global-route route final final-def gds stage-timing route-picture placed-def placed-netlist ci-netlist early place-timing picture \
 	ci-place ci-place-broken check-floorplan check-floorplan-broken clean-flow
 
+# levels
+# Release 1.0 is built from rtl/ by the whole flow. An ECO level (ECO=NAME) is built from a copy of the RTL and bench
+# with eco/NAME/NAME.patch applied, and from release 1.0's routed database by the ECO's own stage. Its results stand
+# under build/eco/NAME, laid out as release 1.0's under build/.
+ECOS := watermarks
+ECO ?=
+BASE_FLOW_DIR := build/flow
+DESIGN_JSON := design.json
+SIGNOFF_NAME := nelson_qm
+LEVEL_DIR := build
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error unknown ECO $(ECO))
+endif
+ECO_DIR := build/eco/$(ECO)
+DESIGN_JSON := $(ECO_DIR)/design.json
+SIGNOFF_NAME := nelson_qm_$(ECO)
+LEVEL_DIR := $(ECO_DIR)
+SYNTH_DIR := $(ECO_DIR)/synth
+SYNTH_FILES := $(addprefix $(ECO_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_DIR := $(ECO_DIR)/flow
+CHECK_DIR := $(ECO_DIR)/checks
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/present.mk
@@ -46,6 +71,7 @@ define write_def
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(FLOW_LOGS)/$(1).def.log
 endef
 
+ifeq ($(ECO),)
 $(STAMPS)/netlist.sha256: $(LAYOUT_NETLIST) FORCE
 	$(call write_stamp,$(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc)) flow/config.mk tools/layout.mk)
 
@@ -129,6 +155,60 @@ $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.od
 	DB_IN=$(FLOW_RESULTS)/5_route.odb DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v \
 	  $(LAYOUT_SCRIPT) flow/final.tcl > $(FLOW_LOGS)/6_final.log
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_final.sdc
+else
+# ECO level
+# The patched copy is rebuilt whenever the released RTL, bench or the patch change. The cells of the patch come from
+# the copy's synthesis, and the ECO stage adds them to release 1.0's final database.
+ECO_PATCH := eco/$(ECO)/$(ECO).patch
+ECO_CELLS := $(ECO_DIR)/cells.tcl
+BASE_RESULTS := $(BASE_FLOW_DIR)/results/ihp-sg13g2/nelson_qm/base
+ECO_REGISTERS_watermarks := u_core/u_regs/free_low* u_core/u_regs/outstanding_high*
+ROW_FILL_CELLS := $(shell awk '/^export ROW_FILL_CELLS/ {for (i = 4; i <= NF; i++) printf "%s ", $$i}' flow/config.mk)
+
+$(ECO_DIR)/stamps/source.sha256: FORCE
+	$(call write_stamp,$(ECO_PATCH) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)))
+
+$(DESIGN_JSON): $(ECO_DIR)/stamps/source.sha256
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp -r rtl tb $(ECO_DIR)/
+	cp design.json $@
+	patch -d $(ECO_DIR) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c 'import json, sys; folder, path = sys.argv[1:]; design = json.load(open(path)); \
+	  design["files"] = [folder + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["inc"] = [folder + "/" + name for name in design["bench"]["inc"]]; \
+	  json.dump(design, open(path, "w"), indent=2)' $(ECO_DIR) $@
+
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON)
+
+.PHONY: eco-bench-check
+eco-bench-check: $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/$(SIGNOFF_NAME).bench
+
+.PHONY: eco-source
+eco-source: $(DESIGN_JSON)
+
+$(ECO_CELLS): $(SYNTH_NETLIST) flow/eco_cone.py
+	python3 flow/eco_cone.py --netlist $(SYNTH_NETLIST) --liberty $(SYNTH_LIBS) \
+	  --registers $(ECO_REGISTERS_$(ECO)) --prefix eco_wm_ --out $@ | tee $(ECO_DIR)/cone.log
+
+$(STAMPS)/eco.sha256: $(BASE_RESULTS)/6_final.odb $(ECO_CELLS) FORCE
+	$(call write_stamp,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_FLOW_DIR)/scan_chains.txt \
+	  $(ECO_CELLS) flow/eco_$(ECO).tcl flow/global_route.tcl flow/config.mk tools/layout.mk)
+
+# The stage writes the final database, DEF and netlist as release 1.0's final stage does, the scan chains, and a
+# report of what it added, removed and joined.
+$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/eco.sha256
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	DB_IN=$(BASE_RESULTS)/6_final.odb SDC_IN=$(BASE_RESULTS)/6_final.sdc CORNER_LIBS="$(LAYOUT_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_VIEWS) CELLS_IN=$(ECO_CELLS) CHAINS_IN=$(BASE_FLOW_DIR)/scan_chains.txt \
+	  CHAINS_OUT=$(FLOW_DIR)/scan_chains.txt REPORT_OUT=$(FLOW_DIR)/eco_report.txt DRC_OUT=$(FLOW_DIR)/eco_drc.rpt \
+	  ROUTE_THREADS=$(ROUTE_THREADS) ROW_FILL_CELLS="$(ROW_FILL_CELLS)" \
+	  DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v \
+	  $(LAYOUT_SCRIPT) flow/eco_$(ECO).tcl > $(FLOW_LOGS)/6_eco.log || { tail -20 $(FLOW_LOGS)/6_eco.log; exit 1; }
+	cp $(BASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
+	grep -E "^(start|patch|scan|chain|nets|cells)" $(FLOW_DIR)/eco_report.txt
+endif
 
 # routed DEF for sign-off
 final-def: $(FLOW_DIR)/nelson_qm.final.def
@@ -159,8 +239,8 @@ $(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb flow/metal_fill.py flow/a
 # each of sign-off's corners. The sealed GDS and every mode's constraints join them, so that the folder stands alone.
 # Each view is rebuilt when the content of its inputs changes.
 .PHONY: handoff handoff-check handoff-check-broken pads
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_DIR := $(LEVEL_DIR)/handoff
+HANDOFF_WORK := $(LEVEL_DIR)/handoff_work
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift capture
@@ -245,8 +325,8 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%: constraints/%
 # which share the rules but not the engine.
 HANDOFF_TOLERANCE_NS := 0.025
 HANDOFF_TIMER = sta -no_splash -no_init -threads $(LAYOUT_THREADS) -exit
-HANDOFF_SLACK := build/signoff/handoff_slack
-WHOLE_REPORT := build/signoff/nelson_qm/report.json
+HANDOFF_SLACK := build/signoff/$(SIGNOFF_NAME).handoff_slack
+WHOLE_REPORT := build/signoff/$(SIGNOFF_NAME)/report.json
 HANDOFF_REFERENCE = $(if $(shell test $(WHOLE_REPORT) -nt $(FLOW_DIR)/nelson_qm.final.def && echo newer),\
 	$(WHOLE_REPORT),$(HANDOFF_SLACK)/report.json)
 HANDOFF_CHECK = python3 scripts/handoff_check.py --layout-script "$(LAYOUT_SCRIPT)" --timer "$(HANDOFF_TIMER)" \
@@ -257,7 +337,7 @@ HANDOFF_CHECK = python3 scripts/handoff_check.py --layout-script "$(LAYOUT_SCRIP
 
 $(HANDOFF_SLACK)/report.json: $(FLOW_DIR)/nelson_qm.final.def $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF_WORK)
-	signoff run signoff/nelson_qm.toml -j $(LAYOUT_THREADS) --only slack --out $(HANDOFF_SLACK) \
+	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) --only slack --out $(HANDOFF_SLACK) \
 	  > $(HANDOFF_WORK)/signoff_slack.log 2>&1 || true
 	tail -3 $(HANDOFF_WORK)/signoff_slack.log
 	test -f $@
@@ -435,6 +515,7 @@ bench-check:
 	signoff run signoff/nelson_qm.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/nelson_qm.bench
 
 ci: tools-present bench-check ci-place ci-place-broken
+	$(foreach eco,$(ECOS),$(MAKE) --no-print-directory eco-bench-check ECO=$(eco);)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
@@ -452,9 +533,10 @@ SCAN_NETLIST ?= $(FLOW_DIR)/nelson_qm.placed.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 UTILIZATION_WINDOW := 1.5
 
-reset-xcheck: $(RESET_NETLISTS)
+reset-xcheck: $(RESET_NETLISTS) $(DESIGN_JSON)
 	status=0; \
-	python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset --name rtl || status=1; \
+	python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset --name rtl \
+	  --design $(DESIGN_JSON) || status=1; \
 	for netlist in $(RESET_NETLISTS); do \
 	  python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset \
 	    --name $$(basename $$netlist .v) --netlist $$netlist || status=1; \
@@ -567,24 +649,38 @@ scan-shift-timed-broken: $(TIMED_DIR)/fast.sdf $(TIMED_NETLIST)
 	done
 
 # A routed design must also hold utilization within the plan's window.
-check-floorplan-routed: $(FLOW_RESULTS)/5_route.odb
-	CHECK_DEF=$(FLOW_RESULTS)/5_route.def CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
+# An ECO level has no routing stage of its own, so its final DEF is checked.
+ROUTED_STAGE := $(if $(ECO),6_final,5_route)
+check-floorplan-routed: $(FLOW_RESULTS)/$(ROUTED_STAGE).odb
+	CHECK_DEF=$(FLOW_RESULTS)/$(ROUTED_STAGE).def CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log
 
 # whole sign-off
-# Rebuilds the layout to GDS from committed files, runs the sign-off command on it and then the project's own checks:
-# the four-state reset check, the scan shift simulation through every chain with zero delays and with the SDF of the
-# slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against the run's
-# slack. The target fails unless the verdict is SIGNOFF PASS and every own check passes.
-# SIGNOFF_OPTIONS=--release applies the release bars.
+# Rebuilds a level's layout to GDS from committed files, runs the sign-off command on it and then the project's own
+# checks: the four-state reset check, the scan shift simulation through every chain with zero delays and with the
+# SDF of the slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against
+# the run's slack. A level fails unless the verdict is SIGNOFF PASS and every own check passes. make signoff takes
+# release 1.0 and then each ECO, one whole sign-off at a time. SIGNOFF_OPTIONS=--release applies the release bars.
 SIGNOFF_OPTIONS ?=
-signoff: gds final-def
+.PHONY: signoff-level
+ifeq ($(ECO),)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	for eco in $(ECOS); do $(MAKE) --no-print-directory signoff-level ECO=$$eco || status=1; done; \
+	exit $$status
+else
+signoff: signoff-level
+endif
+
+signoff-level: gds final-def
 	mkdir -p build/signoff
-	signoff run signoff/nelson_qm.toml -j 10 $(SIGNOFF_OPTIONS) --out build/signoff/nelson_qm > build/signoff/nelson_qm.log 2>&1 || true
-	tail -2 build/signoff/nelson_qm.log
+	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_OPTIONS) --out build/signoff/$(SIGNOFF_NAME) \
+	  > build/signoff/$(SIGNOFF_NAME).log 2>&1 || true
+	tail -2 build/signoff/$(SIGNOFF_NAME).log
 	$(MAKE) --no-print-directory reset-xcheck RESET_NETLISTS="$(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v"
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-shift-timed
 	$(MAKE) --no-print-directory check-floorplan-routed
 	$(MAKE) --no-print-directory handoff handoff-check
-	grep -q "^SIGNOFF PASS" build/signoff/nelson_qm.log
+	grep -q "^SIGNOFF PASS" build/signoff/$(SIGNOFF_NAME).log

@@ -26,8 +26,8 @@ def kit_models():
     return models
 
 
-def rtl_files(work, patch):
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_files(work, patch, design_path):
+    design = json.loads((ROOT / design_path).read_text())
     files = [ROOT / name for name in design["files"]]
     if design.get("inc"):
         raise SystemExit("reset_xcheck: include folders in design.json are not handled")
@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--patch", type=Path)
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design.json of the RTL to run")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
@@ -66,7 +67,7 @@ def main():
     if args.netlist is not None:
         design_files = [args.netlist.resolve()]
     else:
-        design_files = rtl_files(args.work, args.patch)
+        design_files = rtl_files(args.work, args.patch, args.design)
     files = design_files + kit_models() + [BENCH]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
