@@ -163,8 +163,10 @@ Open points
   ahead of the registers instead of 0.17 ns, and the flow repairs hold with its 0.1 ns margin at global route
   only.
 - Sign-off's clock skew figure rose from 0.655 to 0.719 ns while every register skew above fell at the slow
-  corner. Its report names no pins, and the cause was not found. The largest spread that ``make clock-report``
-  shows in any clock is that of the falling-edge ``u_spi/miso`` flop.
+  corner. That figure is the spread of the registers' active edges, and its latest sinks are the lockup latches
+  and the ``u_spi/miso`` flop, whose falling edges follow the pad's slower fall. The record Sign-off clock skew
+  (``runs/clock-skew-signoff.rst``, Cause) names the two sinks behind the release figure, with no timing path
+  between them.
 - The rebuilt tree was routed on the former pad ring only. The flow with the current pad ring and the whole
   sign-off run were not run with it.
 - The ``arr_clk`` register skew grows from 0.184 ns at global route to 0.28 ns after routing in the flow's own
