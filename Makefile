@@ -367,6 +367,51 @@ handoff-check-broken: handoff $(HANDOFF_REFERENCE)
 	  grep -qF "$$fault" $(HANDOFF_WORK)/check_broken.log || { echo "missed: $$fault"; exit 1; }; \
 	done
 
+# pad timing margins
+# Each corner is timed in func in a session of its own, because with both corners loaded the forwarded dep_clk takes
+# its latency from the other corner. The timer reads the netlist with its antenna diodes, as sign-off reads the
+# layout, and gives sign-off's slack at the ports. With PAD_DB set, the layout tool's shell reads the database
+# instead. Its credit for the common clock path differs where a rising edge launches and a falling edge captures,
+# so the departure bus reads up to 60 ps lower there.
+.PHONY: pad-margins pad-margins-broken
+PAD_DB ?=
+PAD_NETLIST ?= $(HANDOFF_DIR)/nelson_qm.v
+PAD_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
+PAD_OUT ?= $(LEVEL_DIR)/pad_margins
+PAD_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+PAD_DESIGN := $(or $(PAD_DB),$(PAD_NETLIST))
+PAD_TIMER = $(if $(PAD_DB),$(LAYOUT_SCRIPT),sta -no_splash -no_init -threads $(LAYOUT_THREADS) -exit)
+PAD_REPORTS := $(foreach corner,$(PAD_CORNERS),$(PAD_OUT)/pad_margins_$(corner).rpt)
+pad-margins: $(PAD_REPORTS)
+
+$(PAD_REPORTS): $(PAD_OUT)/pad_margins_%.rpt: $(PAD_DESIGN) $(PAD_PARASITICS)/%.spef flow/pad_margins.tcl \
+	$(wildcard constraints/*.sdc)
+	mkdir -p $(@D)
+	DB_IN=$(PAD_DB) NETLIST_IN=$(PAD_NETLIST) CORNER_LIBS="$(call corner_libs,$*)" SPEF_IN=$(PAD_PARASITICS)/$*.spef \
+	  MODE_SDC=constraints/func.sdc $(PAD_TIMER) flow/pad_margins.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { grep "^pad margins:" $(@:.rpt=.log) || tail -5 $(@:.rpt=.log); exit 1; }
+	mv $(@:.rpt=.log) $@
+	sed -n '/^pad margins in/,/^$$/p' $@
+
+# The broken case drops the output delays of the departure bus and the hold budget of spi_miso, and cuts the paths
+# of one arrival bit, and the script must fail on each.
+PAD_BROKEN := $(PAD_OUT)/broken
+pad-margins-broken: $(PAD_DESIGN) $(PAD_PARASITICS)/slow_1p08V_125C.spef flow/pad_margins.tcl
+	rm -rf $(PAD_BROKEN)
+	mkdir -p $(PAD_BROKEN)
+	cp constraints/*.sdc $(PAD_BROKEN)
+	sed -i -e '/set_output_delay.*dep_data/d' -e '/set_output_delay.*-min.*spi_miso/d' $(PAD_BROKEN)/ports_mission.sdc
+	echo 'set_false_path -from [get_ports {arr_data[7]}]' >> $(PAD_BROKEN)/func.sdc
+	if DB_IN=$(PAD_DB) NETLIST_IN=$(PAD_NETLIST) CORNER_LIBS="$(call corner_libs,slow_1p08V_125C)" \
+	  SPEF_IN=$(PAD_PARASITICS)/slow_1p08V_125C.spef MODE_SDC=$(PAD_BROKEN)/func.sdc \
+	  $(PAD_TIMER) flow/pad_margins.tcl > $(PAD_BROKEN)/pad_margins.log 2>&1; then \
+	  echo "pad_margins passed broken constraints"; exit 1; fi
+	for fault in "departure: dep_data[0] has no setup path" "departure: dep_data[15] has no hold path" \
+	  "spi_miso: spi_miso has no hold path" "arrival: arr_data[7] has no setup path" \
+	  "arrival: arr_data[7] has no hold path"; do \
+	  grep -qF "$$fault" $(PAD_BROKEN)/pad_margins.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+
 floorplan: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
 grid: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb

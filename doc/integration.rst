@@ -169,7 +169,8 @@ Signed-off figures
 
 The release sign-off run timed all four modes at the slow, typical and fast
 corners and ended in SIGNOFF PASS. Its worst slacks cover the whole chip, port
-paths included, and the records give no figure for a single port.
+paths included. The margin of each bus at the pads is given below, under
+Margins at the pads.
 
 ============================== ========================================================= ==========================
 Figure                         Value                                                     Run
@@ -183,6 +184,36 @@ clocks                         32 of 32 items pass                              
 electrical                     37 of 37 items pass                                       ``runs/signoff-release.rst``
 crossings                      14 of 14 items pass                                       ``runs/signoff-release.rst``
 ============================== ========================================================= ==========================
+
+Margins at the pads
+~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst setup and hold slack of each bus in the func mode,
+with the pin that sets it. The released layout was timed with sign-off's
+extracted parasitics, one corner at a time, and every figure agrees with
+sign-off's own slack for that port (``runs/pad-margins.rst``, made by ``make
+pad-margins``). For the departure bus the table also gives the time for which
+the data is valid at the pads before and after each rising edge of
+``dep_clk``. It is the slack added to the 3.0 ns and 1.5 ns of the port
+budget, so the derates apply and the clock uncertainty is still held back.
+
+============= ====== ============================ ============================ ============ ===========
+Bus           Corner Setup slack                  Hold slack                   Valid before Valid after
+============= ====== ============================ ============================ ============ ===========
+departure bus slow   +1.041 ns (``dep_frame``)    +2.475 ns (``dep_data[12]``) 4.04 ns      3.98 ns
+departure bus fast   +1.443 ns (``dep_frame``)    +2.757 ns (``dep_data[1]``)  4.44 ns      4.26 ns
+arrival bus   slow   +2.045 ns (``arr_data[15]``) +0.732 ns (``arr_data[1]``)
+arrival bus   fast   +2.442 ns (``arr_data[15]``) +1.164 ns (``arr_data[1]``)
+``spi_miso``  slow   +6.310 ns                    +28.928 ns
+``spi_miso``  fast   +10.641 ns                   +25.144 ns
+``arr_hold``  slow   +1.480 ns                    +4.395 ns
+``arr_hold``  fast   +5.198 ns                    +0.931 ns
+============= ====== ============================ ============================ ============ ===========
+
+Read the other way, the arrival bus needs valid data at the pads from 0.96 ns
+before to 0.77 ns after the rising edge of ``arr_clk`` at the slow corner, and
+from 0.56 ns before to 0.34 ns after it at the fast corner, with the same
+uncertainty held back.
 
 
 Start-up and reset
