@@ -220,19 +220,31 @@ $(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
 # Metal5 fill leaves the logic band's windows under the density minimum, so those layers get fill sized to the gaps
 # between the wires. The kit's Activ and GatPoly fill takes most of an hour at this die size, so those two are filled
 # in tiles outside the cells instead.
+# From release 1.1 the kit's TopMetal fill is taken out of the process-monitor keep-out before the Metal1 to Metal5
+# fill, and the merged layout is checked for fill in the keep-out. Release 1.0 is built without either step, so that
+# its GDS stays as it was released.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIDE := $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
+keepout_step := $(if $(ECO),yes)
+TOPMETAL_GDS := $(FLOW_DIR)/nelson_qm.topmetal.gds
+KEEPOUT_GDS := $(FLOW_DIR)/nelson_qm.keepout.gds
+METAL_FILL_INPUT := $(if $(keepout_step),$(KEEPOUT_GDS),$(TOPMETAL_GDS))
 gds: $(FLOW_DIR)/nelson_qm.gds
-$(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb flow/metal_fill.py flow/activ_fill.py
+$(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb flow/metal_fill.py flow/activ_fill.py \
+	$(if $(keepout_step),flow/topmetal_keepout.py scripts/keepout_fill_check.py)
 	$(LAYOUT_FLOW) do-gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
 	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_seal.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/nelson_qm.topmetal.gds -rd no_activ -rd no_metal \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOPMETAL_GDS) -rd no_activ -rd no_metal \
 	  $(FLOW_DIR)/nelson_qm.sealed.gds > $(FLOW_LOGS)/6_topmetal_fill.log 2>&1
-	python3 flow/metal_fill.py $(FLOW_DIR)/nelson_qm.topmetal.gds $(FLOW_DIR)/nelson_qm.metal.gds \
+	$(if $(keepout_step),python3 flow/topmetal_keepout.py $(TOPMETAL_GDS) $(KEEPOUT_GDS) $(FLOW_RESULTS)/6_final.def \
+	  > $(FLOW_LOGS)/6_topmetal_keepout.log)
+	python3 flow/metal_fill.py $(METAL_FILL_INPUT) $(FLOW_DIR)/nelson_qm.metal.gds \
 	  $(FLOW_RESULTS)/6_final.def $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef > $(FLOW_LOGS)/6_metal_fill.log
 	python3 flow/activ_fill.py $(FLOW_DIR)/nelson_qm.metal.gds $@ $(FLOW_RESULTS)/6_final.def > $(FLOW_LOGS)/6_activ_fill.log
+	$(if $(keepout_step),python3 scripts/keepout_fill_check.py $@ $(FLOW_RESULTS)/6_final.def \
+	  > $(FLOW_LOGS)/6_keepout_check.log)
 
 # hand-off views
 # The final database gives the chip's abstract, its netlist with the pad cells, and parasitics and a timing model at
