@@ -14,6 +14,11 @@ proc plain_name {object} {
   string map {\\ ""} [$object getName]
 }
 
+# names as the database keeps them, with hierarchy and bit selects escaped
+proc db_name {name} {
+  string map {/ \\/ [ \\[ ] \\]} $name
+}
+
 proc find_instance {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst == "NULL"} {
@@ -85,6 +90,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set start_places [$inst getName] [list [$box xMin] [$box yMin] [$inst getOrient]]
 }
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 set filler_records {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -95,8 +104,6 @@ foreach inst [$block getInsts] {
 }
 puts $report "start: [llength [$block getInsts]] instances, [llength $filler_records] fill cells"
 
-source [file join [file dirname [info script]] global_route.tcl]
-global_route -start_incremental
 
 # new cells of the patch
 # Registers become scan flops of the same size. Their clock, reset and scan
@@ -149,6 +156,9 @@ foreach cell $eco_cells {
   if {$lib_master == "NULL"} {
     utl::error FLW 953 "no master $master"
   }
+  if {$kind eq "register"} {
+    set name [db_name $name]
+  }
   if {[$block findInst $name] != "NULL"} {
     utl::error FLW 954 "instance $name is already in the database"
   }
@@ -169,7 +179,7 @@ foreach cell $eco_cells {
 foreach inst $new_registers {
   set name [plain_name $inst]
   regsub {\$.*$} $name "" register
-  [pin_net $inst Q] rename $register
+  [pin_net $inst Q] rename [db_name $register]
 }
 puts $report "patch: [llength $new_registers] registers, [expr {[llength $new_insts] - [llength $new_registers]}] gates and ties"
 
@@ -673,6 +683,61 @@ dict for {chain count} $counts {
   puts $report "chain $chain: $count registers"
 }
 
+# fanout
+# The library allows eight loads a pin. Where the patch takes a net past that,
+# a new buffer takes over the excess, new loads first and then the released
+# loads nearest to them.
+set fanout_buffers 0
+dict for {name net} $touched {
+  while {[load_count $net] > 8} {
+    set count [expr {min(8, [load_count $net] - 7)}]
+    set new_loads {}
+    set old_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[dict exists $new_names [[$iterm getInst] getName]]} {
+        lappend new_loads $iterm
+      } else {
+        lappend old_loads $iterm
+      }
+    }
+    set moved [lrange $new_loads 0 [expr {$count - 1}]]
+    if {[llength $moved] < $count} {
+      set x 0
+      set y 0
+      foreach iterm $new_loads {
+        lassign [center [$iterm getInst]] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set middle [list [expr {$x / max(1, [llength $new_loads])}] [expr {$y / max(1, [llength $new_loads])}]]
+      set old_loads [lsort -command [list apply {{middle a b} {
+        expr {[distance_to $middle [list [center [$a getInst]]]] - [distance_to $middle [list [center [$b getInst]]]]}
+      }} $middle] $old_loads]
+      set moved [concat $moved [lrange $old_loads 0 [expr {$count - [llength $moved] - 1}]]]
+      strip $net
+    }
+    incr fanout_buffers
+    set output [add_net "${prefix}fanout_$fanout_buffers"]
+    set x 0
+    set y 0
+    foreach iterm $moved {
+      lassign [center [$iterm getInst]] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set buffer [add_gate sg13g2_buf_2 "${prefix}fanout_buffer_$fanout_buffers" [list A $net X $output]]
+    $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    dict set new_names [$buffer getName] 1
+    puts $report "fanout: [$net getName] gives [llength $moved] loads to [$buffer getName]"
+  }
+}
+
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -681,9 +746,43 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# Four free sites beside each new cell leave the router room to reach its
+# Six free sites beside each new cell leave the router room to reach its
 # pins without moving the released wires beside it.
-set_placement_padding -instances $new_insts -left 4 -right 4
+set_placement_padding -instances $new_insts -left 6 -right 6
+detailed_placement
+
+# timing
+# The copied cones are mapped for the patched synthesis's estimate, not for
+# wires around the released cells, so they are repaired for setup at the slow
+# corner. Every released cell and net is held, so the repair sizes and
+# buffers new cells alone, and the legalizer then places what it added.
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+set new_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]]} {
+    lappend new_nets [plain_name $net]
+  }
+}
+unset_dont_touch [get_cells [lmap inst $new_insts {plain_name $inst}]]
+unset_dont_touch [get_nets $new_nets]
+repair_timing -setup -setup_margin 0.3
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+    lappend new_insts $inst
+    dict set new_names [$inst getName] 1
+    puts $report "repair: [plain_name $inst] [[$inst getMaster] getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]]} {
+    touch $net
+  }
+}
+set_placement_padding -instances $new_insts -left 6 -right 6
 detailed_placement
 set_placement_padding -instances $new_insts -left 0 -right 0
 foreach inst $locked {
@@ -752,11 +851,26 @@ dict for {name net} $stripped {
   }
 }
 puts $report "nets to route: [dict size $touched], [dict size $stripped] of them stripped of their wires"
-global_route -end_incremental
+source [file join [file dirname [info script]] global_route.tcl]
+global_route
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(DRC_OUT) -droute_end_iter 64 -verbose 1
 check_antennas
 check_placement
+
+# every net that the stage routed must have wires now
+set open {}
+dict for {name net} $touched {
+  if {[$net getWire] != "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open [$net getName]
+  }
+}
+if {$open ne {}} {
+  utl::error FLW 963 "[llength $open] nets have no wires: [lrange $open 0 9]"
+}
 
 # what was added and removed
 set added {}
