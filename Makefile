@@ -204,8 +204,8 @@ $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/eco.sha256
 	  PLATFORM_DIR=$(PLATFORM_VIEWS) CELLS_IN=$(ECO_CELLS) CHAINS_IN=$(BASE_FLOW_DIR)/scan_chains.txt \
 	  CHAINS_OUT=$(FLOW_DIR)/scan_chains.txt REPORT_OUT=$(FLOW_DIR)/eco_report.txt DRC_OUT=$(FLOW_DIR)/eco_drc.rpt \
 	  ROUTE_THREADS=$(ROUTE_THREADS) ROW_FILL_CELLS="$(ROW_FILL_CELLS)" \
-	  DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v \
-	  $(LAYOUT_SCRIPT) flow/eco_$(ECO).tcl > $(FLOW_LOGS)/6_eco.log || { tail -20 $(FLOW_LOGS)/6_eco.log; exit 1; }
+	  DB_OUT=$@ ROUTED_DEF_OUT=$(FLOW_RESULTS)/6_eco_routed.def DEF_OUT=$(FLOW_RESULTS)/6_final.def \
+	  VERILOG_OUT=$(FLOW_RESULTS)/6_final.v $(LAYOUT_SCRIPT) flow/eco_$(ECO).tcl > $(FLOW_LOGS)/6_eco.log || { tail -20 $(FLOW_LOGS)/6_eco.log; exit 1; }
 	cp $(BASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
 	grep -E "^(start|patch|scan|chain|nets|cells)" $(FLOW_DIR)/eco_report.txt
 endif
@@ -706,10 +706,12 @@ scan-shift-timed-broken: $(TIMED_DIR)/fast.sdf $(TIMED_NETLIST)
 	done
 
 # A routed design must also hold utilization within the plan's window.
-# An ECO level has no routing stage of its own, so its final DEF is checked.
-ROUTED_STAGE := $(if $(ECO),6_final,5_route)
-check-floorplan-routed: $(FLOW_RESULTS)/$(ROUTED_STAGE).odb
-	CHECK_DEF=$(FLOW_RESULTS)/$(ROUTED_STAGE).def CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
+# An ECO level has no routing stage of its own, so the DEF that its stage writes with the keep-out's routing
+# obstructions is checked.
+ROUTED_DB := $(if $(ECO),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_route.odb)
+ROUTED_DEF := $(if $(ECO),$(FLOW_RESULTS)/6_eco_routed.def,$(FLOW_RESULTS)/5_route.def)
+check-floorplan-routed: $(ROUTED_DB)
+	CHECK_DEF=$(ROUTED_DEF) CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log
 
 # whole sign-off

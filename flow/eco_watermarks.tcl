@@ -898,6 +898,7 @@ close $report
 
 # outputs, as the released final stage writes them
 write_db $::env(DB_OUT)
+write_def $::env(ROUTED_DEF_OUT)
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
