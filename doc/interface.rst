@@ -314,8 +314,11 @@ the first rising edge of a frame, and ``spi_miso`` is valid
 from 0 to 15 ns after each falling edge, which leaves a 20 MHz master 10 ns
 of setup. A write takes effect when the 48th bit has been sampled. A frame that ends
 early is ignored, and a frame that goes on past 48 bits is ignored from bit
-49 on. The register of a read is sampled during the turnaround, after the
-address is complete. ``spi_cs_n`` must be high for at least 100 ns between
+49 on. A read is passed to the core at the eighth rising edge, when the
+address is complete, and the register is sampled during the turnaround. A
+request of either kind reaches the core through the same synchronizer, so a
+read whose eighth rising edge coincides with a write's 48th is sampled in the
+core cycle in which that write takes effect. ``spi_cs_n`` must be high for at least 100 ns between
 frames.
 
 
