@@ -181,7 +181,13 @@ $(DESIGN_JSON): $(ECO_DIR)/stamps/source.sha256
 
 $(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON)
 
-.PHONY: eco-bench-check
+.PHONY: eco-bench-check eco-picture
+# The picture shows the ECO's cells highlighted, without wires, over the area that holds them.
+eco-picture: doc/layout_eco_$(ECO).png
+doc/layout_eco_$(ECO).png: $(FLOW_DIR)/nelson_qm.final.def flow/eco_picture.tcl
+	DEF_IN=$< REPORT_IN=$(FLOW_DIR)/eco_report.txt IMAGE_OUT=$(FLOW_DIR)/layout_eco_large.png IMAGE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/eco_picture.tcl > $(FLOW_LOGS)/eco_picture.log 2>&1
+	convert $(FLOW_DIR)/layout_eco_large.png -resize 640x640 -colors 64 $@
 eco-bench-check: $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/$(SIGNOFF_NAME).bench
 
