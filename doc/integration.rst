@@ -307,8 +307,11 @@ No cell and no signal wire on Metal1 to Metal5 lies over the keep-out. The
 floorplan check of the routed DEF of the layout of commit f370e4e finds no
 instance, row or signal wire segment in it. The metal fill of Metal1 to Metal5
 keeps 0.42 um from its edge, and the Activ and GatPoly fill 1.2 um, so those
-layers are free over it in the GDS. Only the kit's TopMetal1 and TopMetal2 fill
-covers it. Note that the NWell of the fill cells in the rows beside its west
+layers are free over it in the GDS. In release 1.0 the kit's TopMetal1 and
+TopMetal2 fill covers part of it (15,294 and 14,950 um2). From release 1.1 that
+fill is removed within 3.0 um of the keep-out (the TopMetal fill rules'
+spacing to metal), and the GDS step checks that no fill shape of any layer
+lies in it (``runs/fill-topmetal-keepout.rst``). Note that the NWell of the fill cells in the rows beside its west
 edge reaches 0.16 um into it.
 
 The core grid's TopMetal1 stripes (vertical) and TopMetal2 stripes
