@@ -15,3 +15,19 @@ nelson_qm,setup_slack_ns,0.983412
 nelson_qm,synth_cells,25795
 nelson_qm,timed_endpoints,62766
 nelson_qm,wire_length_um,1.99198e+06
+nelson_qm_watermarks,bench_bist_cycles,10277
+nelson_qm_watermarks,bench_mcells_per_s,11.783
+nelson_qm_watermarks,bench_paced_mcells_per_s,11.3089
+nelson_qm_watermarks,cell_area_um2,611547
+nelson_qm_watermarks,core_area_um2,2.10482e+06
+nelson_qm_watermarks,die_area_um2,5.1984e+06
+nelson_qm_watermarks,excepted_endpoints,5192
+nelson_qm_watermarks,exceptions,18
+nelson_qm_watermarks,hold_slack_ns,0.04307
+nelson_qm_watermarks,max_delays_ns,9.43
+nelson_qm_watermarks,period_ns,9.43
+nelson_qm_watermarks,power_mw,54.6641
+nelson_qm_watermarks,setup_slack_ns,0.406526
+nelson_qm_watermarks,synth_cells,25983
+nelson_qm_watermarks,timed_endpoints,63078
+nelson_qm_watermarks,wire_length_um,2.02732e+06
