@@ -13,6 +13,7 @@ route,d0ef54d,0.924,0.00,0.068,,56,610760,32722,sign-off timing of the routed DE
 route,eba5ab8,0.696,0.00,0.057,2,56,613336,32899,sign-off of the routed DEF with the committed configuration; worst setup in shift and capture; RTL of 1d24ce2
 route,f370e4e,0.983,0.00,0.043,2,12,607985,30998,one pin a port; pad straps clear of the grid; Metal5 rail straps; new clock trees (1250 tree cells); chain tails with reset; whole sign-off at b1024c3: 28 checks pass; drc fails only M2Fil.h to M4Fil.h (12 windows) with the kit's metal fill
 signoff,1c61cce,0.983,0.00,0.043,2,0,607985,30998,release run of make signoff from a clean clone: SIGNOFF PASS (30 checks) and every own check passes; layout identical to f370e4e
-eco,77b6536,-1.039,-15.45,0.043,0,,,31229,first watermark ECO stage on release 1.0's database: setup misses on the copied comparator; 75 nets without parasitics (unescaped names); 15 pins over fanout 8; 458 nets rerouted
+eco,77b6536,0.471,0.00,0.043,0,,611406,31229,first watermark ECO stage (four free sites): 75 nets on the new registers without wires or parasitics, so the slack is optimistic; 15 pins over fanout 8; 428 nets rerouted
+eco,77b6536+,-1.039,-15.45,0.043,0,,611542,31244,working tree: full global route and fanout buffers; setup misses on the copied comparator (21 endpoints); names still unescaped (75 nets without parasitics); 432 nets rerouted
 eco,9dac2b3,0.407,0.00,0.043,0,,611547,31244,escaped names, fanout buffers, full global route, six free sites, setup repair of new cells: 246 cells added, 428 nets rerouted, 0 moved; logic, timing and layout checks pass
 signoff,nelson_qm_watermarks,0.407,0.00,0.043,0,0,611547,31244,whole sign-off of the ECO with --record on the working tree: SIGNOFF PASS (30 checks)
