@@ -14,11 +14,12 @@ The routed chip: north row `u_act` and `u_conn` with the process-monitor keep-ou
 northeast corner, south row `u_link0` to `u_link3`, `u_rm` turned in the southeast corner,
 logic in the central band, 80 pads with bond pads and seal ring.
 
-The design is **signed off**: `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout
-of commit 1c61cce gave SIGNOFF PASS, and every own check of the project passed
-(runs/signoff-release.rst).
+Two releases stand. Release 1.0 (commit 1c61cce) is **signed off**: `make signoff
+SIGNOFF_OPTIONS=--release` from a clean checkout gave SIGNOFF PASS, and every own check of
+the project passed (runs/signoff-release.rst). Release 1.1 adds two watermark registers by a
+functional ECO on release 1.0's routed database; its status is given under Release 1.1.
 
-## Targets and results
+## Targets and results of release 1.0
 
 RTL frozen at commit 1d24ce2. Layout from the flow of commit f370e4e (the flow scripts have
 not changed since; later commits add the fill step, checks and documents). Figures come
@@ -94,6 +95,44 @@ simulations, the routed floorplan check and the hand-off read-back. The kit's ex
 rules are not part of a release run above 10,000 cells. Every figure in the table above
 comes from that run or names its own run.
 
+## Release 1.1
+
+Release 1.1 adds the read registers `FREE_LOW` (0x16), the lowest `FREE_COUNT`, and
+`OUTSTANDING_HIGH` (0x17), the highest `OUTSTANDING`, each since its last write or pin reset,
+watched only while the engine runs (doc/interface.rst, Watermarks). It is made as an ECO:
+release 1.0's RTL, bench and flow stay as released and locked, and `make` still rebuilds
+and signs off release 1.0 as before. The RTL and bench change is `eco/watermarks/watermarks.patch`,
+which make applies to a copy in `build/eco/watermarks`; the copy is synthesized alone, and
+`flow/eco_watermarks.tcl` adds the new cells to release 1.0's routed database, stitches the
+new registers into scan chain 2 and routes the touched nets (runs/eco-watermarks.rst). Its
+sign-off configuration is `signoff/nelson_qm_watermarks.toml`, with a `[frozen]` table on
+release 1.0's final DEF and its own goals.
+
+<img src="doc/layout_eco_watermarks.png" width="320" alt="new cells of release 1.1">
+
+The new cells (highlighted) in the read register block, without wires.
+
+| Figure | Goal | Measured |
+|---|---|---|
+| cells added | at most 700 (estimated 460 before the first run) | 246 (fill cells not counted; 527 fill cells removed under new cells) |
+| nets rerouted | at most 450 (estimated 295) | 428 |
+| cells of release 1.0 moved or resized | 0 | 0; frozen ports, pins, pin order, outline and placement pass |
+| worst setup | no negative slack | +0.407 ns (func and bist, slow corner, on a new comparator path; 1.0: +0.983 ns) |
+| worst hold | no negative slack | +0.043 ns (as release 1.0) |
+| scan chains | within 5% | 1,479 / 1,480 / 1,506 / 1,480 |
+
+Figures of the table come from the ECO's whole sign-off run with `--record` on the working
+tree at commit bc20dd9, which gave SIGNOFF PASS with 30 checks passing
+(runs/eco-watermarks.rst). Its own checks passed on the same layout: the reset check, the scan
+shift simulation with zero delays and with SDF, and the routed floorplan check. Open: the
+release run of `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout, which builds
+and judges release 1.0 and release 1.1 together.
+
+`make ECO=watermarks final-def` builds the ECO's layout, `make ECO=watermarks gds` its GDS
+(the kit's TopMetal fill is kept out of the process-monitor keep-out from this release on,
+runs/fill-topmetal-keepout.rst), and `make ECO=watermarks handoff handoff-check` its
+hand-off views in `build/eco/watermarks/handoff`, as for release 1.0.
+
 ## Building and testing
 
 The test command, run by CI, is:
@@ -101,19 +140,19 @@ The test command, run by CI, is:
     make ci
 
 It checks that the tools are present, runs the testbench, its coverage and its mutants
-under the sign-off command, then the flow through placement with the placement checks and
+under the sign-off command, the patched bench of each ECO on its patched RTL, then the flow through placement with the placement checks and
 their deliberately broken cases, the equivalence check of the globally placed netlist, the
 early sign-off run on the placed DEF, the floorplan check, the four-state reset check, the
 scan shift simulation, the RM latency check and the BIST fault check, each with its broken
 case. It takes about 13 minutes.
 
-`make signoff` rebuilds the layout from committed files to the GDS, runs the whole sign-off
-command on it, then the reset check on the RTL, synthesized and final netlists, the scan
+`make signoff` rebuilds release 1.0 and then each ECO from committed files to the GDS, and
+for each runs the whole sign-off command, then the reset check on the RTL, synthesized and final netlists, the scan
 shift simulation of the final netlist (zero-delay and with SDF at the slow and fast
 corners), the routed floorplan check and the hand-off views with their read-back. It fails
-unless the verdict is SIGNOFF PASS and every own check passes. `make signoff
-SIGNOFF_OPTIONS=--release` applies the release bars. It takes about 75 minutes from an
-empty `build/`.
+unless both verdicts are SIGNOFF PASS and every own check passes. `make signoff
+SIGNOFF_OPTIONS=--release` applies the release bars. It takes about two hours from an
+empty `build/`. `make ECO=watermarks ...` runs any target on the ECO's level.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make final-def`,
 `make stage-timing STAGE=...`, `make clock-report STAGE=...`, `make equivalence NETLIST=...
@@ -131,10 +170,11 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; `nelson_qm` is the chip top |
-| tb/ | top-level testbench and reference model; monitors of the own checks |
+| rtl/ | SystemVerilog, one module per file; `nelson_qm` is the chip top (release 1.0, locked) |
+| eco/ | the RTL and bench patch of each ECO |
+| tb/ | top-level testbench and reference model (release 1.0, locked); monitors of the own checks |
 | constraints/ | SDC by mode |
-| flow/ | layout configuration, hook scripts, fill and hand-off scripts |
+| flow/ | layout configuration, hook scripts, ECO stages, fill and hand-off scripts |
 | scripts/ | the project's own checks |
 | tools/ | everything that names the tools |
 | model/ | Murphi models of the grant protocol and the slot pipeline |
