@@ -103,7 +103,8 @@ def signoff_figures(report_path, def_path, final_def, modes, corners):
     if report_path.stat().st_mtime < def_path.stat().st_mtime:
         fail(f"sign-off report {report_path} is older than {def_path}")
     report = json.loads(report_path.read_text())
-    digests = [digest for name, digest in report.get("inputs", {}).items() if Path(name).name == def_path.name]
+    # An ECO's report also lists release 1.0's DEF, the start of its frozen check, under the same file name.
+    digests = [digest for name, digest in report.get("inputs", {}).items() if Path(name) == Path(def_path)]
     if digests != [sha256(def_path)]:
         fail(f"sign-off report {report_path} was made from another {def_path.name}")
     figures = {}
