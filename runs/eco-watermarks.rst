@@ -226,8 +226,9 @@ The project's own checks on the ECO's final netlist passed in the same working
 tree: the reset check on the patched RTL, the patched synthesis and the final
 netlist (no unknown output in 53,204 samples), the scan shift simulation with
 zero delays and with SDF at the slow and fast corners, the routed floorplan
-check (51.9% utilization) and the hand-off views, whose read-back runs in the
-release run.
+check (51.9% utilization) and the hand-off views. Their read-back ran in the
+release run and misses setup at the slow corner by 47 ps against a 25 ps
+tolerance (``runs/signoff-release-1.1.rst``).
 
 Not done: the incremental global route was not tried again after the names
 were escaped; the hold of the new registers got no margin of its own beyond
