@@ -80,7 +80,7 @@ sign-off's parasitics. The worst path of both is the new comparator path from
 ``u_engine/outstanding[1]`` to ``u_regs/outstanding_high[4]``, 19 stages on
 wires stretched by the ECO's placement. Timed in OpenSTA on the hand-off netlist
 with each SPEF in turn, each stage is 2 to 5 ps slower with the hand-off SPEF
-(laypnr's extraction) than with sign-off's, and the difference adds up to 47 ps
+(the layout tool's extraction) than with sign-off's, and the difference adds up to 47 ps
 at the endpoint, where the read-back allows 25 ps. Every other mode and corner,
 and every hold figure, lies within 9 ps. The hand-off SPEF errs to the slow side.
 The miss stays open (signoff/pending) and the tolerance was not changed.
