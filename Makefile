@@ -298,17 +298,17 @@ $(HANDOFF_DIR)/nelson_qm.v: $(HANDOFF_STAMPS)/netlist.sha256
 	mkdir -p $(@D)
 	DB_IN=$(FINAL_DB) VERILOG_OUT=$@ $(LAYOUT_SCRIPT) flow/handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log
 
-# Extraction takes the flow's options, less the one that hands the result straight to the timer.
-$(HANDOFF_STAMPS)/spef.sha256: $(FINAL_DB) FORCE
-	$(call write_stamp,$(FINAL_DB) $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(TECH_LEF) $(RCX_RULES) flow/handoff_spef.tcl \
-	  tools/layout.mk)
+# Parasitics are extracted by OpenROAD from the signed-off DEF, with sign-off's rules and settings. The layout tool's
+# own extraction gave 2.4% more capacitance over the chip and missed the read-back on a long path (runs/handoff-spef.rst).
+EXTRACT_SCRIPT = openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit
+$(HANDOFF_STAMPS)/spef.sha256: $(FLOW_DIR)/nelson_qm.final.def FORCE
+	$(call write_stamp,$(FLOW_DIR)/nelson_qm.final.def $(LAYOUT_LEFS) $(RCX_RULES) flow/handoff_spef.tcl)
 
 $(HANDOFF_SPEFS) &: $(HANDOFF_STAMPS)/spef.sha256
-	mkdir -p $(HANDOFF_DIR)
-	DB_IN=$(FINAL_DB) TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) \
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	DEF_IN=$(FLOW_DIR)/nelson_qm.final.def RCX_RULES=$(RCX_RULES) \
 	  SPEF_OUT="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nelson_qm_$(corner).spef $(firstword $(subst _, ,$(corner))))" \
-	  EXTRACT_OPTIONS="$(filter-out -for_timing,$(LAYOUT_EXTRACT_OPTIONS))" \
-	  $(LAYOUT_SCRIPT) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log
+	  $(EXTRACT_SCRIPT) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log
 
 $(HANDOFF_MODEL_STAMPS): $(HANDOFF_STAMPS)/model_%.sha256: $(HANDOFF_STAMPS)/spef.sha256 FORCE
 	$(call write_stamp,$< $(FINAL_DB) $(LAYOUT_LEFS) $(call corner_libs,$*) $(wildcard constraints/*.sdc) \
@@ -339,8 +339,8 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%: constraints/%
 # The netlist with each corner's parasitics and each mode's constraints must time within 25 ps of sign-off's setup and
 # hold slack, the abstract and the models must load in fresh sessions, and the GDS must be the merged layout. A whole
 # sign-off run newer than the DEF gives the reference figures, or else a run of the slack check alone. The netlist is
-# timed by OpenSTA, as in sign-off, so that only the parasitics differ, and the tolerance covers the two extractions,
-# which share the rules but not the engine.
+# timed by OpenSTA with parasitics from the same extraction as sign-off's, so a figure outside the tolerance points to
+# a wrong or mismatched view.
 HANDOFF_TOLERANCE_NS := 0.025
 HANDOFF_TIMER = sta -no_splash -no_init -threads $(LAYOUT_THREADS) -exit
 HANDOFF_SLACK := build/signoff/$(SIGNOFF_NAME).handoff_slack

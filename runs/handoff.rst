@@ -37,23 +37,17 @@ Parasitics
 The platform's rules file holds one process corner (``DensityRate 1 0``, model 0), so all three SPEF files come from
 one extraction. Sign-off makes its slow corner with maximum RC and its fast corner with minimum RC from that one
 model by the SPEF's capacitance unit, ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF`` in its files of this run, with
-resistance unchanged. The hand-off files are made the same way, and differ only in that line. Two more choices set
-them apart from a plain extraction:
+resistance unchanged. The hand-off files are made the same way, and differ only in that line.
 
-- The database carries a tenth of the technology LEF's via resistance (2 ohm for Via1 to Via4, 0.4 for TopVia1 and
-  0.22 for TopVia2), left by the platform's wire estimates, and extraction reads the database's value. The script
-  sets each cut layer back to its LEF value (20, 4 and 2.2 ohm). On a three-pin net of the layout of 19:58 this
-  moved the total resistance from 8.6 to 62.6 ohm, against 62.8 in sign-off's SPEF.
-- Only nets with routed metal are written, 31,200 of the 31,262 extracted. The other 62 are the ports, where the pad
-  cell's pad pin meets the bond pad by abutment. Extraction prices the two cells' pin and obstruction shapes as wire
-  there, about 1.6 pF a port, which cost 1.7 to 3.1 ns of worst setup in a first trial. Sign-off's extraction
-  leaves these nets out as well.
-
-Extraction options follow the flow's (``LAYOUT_EXTRACT_OPTIONS`` less its timer-only option). On the database of
-17:54, with each port on both the pad pin and the bond pad, extraction stopped on 62 connection faults, one on each
-port net, unless it was told to keep its result despite them, as the flow's options did then. Since the single port
-pin of commit 56ef950 it runs clean, and the flow's options dropped that in a95a3c3, so the hand-off extraction now
-runs without it and would stop on such a fault.
+In this first build the SPEF came from the layout tool's extraction of its final database, which needed two choices
+that a plain extraction lacks. The database carried a tenth of the technology LEF's via resistance (2 ohm for Via1
+to Via4, 0.4 for TopVia1 and 0.22 for TopVia2), left by the platform's wire estimates, so the script set each cut layer
+back to its LEF value (20, 4 and 2.2 ohm). On a three-pin net of the layout of 19:58 this moved the total resistance
+from 8.6 to 62.6 ohm, against 62.8 in sign-off's SPEF. It also wrote only nets with routed metal, 31,200 of the
+31,262 extracted, because at the 62 ports, where the pad cell's pad pin meets the bond pad by abutment, that
+extraction priced the two cells' pin and obstruction shapes as wire, about 1.6 pF a port, which cost 1.7 to 3.1 ns
+of worst setup in a first trial. Since release 1.1 the hand-off SPEF is extracted by OpenROAD from the signed-off DEF,
+as sign-off's is, which needs neither choice (runs/handoff-spef.rst).
 
 Timing models
 ~~~~~~~~~~~~~
