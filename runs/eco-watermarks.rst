@@ -227,8 +227,10 @@ tree: the reset check on the patched RTL, the patched synthesis and the final
 netlist (no unknown output in 53,204 samples), the scan shift simulation with
 zero delays and with SDF at the slow and fast corners, the routed floorplan
 check (51.9% utilization) and the hand-off views. Their read-back ran in the
-release run and misses setup at the slow corner by 47 ps against a 25 ps
-tolerance (``runs/signoff-release-1.1.rst``).
+first release run and missed setup at the slow corner by 47 ps against a 25 ps
+tolerance. With the hand-off SPEF extracted as sign-off's is, it passed in the
+second release run at commit d8cfdb3 (``runs/signoff-release-1.1.rst``,
+``runs/handoff-spef.rst``).
 
 Not done: the incremental global route was not tried again after the names
 were escaped; the hold of the new registers got no margin of its own beyond

@@ -18,3 +18,4 @@ eco,77b6536+,-1.039,-15.45,0.043,0,,611542,31244,working tree: full global route
 eco,9dac2b3,0.407,0.00,0.043,0,,611547,31244,escaped names, fanout buffers, full global route, six free sites, setup repair of new cells: 246 cells added, 428 nets rerouted, 0 moved; logic, timing and layout checks pass
 signoff,nelson_qm_watermarks,0.407,0.00,0.043,0,0,611547,31244,whole sign-off of the ECO with --record on the working tree: SIGNOFF PASS (30 checks)
 signoff,55c8d02,0.407,0.00,0.043,0,0,611547,31244,release run of make signoff from a clean clone over both releases (101 min): SIGNOFF PASS for nelson_qm (30 checks; DEF identical to 1c61cce) and nelson_qm_watermarks (31 checks); own checks pass except release 1.1's hand-off read-back (setup 47 ps off, open)
+signoff,d8cfdb3,0.407,0.00,0.043,0,0,611547,31244,second release run of make signoff from a clean clone over both releases (110 min) with the hand-off SPEF extracted as sign-off's: SIGNOFF PASS for nelson_qm (30 checks) and nelson_qm_watermarks (31 checks); final DEFs identical to the first run; every own check passes on both

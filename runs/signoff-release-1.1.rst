@@ -83,7 +83,41 @@ with each SPEF in turn, each stage is 2 to 5 ps slower with the hand-off SPEF
 (the layout tool's extraction) than with sign-off's, and the difference adds up to 47 ps
 at the endpoint, where the read-back allows 25 ps. Every other mode and corner,
 and every hold figure, lies within 9 ps. The hand-off SPEF errs to the slow side.
-The miss stays open (signoff/pending) and the tolerance was not changed.
+The miss was listed open (signoff/pending) and the tolerance was not changed.
+
+Second release run, commit d8cfdb3
+----------------------------------
+
+The cause was the engine that wrote the hand-off SPEF: with the same rules, the
+layout tool's extraction gave 2.4% more capacitance over the chip than
+sign-off's (runs/handoff-spef.rst). From commit e872351 the hand-off SPEF is
+extracted by OpenROAD from the signed-off DEF, as sign-off's is, and the
+pending row was closed.
+
+``make signoff SIGNOFF_OPTIONS=--release`` then ran again in a clean clone of
+commit d8cfdb3 with an empty ``build/`` and an empty home folder, beside a CI
+dry run of the same commit for its first 15 minutes. It took 110 minutes and
+exited 0::
+
+  SIGNOFF PASS nelson_qm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS nelson_qm_watermarks: 31 passed; not applicable: rebuilt, levels, faults
+
+Both final DEFs are byte for byte those of the first run, so release 1.0's is
+still the released one of 1c61cce, and every figure of the table above came out
+the same (setup +0.4065 and +0.9834 ns, hold +0.0431 ns, 246 cells added, 428
+nets rerouted, 0 moved, 54.66 and 54.93 mW). Every own check passed on both
+releases, the hand-off read-back included::
+
+  reset_xcheck rtl: pass / reset_xcheck nelson_qm: pass / reset_xcheck 6_final: pass
+  scan_shift 6_final: pass / scan_shift slow: pass / scan_shift fast: pass
+  utilization: 31234 cells, 611493 um2 over 1177453 um2 free of 2104820 um2 core: 51.9% against 53.0%
+  check_floorplan: pass
+  setup func     slow_1p08V_125C    0.4065   0.4065 -0.0000
+  handoff_check: PASS
+
+(lines of release 1.1; release 1.0's are the same but for its 30,988 cells and
+51.6%). The largest difference between a hand-off figure and sign-off's was
+0.1 ps on either release.
 
 Not run: the kit's extra DRC rules, left out of a release run above 10,000
 cells.
