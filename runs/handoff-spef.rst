@@ -45,8 +45,8 @@ OpenRCX writes only nets with routed metal, so the port nets stay out without a 
 took 15 s on 4 threads. A first try that passed a list of the routed nets to ``write_spef -nets`` ran for half an
 hour and then crashed OpenROAD (``free(): invalid next size``); where the time went was not traced.
 
-The slow-corner SPEF of release 1.1 written this way differs from sign-off's of the release run only in its
-``*DATE`` line.
+In the second release run (commit d8cfdb3, runs/signoff-release-1.1.rst) each of the six hand-off SPEF files, three
+corners of each release, differed from sign-off's file of the same corner only in its ``*DATE`` line.
 
 Read-back after the fix
 -----------------------
