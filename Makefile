@@ -464,14 +464,21 @@ $(FLOW_DIR)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb
 	grep -A1 -E "^(worst slack|tns)" $@ || grep -E "slack|tns" $@ | head -4
 
 # timing of a saved stage, one corner and one mode a session
+# The final stage is timed on the hand-off SPEF files of the slow and fast corners, which OpenROAD extracts as sign-off
+# does. The routed stages before it have no such file and keep the layout tool's own extraction, which gives about
+# 2.4% more capacitance than sign-off's and leaves it unscaled at both corners.
 STAGE ?= 6_final
 STAGE_PARASITICS = $(if $(filter 5_% 6_%,$(STAGE)),extracted,placement)
-stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
+STAGE_SPEF_slow = $(if $(filter 6_final,$(STAGE)),$(HANDOFF_DIR)/nelson_qm_slow_1p08V_125C.spef)
+STAGE_SPEF_fast = $(if $(filter 6_final,$(STAGE)),$(HANDOFF_DIR)/nelson_qm_fast_1p32V_m40C.spef)
+stage-timing: $(FLOW_RESULTS)/$(STAGE).odb $(STAGE_SPEF_slow) $(STAGE_SPEF_fast)
 	for corner in slow fast; do for mode in func shift capture; do \
 	  libs=$$([ $$corner = slow ] && echo "$(LAYOUT_LIBS)" || echo "$(LAYOUT_FAST_LIBS)"); \
+	  spef=$$([ $$corner = slow ] && echo "$(STAGE_SPEF_slow)" || echo "$(STAGE_SPEF_fast)"); \
 	  report=$(FLOW_DIR)/timing_$(STAGE)_$${mode}_$$corner.rpt; \
-	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(STAGE_PARASITICS) MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	    EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" $(LAYOUT_SCRIPT) flow/stage_timing.tcl > $$report 2>&1; \
+	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(STAGE_PARASITICS) SPEF_IN="$$spef" \
+	    MODE_SDC=$(CURDIR)/constraints/$$mode.sdc EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" \
+	    $(LAYOUT_SCRIPT) flow/stage_timing.tcl > $$report 2>&1; \
 	  echo "$(STAGE) $$mode $$corner:" $$(grep -E "^(worst slack|tns)" $$report); \
 	done; done
 
@@ -675,17 +682,22 @@ bist-fault-broken:
 	grep -qx "BENCH PASS" $(BIST_FAULT_DIR)_broken/broken_conn.log || { echo "the bench failed on the broken RTL"; exit 1; }
 
 # timed shift
-# SDF is written from the routed database one corner a session. The slow corner's file runs with its late delays and
-# the fast corner's with its early ones, and each run fails on a timing check violation as on a wrong bit.
+# SDF is written from the final database one corner a session, with the parasitics that sign-off extracts. They are
+# the level's hand-off SPEF files, which OpenROAD extracts from the final DEF, with the capacitance scaled up 12% for
+# the slow corner and down 12% for the fast one. The slow corner's file runs with its late delays and the fast
+# corner's with its early ones, and each run fails on a timing check violation as on a wrong bit.
 TIMED_DB ?= $(FLOW_RESULTS)/6_final.odb
 TIMED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 TIMED_DIR = $(CHECK_DIR)/timed
+TIMED_SPEF_slow := $(HANDOFF_DIR)/nelson_qm_slow_1p08V_125C.spef
+TIMED_SPEF_fast := $(HANDOFF_DIR)/nelson_qm_fast_1p32V_m40C.spef
 
+$(TIMED_DIR)/slow.sdf: $(TIMED_SPEF_slow)
+$(TIMED_DIR)/fast.sdf: $(TIMED_SPEF_fast)
 $(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf: $(TIMED_DIR)/%.sdf: $(TIMED_DB) flow/write_sdf.tcl constraints/environment.sdc
 	mkdir -p $(@D)
-	DB_IN=$(TIMED_DB) CORNER_LIBS="$(if $(filter fast,$*),$(LAYOUT_FAST_LIBS),$(LAYOUT_LIBS))" \
-	  EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" SDF_OPTIONS="$(LAYOUT_SDF_OPTIONS)" \
-	  ENVIRONMENT_SDC=constraints/environment.sdc SDF_OUT=$@ \
+	DB_IN=$(TIMED_DB) SPEF_IN=$(TIMED_SPEF_$*) CORNER_LIBS="$(if $(filter fast,$*),$(LAYOUT_FAST_LIBS),$(LAYOUT_LIBS))" \
+	  SDF_OPTIONS="$(LAYOUT_SDF_OPTIONS)" ENVIRONMENT_SDC=constraints/environment.sdc SDF_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/write_sdf.tcl > $(TIMED_DIR)/$*_sdf.log 2>&1 || { tail -5 $(TIMED_DIR)/$*_sdf.log; exit 1; }
 
 scan-shift-timed: $(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf $(TIMED_NETLIST)

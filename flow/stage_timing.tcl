@@ -9,7 +9,9 @@ foreach lef $::env(LAYOUT_LEFS) {
 read_db $::env(DB_IN)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
-if {$::env(PARASITICS) == "extracted"} {
+if {$::env(PARASITICS) == "extracted" && $::env(SPEF_IN) != ""} {
+  read_spef $::env(SPEF_IN)
+} elseif {$::env(PARASITICS) == "extracted"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
 } else {
   estimate_parasitics -placement

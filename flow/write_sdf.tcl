@@ -7,10 +7,8 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_db $::env(DB_IN)
 
-# extraction
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
+# parasitics of the corner, as sign-off extracts them
+read_spef $::env(SPEF_IN)
 
 # Only the board's drivers and loads are read, with no case analysis, so that every arc of the scan muxes and
 # clock muxes keeps its delay for whatever mode the simulation runs in.
