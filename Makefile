@@ -6,10 +6,17 @@ SHELL := /bin/bash
 	ci-place ci-place-broken check-floorplan check-floorplan-broken clean-flow
 
 # levels
-# Release 1.0 is built from rtl/ by the whole flow. An ECO level (ECO=NAME) is built from a copy of the RTL and bench
-# with eco/NAME/NAME.patch applied, and from release 1.0's routed database by the ECO's own stage. Its results stand
-# under build/eco/NAME, laid out as release 1.0's under build/.
-ECOS := watermarks
+# Release 1.0 is built from rtl/ by the whole flow. Each ECO level (ECO=NAME) starts from the final database of the
+# level before it and is built by its own stage, flow/eco_NAME.tcl. Its source is a copy of the RTL and bench with
+# the level's patches from eco/ applied in turn, or the source of an earlier level where it has no patch of its own.
+# Its results stand under build/eco/NAME, laid out as release 1.0's under build/.
+ECOS := watermarks spares pool_empty
+ECO_START_watermarks := build/flow
+ECO_START_spares := build/eco/watermarks/flow
+ECO_START_pool_empty := build/eco/spares/flow
+ECO_PATCHES_watermarks := eco/watermarks/watermarks.patch
+ECO_PATCHES_pool_empty := eco/watermarks/watermarks.patch eco/pool_empty/pool_empty.patch
+ECO_SOURCE_spares := watermarks
 ECO ?=
 BASE_FLOW_DIR := build/flow
 DESIGN_JSON := design.json
@@ -20,11 +27,13 @@ ifeq ($(filter $(ECO),$(ECOS)),)
 $(error unknown ECO $(ECO))
 endif
 ECO_DIR := build/eco/$(ECO)
-DESIGN_JSON := $(ECO_DIR)/design.json
+SOURCE_ECO := $(or $(ECO_SOURCE_$(ECO)),$(ECO))
+SOURCE_DIR := build/eco/$(SOURCE_ECO)
+DESIGN_JSON := $(SOURCE_DIR)/design.json
 SIGNOFF_NAME := nelson_qm_$(ECO)
 LEVEL_DIR := $(ECO_DIR)
-SYNTH_DIR := $(ECO_DIR)/synth
-SYNTH_FILES := $(addprefix $(ECO_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SYNTH_DIR := $(SOURCE_DIR)/synth
+SYNTH_FILES := $(addprefix $(SOURCE_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FLOW_DIR := $(ECO_DIR)/flow
 CHECK_DIR := $(ECO_DIR)/checks
 endif
@@ -157,27 +166,25 @@ $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.od
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_final.sdc
 else
 # ECO level
-# The patched copy is rebuilt whenever the released RTL, bench or the patch change. The cells of the patch come from
-# the copy's synthesis, and the ECO stage adds them to release 1.0's final database.
-ECO_PATCH := eco/$(ECO)/$(ECO).patch
-ECO_CELLS := $(ECO_DIR)/cells.tcl
-BASE_RESULTS := $(BASE_FLOW_DIR)/results/ihp-sg13g2/nelson_qm/base
-ECO_REGISTERS_watermarks := u_core/u_regs/free_low* u_core/u_regs/outstanding_high*
+# The patched copy is rebuilt whenever the released RTL, bench or a patch change.
+ECO_PATCHES := $(ECO_PATCHES_$(SOURCE_ECO))
+START_FLOW_DIR := $(ECO_START_$(ECO))
+START_RESULTS := $(START_FLOW_DIR)/results/ihp-sg13g2/nelson_qm/base
 ROW_FILL_CELLS := $(shell awk '/^export ROW_FILL_CELLS/ {for (i = 4; i <= NF; i++) printf "%s ", $$i}' flow/config.mk)
 
-$(ECO_DIR)/stamps/source.sha256: FORCE
-	$(call write_stamp,$(ECO_PATCH) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)))
+$(SOURCE_DIR)/stamps/source.sha256: FORCE
+	$(call write_stamp,$(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)))
 
-$(DESIGN_JSON): $(ECO_DIR)/stamps/source.sha256
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	cp -r rtl tb $(ECO_DIR)/
+$(DESIGN_JSON): $(SOURCE_DIR)/stamps/source.sha256
+	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb
+	cp -r rtl tb $(SOURCE_DIR)/
 	cp design.json $@
-	patch -d $(ECO_DIR) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -d $(SOURCE_DIR) -p1 -s --no-backup-if-mismatch < $$patch; done
 	python3 -c 'import json, sys; folder, path = sys.argv[1:]; design = json.load(open(path)); \
 	  design["files"] = [folder + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
 	  design["bench"]["inc"] = [folder + "/" + name for name in design["bench"]["inc"]]; \
-	  json.dump(design, open(path, "w"), indent=2)' $(ECO_DIR) $@
+	  json.dump(design, open(path, "w"), indent=2)' $(SOURCE_DIR) $@
 
 $(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON)
 
@@ -194,26 +201,38 @@ eco-bench-check: $(DESIGN_JSON)
 .PHONY: eco-source
 eco-source: $(DESIGN_JSON)
 
+# Each stage reads the start level's final database and writes the final database, DEF and netlist as release 1.0's
+# final stage does, the scan chains, and a report of what it added, removed and joined.
+ECO_STAGE_INPUTS = $(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc $(START_FLOW_DIR)/scan_chains.txt \
+	$(ECO_CELLS) flow/eco_$(ECO).tcl flow/global_route.tcl flow/config.mk tools/layout.mk
+ECO_STAGE_ENV := DB_IN=$(START_RESULTS)/6_final.odb SDC_IN=$(START_RESULTS)/6_final.sdc CORNER_LIBS="$(LAYOUT_LIBS)" \
+	PLATFORM_DIR=$(PLATFORM_VIEWS) CHAINS_IN=$(START_FLOW_DIR)/scan_chains.txt CHAINS_OUT=$(FLOW_DIR)/scan_chains.txt \
+	REPORT_OUT=$(FLOW_DIR)/eco_report.txt DRC_OUT=$(FLOW_DIR)/eco_drc.rpt ROUTE_THREADS=$(ROUTE_THREADS) \
+	ROW_FILL_CELLS="$(ROW_FILL_CELLS)" DB_OUT=$(FLOW_RESULTS)/6_final.odb \
+	ROUTED_DEF_OUT=$(FLOW_RESULTS)/6_eco_routed.def DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v
+
+# The watermark patch's cells are the changed registers' cones, copied from the copy's synthesis.
+ifeq ($(ECO),watermarks)
+ECO_CELLS := $(ECO_DIR)/cells.tcl
+ECO_REGISTERS := u_core/u_regs/free_low* u_core/u_regs/outstanding_high*
 $(ECO_CELLS): $(SYNTH_NETLIST) flow/eco_cone.py
 	python3 flow/eco_cone.py --netlist $(SYNTH_NETLIST) --liberty $(SYNTH_LIBS) \
-	  --registers $(ECO_REGISTERS_$(ECO)) --prefix eco_wm_ --out $@ | tee $(ECO_DIR)/cone.log
+	  --registers $(ECO_REGISTERS) --prefix eco_wm_ --out $@ | tee $(ECO_DIR)/cone.log
+ECO_STAGE_ENV += CELLS_IN=$(ECO_CELLS)
+endif
 
-$(STAMPS)/eco.sha256: $(BASE_RESULTS)/6_final.odb $(ECO_CELLS) FORCE
-	$(call write_stamp,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_FLOW_DIR)/scan_chains.txt \
-	  $(ECO_CELLS) flow/eco_$(ECO).tcl flow/global_route.tcl flow/config.mk tools/layout.mk)
+$(STAMPS)/eco.sha256: $(START_RESULTS)/6_final.odb $(filter $(ECO_DIR)/%,$(ECO_STAGE_INPUTS)) FORCE
+	$(call write_stamp,$(ECO_STAGE_INPUTS))
 
-# The stage writes the final database, DEF and netlist as release 1.0's final stage does, the scan chains, and a
-# report of what it added, removed and joined.
 $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/eco.sha256
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
-	DB_IN=$(BASE_RESULTS)/6_final.odb SDC_IN=$(BASE_RESULTS)/6_final.sdc CORNER_LIBS="$(LAYOUT_LIBS)" \
-	  PLATFORM_DIR=$(PLATFORM_VIEWS) CELLS_IN=$(ECO_CELLS) CHAINS_IN=$(BASE_FLOW_DIR)/scan_chains.txt \
-	  CHAINS_OUT=$(FLOW_DIR)/scan_chains.txt REPORT_OUT=$(FLOW_DIR)/eco_report.txt DRC_OUT=$(FLOW_DIR)/eco_drc.rpt \
-	  ROUTE_THREADS=$(ROUTE_THREADS) ROW_FILL_CELLS="$(ROW_FILL_CELLS)" \
-	  DB_OUT=$@ ROUTED_DEF_OUT=$(FLOW_RESULTS)/6_eco_routed.def DEF_OUT=$(FLOW_RESULTS)/6_final.def \
-	  VERILOG_OUT=$(FLOW_RESULTS)/6_final.v $(LAYOUT_SCRIPT) flow/eco_$(ECO).tcl > $(FLOW_LOGS)/6_eco.log || { tail -20 $(FLOW_LOGS)/6_eco.log; exit 1; }
-	cp $(BASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
-	grep -E "^(start|patch|scan|chain|nets|cells)" $(FLOW_DIR)/eco_report.txt
+	$(ECO_STAGE_ENV) $(LAYOUT_SCRIPT) flow/eco_$(ECO).tcl > $(FLOW_LOGS)/6_eco.log || { tail -20 $(FLOW_LOGS)/6_eco.log; exit 1; }
+	cp $(START_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
+	grep -E "^(start|patch|scan|chain|nets|cells|groups)" $(FLOW_DIR)/eco_report.txt
+
+# the start level's database as the stage reads it
+$(START_RESULTS)/6_final.odb: FORCE
+	$(MAKE) --no-print-directory final ECO=$(filter-out build/flow,$(patsubst build/eco/%/flow,%,$(START_FLOW_DIR)))
 endif
 
 # routed DEF for sign-off
@@ -584,8 +603,9 @@ clean-flow:
 bench-check:
 	signoff run signoff/nelson_qm.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/nelson_qm.bench
 
+# Levels without a patch of their own share the bench of the level that they take their source from.
 ci: tools-present bench-check ci-place ci-place-broken
-	$(foreach eco,$(ECOS),$(MAKE) --no-print-directory eco-bench-check ECO=$(eco);)
+	$(foreach eco,$(ECOS),$(if $(ECO_SOURCE_$(eco)),,$(MAKE) --no-print-directory eco-bench-check ECO=$(eco);))
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
@@ -736,15 +756,30 @@ check-floorplan-routed: $(ROUTED_DB)
 # Rebuilds a level's layout to GDS from committed files, runs the sign-off command on it and then the project's own
 # checks: the four-state reset check, the scan shift simulation through every chain with zero delays and with the
 # SDF of the slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against
-# the run's slack. A level fails unless the verdict is SIGNOFF PASS and every own check passes. make signoff takes
-# release 1.0 and then each ECO, one whole sign-off at a time. SIGNOFF_OPTIONS=--release applies the release bars.
+# the run's slack. A level fails unless the verdict is SIGNOFF PASS and every own check passes. make signoff builds
+# release 1.0 and each ECO level in turn, since each starts from the one before, and then signs off all of them side
+# by side, each with its own share of the cores. SIGNOFF_OPTIONS=--release applies the release bars.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_JOBS ?= 10
+SIGNOFF_LEVELS := base $(ECOS)
+SIGNOFF_SHARE := 4
 .PHONY: signoff-level
 ifeq ($(ECO),)
 signoff:
+	mkdir -p build/signoff
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory gds final-def ECO=$${level#base} || exit 1; done
+	for level in $(SIGNOFF_LEVELS); do \
+	  rm -f build/signoff/$$level.status; \
+	  { $(MAKE) --no-print-directory signoff-level ECO=$${level#base} SIGNOFF_JOBS=$(SIGNOFF_SHARE) \
+	    > build/signoff/$$level.level.log 2>&1; echo $$? > build/signoff/$$level.status; } & \
+	done; \
+	wait
 	status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	for eco in $(ECOS); do $(MAKE) --no-print-directory signoff-level ECO=$$eco || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  name=nelson_qm$${level:+_$$level}; name=$${name%_base}; \
+	  echo "$$level: $$(tail -1 build/signoff/$$name.log), level exit $$(cat build/signoff/$$level.status)"; \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 else
 signoff: signoff-level
@@ -752,7 +787,7 @@ endif
 
 signoff-level: gds final-def
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_OPTIONS) --out build/signoff/$(SIGNOFF_NAME) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$(SIGNOFF_NAME) \
 	  > build/signoff/$(SIGNOFF_NAME).log 2>&1 || true
 	tail -2 build/signoff/$(SIGNOFF_NAME).log
 	$(MAKE) --no-print-directory reset-xcheck RESET_NETLISTS="$(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v"

@@ -534,6 +534,132 @@ between macros and over the macros on Metal5. The departure pads beside
 between core and pads. Every macro and pad is placed by scripts that find it
 by query.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 is made in metal only, so its gates must already stand on the
+chip. ``flow/eco_spares.tcl`` adds 18 groups of spare cells to the routed
+database of release 1.1, with their inputs tied and their outputs open, and
+moves no released cell.
+
+The groups lie on a grid of 300 um laid over the core from the centre of the
+register block, the mean of the ``u_core/u_regs`` cells at (1,186.5, 1,210.5)
+um, which gives 5 x 5 points. The standard-cell area is taken from the rows,
+which stop at each macro's 10 um halo and at the keep-out. A point off the
+rows moves to the nearest row if that lies within half a pitch (150 um) and no
+group stands within half a pitch of where it would go. Otherwise it is
+dropped.
+
+=========== ================ ============== ============== ================= ==============
+y (um)      x = 586.5        886.5          1,186.5        1,486.5           1,786.5
+=========== ================ ============== ============== ================= ==============
+1,810.5     moved to x =     dropped        dropped        moved to x =      dropped
+            662.4, between   (``u_conn``)   (``u_conn``)   1,536.0, between  (keep-out)
+            ``u_act`` and                                  ``u_conn`` and
+            ``u_conn``                                     the keep-out
+1,510.5     group            group          group          group             group
+1,210.5     group            group          group          group             group
+910.5       group            group          group          group             group
+610.5       dropped          dropped        dropped        group, between    dropped
+            (``u_link0``)    (``u_link1``)  (``u_link3``)  ``u_link3`` and   (``u_rm``)
+                                                           ``u_rm``
+=========== ================ ============== ============== ================= ==============
+
+The south row's points lie 153 um below the central band and are dropped.
+The band (758 um tall) thus has three rows of five groups, and no point of it
+is more than 230 um from a group's point. A pitch of 280 um would give 21
+groups and 2.0% of the chip's cells. Five groups lie within 100 um of
+register block cells. The one at the centre (``g08``) lies within 90 um of
+every interrupt register, where the first change of release 1.2 is made, and
+62 to 218 um from the bits of the read data register.
+
+A register fix is mostly two-level logic around a few flops. A status bit
+that is set by an event and cleared by a write needs a flop and an AND-OR of
+the event, the write strobe and the written bit (``a21oi`` or ``o21ai`` with an
+inverter). An enable bit is a flop loaded through a ``mux2``, the interrupt
+output a NAND or NOR of the enabled bits, and a read data change an ``a22oi``
+or ``mux2`` a bit behind a decode of two or three address bits (``nand3``,
+``nor3``). The watermark patch of release 1.1 is one measure of such a change.
+Of its 227 logic cells, 26 were flops and most of the others inverters,
+``a22oi`` and two-input NAND and NOR gates. A group holds 22 logic cells with
+two flops, so the two groups next to the register block cover the first
+change of release 1.2 (about 26 gates and 2 flops).
+
+=============== ==================== ========= ======= ===========
+Name            Cell                 Per group Total   Inputs tied
+=============== ==================== ========= ======= ===========
+``dff``         ``sg13g2_sdfrbpq_1`` 2         36      low
+``clkbuf``      ``sg13g2_buf_4``     1         18      low
+``inv``         ``sg13g2_inv_1``     2         36      low
+``nand2``       ``sg13g2_nand2_1``   3         54      high
+``nand3``       ``sg13g2_nand3_1``   2         36      high
+``and2``        ``sg13g2_and2_1``    1         18      high
+``nor2``        ``sg13g2_nor2_1``    3         54      low
+``nor3``        ``sg13g2_nor3_1``    2         36      low
+``or2``         ``sg13g2_or2_1``     1         18      low
+``a21oi``       ``sg13g2_a21oi_1``   1         18      low
+``o21ai``       ``sg13g2_o21ai_1``   1         18      low
+``a22oi``       ``sg13g2_a22oi_1``   1         18      low
+``xor2``        ``sg13g2_xor2_1``    1         18      low
+``mux2``        ``sg13g2_mux2_1``    1         18      low
+``tielo``       ``sg13g2_tielo``     6         108
+``tiehi``       ``sg13g2_tiehi``     2         36
+all                                  30        540
+=============== ==================== ========= ======= ===========
+
+The flops are the design's own scan flop with reset. The clock buffer is the
+cell that drives most leaf nets of the clock trees (477 of the 958 leaf nets
+driven by a buffer, against 396 by ``sg13g2_buf_8``), and the stage picks it
+by that count.
+
+The 540 cells are 1.7% of the 31,244 cells of release 1.1 as sign-off counts
+them (fill cells not counted), and the 396 logic cells 1.3%. They take
+6,662 um2, 370 um2 a group. The routed floorplan check gives:
+
+================ ============= =============
+Figure           Release 1.1   With spares
+================ ============= =============
+cells            31,234        31,774
+cell area (um2)  611,493       618,155
+utilization      51.9%         52.5%
+================ ============= =============
+
+Every input of a spare is tied through a tie cell of its own group, and a tie
+cell drives at most eight loads, the library's fanout limit. The loads are
+shared evenly, 42 on six ``tielo`` and 14 on two ``tiehi`` a group. Inputs of
+NAND and AND gates are tied high and all other inputs low, so that a NAND,
+AND, NOR or OR gate used with fewer inputs keeps its unused inputs at the
+value that passes the others.
+
+Every input of a spare flop is tied low, the clock included. The flop is then
+held in reset and its output is a known 0 in simulation. Its clock pin is not
+joined to the tree, so that the clock power and the loads of the released
+leaf nets stay as they are (many leaves already drive eight loads). A later
+metal change joins a used flop's clock pin to the nearest leaf net with a
+load to spare, or to a leaf that the group's spare buffer splits off.
+
+Spares are legalized with every released cell locked and four free sites
+beside each spare, which leave room for the wires of a later change. A
+group's cells lie within 27 to 50 um of its point, and within 82 um at the
+register block's centre, where free sites are fewest.
+
+A later change finds the spares by name. Groups are numbered from the south
+row of points to the north and from west to east in each row.
+
+======================= ==================================== ========================
+Object                  Name                                 Example
+======================= ==================================== ========================
+group                   ``g`` and two digits                 ``g08``
+spare cell              ``spare_<group>_<name>_<n>``         ``spare_g08_nand2_1``
+tie cell                ``spare_<group>_tielo_<n>``,         ``spare_g08_tiehi_0``
+                        ``spare_<group>_tiehi_<n>``
+tie net                 ``spare_<group>_low_<n>``,           ``spare_g08_low_3``
+                        ``spare_<group>_high_<n>``
+======================= ==================================== ========================
+
+``<name>`` is taken from the table of cells above, and ``<n>`` counts from 0
+within the group.
+
 
 Power
 -----

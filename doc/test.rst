@@ -187,6 +187,12 @@ Chain  Head, next to scan_in                          Tail, driving scan_out
 
 .. end of chain tables of release 1.1
 
+The spare cells that release 1.2 adds for metal changes include 36 scan flops, two in each of the 18 groups (plan,
+Spare cells). They are in no scan chain, and the chain order file stays as in release 1.1. Every input of a spare flop
+is tied low, so it is held in reset and its output is 0 in shift and capture too. A later metal change that puts a
+spare flop to use may join it into a chain by its scan input, scan enable and output, and must then write a new chain
+order file and update the tables above.
+
 Chain order file
 ~~~~~~~~~~~~~~~~
 

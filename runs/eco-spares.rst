@@ -1,0 +1,63 @@
+Spare cells on release 1.1
+==========================
+
+Release 1.2 is a metal-only change, so its gates must already stand on the
+chip. ``flow/eco_spares.tcl`` adds 540 spare cells in 18 groups to the routed
+database of release 1.1, with inputs tied and outputs open (plan, Spare cells).
+The result is the base of release 1.2, signed off as the level
+``nelson_qm_spares``.
+
+Estimates and goals
+-------------------
+
+The number of cells added follows from the plan before the stage had run: 18
+groups of 30 cells, 540 in sign-off's terms, since sign-off counts no fill cell.
+The goal allows 560, so that a change of mix by up to two cells a group needs no
+new goal, and anything more does.
+
+The nets rerouted were not estimated before the first run. A partial sign-off
+run of the frozen check during the stage's trials measured 258: the 144 new tie
+nets and 114 released nets whose wires the router moved, because the stage
+routes globally in full, as release 1.1's did. The goal of 350 is that figure
+with about a third in hand, and rests on the measurement, not on an estimate.
+
+=================== ========================= ========= ==========
+Figure              Estimate                  Goal      Measured
+=================== ========================= ========= ==========
+cells added         540 (from the plan)       560       see below
+nets rerouted       none made before the run  350       see below
+cells moved         0                         0         see below
+=================== ========================= ========= ==========
+
+The stage
+---------
+
+``make ECO=spares final-def`` builds the level under ``build/eco/spares`` from
+release 1.1's final database. The stage
+
+1. lays a 300 um grid over the core from the centre of the register block and
+   keeps 18 of its 25 points (two moved into channels, seven dropped on macros
+   and the keep-out);
+2. creates each group's 22 logic cells and 8 tie cells at its point, ties
+   NAND and AND inputs high and all other inputs low, at most eight loads a tie
+   cell, and leaves outputs open;
+3. legalizes the spares with every released cell locked and four free sites
+   beside each spare, puts back the fill cells that no spare overlaps under
+   their own names, and fills the gaps beside the spares;
+4. routes the 144 tie nets and checks that every one has wires, that no
+   released cell moved and that no antenna rule is broken.
+
+The chain order file is passed on unchanged, since no spare flop joins a
+chain (test description, Scan chains).
+
+What failed on the way
+----------------------
+
+- A grid pitch of 280 um gave 21 groups and 2.0% of the chip's cells, over the
+  plan's 1% to 2% once ties are counted, so the pitch is 300 um.
+- Six free sites beside each spare spread the group at the register block's
+  centre over 104 um. Four keep it within 82 um.
+- Each of the stage's own checks was seen to fail once on a broken copy of the
+  stage: a released cell moved, no group near the register block, a tie cell
+  with 42 loads, a tie net without wires, a spare input on no net, and released
+  cells left unlocked (caught first by the placement check).
