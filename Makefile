@@ -785,7 +785,7 @@ else
 signoff: signoff-level
 endif
 
-signoff-level: gds final-def
+signoff-level: gds final-def $(SYNTH_NETLIST)
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$(SIGNOFF_NAME) \
 	  > build/signoff/$(SIGNOFF_NAME).log 2>&1 || true

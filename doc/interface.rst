@@ -335,11 +335,11 @@ Global registers
 ======= ================ ==== =========== ====================================================
 Address Name             Type Reset       Fields
 ======= ================ ==== =========== ====================================================
-0x00    ID               RO   0x4E514D01  chip identity and version
+0x00    ID               RO   0x4E514D03  [31:8] chip identity 0x4E514D, [7:0] version (see ID)
 0x01    CONTROL          RW   0           [0] engine_hold, [1] interface_hold
 0x02    BIST_CONTROL     WO   0           [0] start: writing 1 starts the memory BIST; reads zero
 0x03    STATUS           RO   -           see below
-0x04    IRQ_STATUS       W1C  0           [0] bist_done, [1] engine_running, [2] overflow, [3] drop
+0x04    IRQ_STATUS       W1C  0           [0] bist_done, [1] engine_running, [2] overflow, [3] drop, [4] pool_empty
 0x05    IRQ_ENABLE       RW   0           same bits as IRQ_STATUS
 0x06    BIST_CYCLES      RO   0           [16:0] core cycles of the last march, start to done
 0x07    POOL_SIZE        RW   64          [12:0] granted but unreturned buffers allowed (0 to 4,096)
@@ -389,8 +389,9 @@ The watch runs while the engine is in operation, that is while
 the watch, ``FREE_LOW`` takes ``FREE_COUNT`` if that is lower, and
 ``OUTSTANDING_HIGH`` takes ``OUTSTANDING`` if that is higher, so each
 register follows its count one core cycle late. While the engine is held,
-sweeps its tables, writes its grant reset or waits for the BIST march, both
-counts read zero and the watch is paused. The registers keep their values
+sweeps its tables or waits for the BIST march, both counts read zero and the
+watch is paused. While it writes its grant reset, the watch is paused as
+well, with ``FREE_COUNT`` at 4,096 and ``OUTSTANDING`` at zero. The registers keep their values
 through a pause, so a hold, a sweep or a march neither pulls ``FREE_LOW``
 to zero nor clears ``OUTSTANDING_HIGH``. The engine runs again with 4,096
 buffers free and none outstanding, and the watch goes on from there.
@@ -424,9 +425,39 @@ Bits  Name           Meaning
 14:8  bist_fail      one bit per table: 8 to 11 link0 to link3, 12 conn, 13 rm, 14 act; valid while bist_done is set
 ===== ============== ==========================================================
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is
+registered, so it follows the status and enable bits one core cycle late.
 ``IRQ_STATUS.engine_running`` is set when the marker that ends a grant reset
 arrives.
+
+``IRQ_STATUS.pool_empty`` (release 1.2) is set in every core cycle of the
+watermark watch (see Watermarks) in which ``FREE_COUNT`` is zero, that is,
+when no buffer is left to grant. The bit shows one core cycle later. While
+the watch is paused (engine or interface hold, sweep, grant reset write and
+BIST march) nothing sets it, although ``FREE_COUNT`` reads zero through the
+hold, the sweep and the march, and the bit keeps its value. A pin reset
+clears it, as it clears ``IRQ_ENABLE``. In releases
+1.0 and 1.1, bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads zero and
+ignores writes.
+
+ID
+~~
+
+Bits 31 to 8 of ``ID`` read 0x4E514D in every release. Bits 7 to 0 give the
+version, so that software can tell which registers exist.
+
+======= ============ ==================================================
+Release ID           Registers added
+======= ============ ==================================================
+1.0     0x4E514D01   none
+1.1     0x4E514D01   ``FREE_LOW``, ``OUTSTANDING_HIGH``
+1.2     0x4E514D03   ``IRQ_STATUS.pool_empty``, ``IRQ_ENABLE.pool_empty``
+======= ============ ==================================================
+
+Release 1.1 was meant to read version 2 but reads 1, as release 1.0 does,
+so version 2 is never used. Software that reads version 1 must probe
+``FREE_LOW`` (zero in release 1.0 after a pin reset, 4,096 in release 1.1)
+to tell the two apart.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -548,6 +579,11 @@ its own reset on a core_clk edge, so that no SRAM input changes between
 edges at reset. The outputs ``arr_hold``, ``irq`` and the departure bus
 follow ``rst_n`` at once. In test mode the reset synchronizers are bypassed.
 
+In releases 1.0 and 1.1, ``irq`` does not fall at once. Its register takes the
+core reset, so ``irq`` falls at the second ``core_clk`` edge after ``rst_n``
+falls, and stays high while ``core_clk`` is stopped. Release 1.2 gates the pin
+with ``rst_n``.
+
 
 Order and conflicts
 -------------------
@@ -579,4 +615,10 @@ read of FREE_LOW or OUTSTANDING_HIGH in a cycle    the value from before the cha
 in which its count changes                         cycle later
 write to FREE_LOW or OUTSTANDING_HIGH during a     the register takes 4,096 or 0, and the watch resumes when the
 sweep, hold, grant reset or BIST march             engine runs again
+write of 1 to IRQ_STATUS.pool_empty in a cycle     the bit stays set, as every event wins over a clear in the same
+in which it is set                                 cycle; a later write clears it once FREE_COUNT is above zero
+read of IRQ_STATUS in a cycle in which             the value from before the cycle; the new bit shows one core
+pool_empty is set                                  cycle later, and ``irq`` one cycle after that
+write of 1 to IRQ_STATUS.pool_empty while           the bit clears and stays clear until the watch finds FREE_COUNT
+FREE_COUNT is zero and the watch is paused         at zero again
 ================================================== ==============================================================
