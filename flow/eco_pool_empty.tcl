@@ -509,6 +509,7 @@ dict for {name entries} $wanted {
       move_pin [$buffer findITerm A] $net
       move_pin $moved $output
       puts $report "fanout: [plain_name $buffer] on [$net getName], taking [plain_name [$moved getInst]]/[[$moved getMTerm] getName]"
+      dict set cells fanout_$fanout_buffers $buffer
       dict set room [$net getName] [list $net [expr {$max_loads - [load_count $net]}]]
       dict set room [$output getName] [list $output [expr {$max_loads - [load_count $output]}]]
       set best [$output getName]
@@ -728,6 +729,9 @@ if {$open ne {}} {
 }
 puts $report "cells used: [dict size $used] of [llength $spares] free spare cells"
 puts $report "nets changed: [dict size $touched]"
+dict for {name net} $touched {
+  puts $report "net: [$net getName]"
+}
 foreach {key inst} $cells {
   lassign [center $inst] x y
   puts $report "used: [plain_name $inst] [master_of $inst] [microns $x] [microns $y] $key"
