@@ -38,6 +38,14 @@ The goals of the ECO's sign-off configuration are set from this estimate with
 half as much again in hand: at most 700 cells added and 450 nets rerouted, and
 no cell moved.
 
+The estimate of cells added counted fill cells, which sign-off does not count.
+Sign-off measured 246 cells added against the 227 logic cells estimated, so the
+goal of 700 sat nearly three times above the figure and could not have caught
+twice the estimated logic. The goal is left as released, so that the signed-off
+configuration of release 1.1 stays as it was. The levels after it set their
+goals from estimates in sign-off's terms with a stated margin
+(runs/eco-spares.rst, runs/eco-pool-empty.rst).
+
 The stage
 ---------
 
