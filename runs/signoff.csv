@@ -15,6 +15,22 @@ nelson_qm,setup_slack_ns,0.983412
 nelson_qm,synth_cells,25795
 nelson_qm,timed_endpoints,62766
 nelson_qm,wire_length_um,1.99198e+06
+nelson_qm_spares,bench_bist_cycles,10277
+nelson_qm_spares,bench_mcells_per_s,11.783
+nelson_qm_spares,bench_paced_mcells_per_s,11.3089
+nelson_qm_spares,cell_area_um2,618210
+nelson_qm_spares,core_area_um2,2.10482e+06
+nelson_qm_spares,die_area_um2,5.1984e+06
+nelson_qm_spares,excepted_endpoints,5192
+nelson_qm_spares,exceptions,18
+nelson_qm_spares,hold_slack_ns,0.042872
+nelson_qm_spares,max_delays_ns,9.43
+nelson_qm_spares,period_ns,9.43
+nelson_qm_spares,power_mw,54.6678
+nelson_qm_spares,setup_slack_ns,0.393671
+nelson_qm_spares,synth_cells,25983
+nelson_qm_spares,timed_endpoints,63078
+nelson_qm_spares,wire_length_um,2.03642e+06
 nelson_qm_watermarks,bench_bist_cycles,10277
 nelson_qm_watermarks,bench_mcells_per_s,11.783
 nelson_qm_watermarks,bench_paced_mcells_per_s,11.3089
