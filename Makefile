@@ -69,10 +69,11 @@ export LAYOUT_FAST_LIBS := $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 # content stamps
 # A stamp holds the hashes of a stage's inputs and of the stage before it, and is
 # rewritten only when they differ, so a stage reruns on a change of content alone.
+# The new hashes go to a file of the shell's own, because levels signed off side by
+# side compare the stamps of the levels before them at the same time.
 define write_stamp
-	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(1) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F) changed"; fi
 endef
 
 define write_def
@@ -767,11 +768,12 @@ SIGNOFF_SHARE := 4
 ifeq ($(ECO),)
 signoff:
 	mkdir -p build/signoff
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory gds final-def ECO=$${level#base} || exit 1; done
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory synth gds final-def ECO=$${level#base} || exit 1; done
 	for level in $(SIGNOFF_LEVELS); do \
 	  rm -f build/signoff/$$level.status; \
 	  { $(MAKE) --no-print-directory signoff-level ECO=$${level#base} SIGNOFF_JOBS=$(SIGNOFF_SHARE) \
-	    > build/signoff/$$level.level.log 2>&1; echo $$? > build/signoff/$$level.status; } & \
+	    > build/signoff/$$level.level.log 2>&1 && echo 0 > build/signoff/$$level.status \
+	    || echo 1 > build/signoff/$$level.status; } & \
 	done; \
 	wait
 	status=0; \
