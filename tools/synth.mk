@@ -30,11 +30,11 @@ synth: $(SYNTH_NETLIST)
 # content stamp
 # the stamp is rewritten only when the listed contents or settings differ, so edits that keep the text leave synthesis alone
 $(SYNTH_DIR)/inputs.sha256: synth-inputs-changed
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(SYNTH_FILES) $(wildcard constraints/*.sdc $(addsuffix /*,$(SYNTH_INCLUDE)))) tools/synth.tcl; \
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	  { sha256sum $(sort $(SYNTH_FILES) $(wildcard constraints/*.sdc $(addsuffix /*,$(SYNTH_INCLUDE)))) tools/synth.tcl; \
 	  echo "top $(SYNTH_TOP) sdc $(SYNTH_SDC) depth $(DESC_FIFO_DEPTH) include $(SYNTH_INCLUDE)"; \
-	  gatesyn --version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  gatesyn --version; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt &: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/cells.txt
