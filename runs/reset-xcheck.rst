@@ -48,3 +48,23 @@ descriptor as unknown from 11,658 ns on. The engine's own assertion on the epoch
 
 Not checked: a reset during traffic or during an SPI frame, the reset inputs of the test mode, and starts other than
 all-unknown. The netlists run with zero-delay cells, so glitches and reset timing are not seen.
+
+Start from X with every output reset at once (release 1.2)
+-----------------------------------------------------------
+
+The check also fails a run in which no output is unknown at 0.5 ns, as proof that the simulation starts from X.
+Until release 1.1, ``irq`` was the output that showed it, because its register takes the core reset, which a
+``core_clk`` edge asserts. Release 1.2 gates ``irq`` with ``rst_n`` in front of its pad, as the interface
+specification asks (Resets), so with ``rst_n`` low from time 0 every output was known at 0.5 ns, and the RTL and
+synthesized runs of release 1.2 failed on that guard alone (``make ECO=pool_empty signoff``)::
+
+  unknown output bits at the start: 0
+  samples from 100 ns: 53204, unknown output bit samples: 0
+  ERROR: .../tb/reset/reset_xcheck_tb.sv:179: no output is unknown before the reset acts, so the run did not start from X
+  reset_xcheck rtl: FAIL
+
+``rst_n`` now starts high and falls at 1.5 ns, before the first clock edge (4.7 ns), and the outputs are read at
+1.0 ns, when no reset has acted. The reset lasts 500 ns as before and sampling starts 100 ns after it falls. On
+every level (release 1.0, release 1.1, the spare base and release 1.2) the RTL, synthesized and final runs then
+start with 19, 19 and 23 unknown output bits, and pass with no unknown sample from 102 ns on, 53,203 samples each.
+``make reset-xcheck-broken`` still fails on ``dep_data[12]`` and ``dep_data[15]`` (650 samples each).

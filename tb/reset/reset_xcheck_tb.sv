@@ -9,6 +9,10 @@ module reset_xcheck_tb;
   // rst_n is low for ten SPI clock cycles, which is 53 core and 50 arr_clk cycles
   localparam real RESET_NS = 10 * SPI_PERIOD;
   localparam real ACTED_NS = 2 * SPI_PERIOD;
+
+  // rst_n rises with the run and falls 1.5 ns later, before any clock edge, so that the outputs
+  // show the unknown start even where the pin reset reaches them at once
+  localparam real START_NS = 1.5;
   localparam int SETTLE_CYCLES = 1600;
   localparam int CHECK_CYCLES = 4000;
 
@@ -19,7 +23,7 @@ module reset_xcheck_tb;
   wire [15:0] dep_data;
   wire dep_frame;
   logic core_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [7:0] port_ready = '1;
   wire arr_hold;
   wire irq;
@@ -113,9 +117,9 @@ module reset_xcheck_tb;
   bit checking = 1'b0;
 
   initial begin
-    #0.5;
+    #1.0;
     unknown_at_start = check_outputs(1'b0);
-    #(ACTED_NS - 0.25);
+    #(START_NS - 1.0 + ACTED_NS - 0.25);
     checking = 1'b1;
     forever begin
       samples++;
@@ -153,6 +157,8 @@ module reset_xcheck_tb;
   int errors = 0;
 
   initial begin
+    #(START_NS);
+    rst_n = 1'b0;
     $display("rst_n low for %0.0f ns with every clock running", RESET_NS);
     #(RESET_NS);
     if (arr_hold !== 1'b1 || dep_frame !== 1'b0) begin
@@ -169,7 +175,8 @@ module reset_xcheck_tb;
     #1;
 
     $display("unknown output bits at the start: %0d", unknown_at_start);
-    $display("samples from %0.0f ns: %0d, unknown output bit samples: %0d", ACTED_NS, samples, unknown_samples);
+    $display("samples from %0.0f ns: %0d, unknown output bit samples: %0d", START_NS + ACTED_NS, samples,
+      unknown_samples);
     foreach (unknown_count[name]) begin
       $display("X: %s unknown in %0d samples, first at %0.1f ns (%s)", name, unknown_count[name], first_unknown[name],
         first_phase[name]);
