@@ -164,6 +164,13 @@ after the scan clock edge, and strobes every output 10 ns before the next
 edge (output delay 0 to 10 ns, with the loads above). ``port_ready`` keeps its
 9.43 ns bound. In test mode ``rst_n`` bypasses the reset synchronizers.
 
+From release 1.2, ``irq`` is gated by ``rst_n`` in front of its pad, so it
+falls as soon as ``rst_n`` falls, with or without ``core_clk``. In releases
+1.0 and 1.1 it falls at the second ``core_clk`` edge after ``rst_n`` falls. The
+path from ``rst_n`` to ``irq`` is timed within the 9.43 ns bound of ``rst_n``.
+Software tells the releases apart by the version in ``ID`` (interface
+specification, ID).
+
 Signed-off figures
 ~~~~~~~~~~~~~~~~~~
 

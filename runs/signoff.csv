@@ -15,6 +15,22 @@ nelson_qm,setup_slack_ns,0.983412
 nelson_qm,synth_cells,25795
 nelson_qm,timed_endpoints,62766
 nelson_qm,wire_length_um,1.99198e+06
+nelson_qm_pool_empty,bench_bist_cycles,10277
+nelson_qm_pool_empty,bench_mcells_per_s,11.783
+nelson_qm_pool_empty,bench_paced_mcells_per_s,11.3089
+nelson_qm_pool_empty,cell_area_um2,618210
+nelson_qm_pool_empty,core_area_um2,2.10482e+06
+nelson_qm_pool_empty,die_area_um2,5.1984e+06
+nelson_qm_pool_empty,excepted_endpoints,5208
+nelson_qm_pool_empty,exceptions,18
+nelson_qm_pool_empty,hold_slack_ns,0.04297
+nelson_qm_pool_empty,max_delays_ns,9.43
+nelson_qm_pool_empty,period_ns,9.43
+nelson_qm_pool_empty,power_mw,54.6265
+nelson_qm_pool_empty,setup_slack_ns,0.128347
+nelson_qm_pool_empty,synth_cells,26019
+nelson_qm_pool_empty,timed_endpoints,63104
+nelson_qm_pool_empty,wire_length_um,2.05102e+06
 nelson_qm_spares,bench_bist_cycles,10277
 nelson_qm_spares,bench_mcells_per_s,11.783
 nelson_qm_spares,bench_paced_mcells_per_s,11.3089
