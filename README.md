@@ -14,12 +14,14 @@ The routed chip: north row `u_act` and `u_conn` with the process-monitor keep-ou
 northeast corner, south row `u_link0` to `u_link3`, `u_rm` turned in the southeast corner,
 logic in the central band, 80 pads with bond pads and seal ring.
 
-Two releases stand. Release 1.0 (commit 1c61cce) is **signed off**: `make signoff
-SIGNOFF_OPTIONS=--release` from a clean checkout gave SIGNOFF PASS, and every own check of
-the project passed (runs/signoff-release.rst). Release 1.1 (commit d8cfdb3) adds two
-watermark registers by a functional ECO on release 1.0's routed database and is **signed
-off**: its release run gave SIGNOFF PASS for both releases, and every own check passed on
-both (runs/signoff-release-1.1.rst).
+Release 1.0 (commit 1c61cce) is **signed off**: `make signoff SIGNOFF_OPTIONS=--release`
+from a clean checkout gave SIGNOFF PASS, and every own check of the project passed
+(runs/signoff-release.rst). Release 1.1 (commit d8cfdb3) adds two watermark registers by a
+functional ECO on release 1.0's routed database and is **signed off**: its release run gave
+SIGNOFF PASS for both releases, and every own check passed on both
+(runs/signoff-release-1.1.rst). Release 1.2 adds spare cells to release 1.1's layout and
+then a pool-empty interrupt, a new `ID` version and an `irq` reset fix through those spares
+in metal and via layers alone; its state is given under Release 1.2 below.
 
 ## Targets and results of release 1.0
 
@@ -150,6 +152,65 @@ agrees with sign-off to 0.1 ps on both releases (runs/handoff-spef.rst).
 runs/fill-topmetal-keepout.rst), and `make ECO=watermarks handoff handoff-check` its
 hand-off views in `build/eco/watermarks/handoff`, as for release 1.0.
 
+## Release 1.2
+
+Release 1.2 is made in two steps on release 1.1's routed database, each a level of its own
+with its own sign-off configuration. Releases 1.0 and 1.1 stay as released and are rebuilt
+and signed off as before.
+
+**Spare base** (`flow/eco_spares.tcl`, `signoff/nelson_qm_spares.toml`, runs/eco-spares.rst).
+540 spare cells in 18 groups on a 300 um grid over the logic band, placed in free row space
+with the fill taken out under them and every released cell locked (doc/plan.rst, Spare cells).
+A group holds two scan flops of the design's own type, a clock buffer of the trees' most used
+type, two inverters, three NAND2, two NAND3, three NOR2, two NOR3, an AND2, an OR2, an AOI21,
+an OAI21, an AOI22, an XOR2, a MUX2 and eight tie cells. Inputs are tied in the group (NAND
+and AND inputs high, all others low, at most eight loads a tie cell), outputs are open, and
+the spare flops are tied low, clock included, so they are held in reset, draw no clock power
+and sit in no scan chain. Its `[frozen]` table keeps ports, pins, pin order, outline and
+placement of release 1.1.
+
+<img src="doc/layout_eco_spares.png" width="320" alt="spare cells">
+
+The 18 spare groups (highlighted) over the logic band, without wires.
+
+| Figure | Estimate | Goal | Measured |
+|---|---|---|---|
+| cells added | 540, from the plan | at most 560 | 540 (fill cells not counted; 902 fill cells removed, 871 added) |
+| nets rerouted | none made before the first run | at most 350 | 258 (144 tie nets, 114 released nets moved by the full global route) |
+| cells of release 1.1 moved | 0 | 0 | 0 |
+| utilization | 53% within 1.5 points | | 52.5% routed (51.9% in release 1.1) |
+| worst setup / hold | no negative slack | | +0.394 ns / +0.043 ns (release 1.1: +0.407 / +0.043) |
+
+**Metal change** (`eco/pool_empty/pool_empty.patch`, `flow/eco_pool_empty.tcl`,
+`signoff/nelson_qm_pool_empty.toml`, runs/eco-pool-empty.rst). The patch, applied to release
+1.1's patched copy, adds `IRQ_STATUS.pool_empty` and `IRQ_ENABLE.pool_empty` (bit 4: set in
+every core cycle of the watermark watch in which `FREE_COUNT` is zero, write 1 to clear,
+included in `irq`), makes `ID` read 0x4E514D03 (releases 1.0 and 1.1 both read 0x4E514D01),
+and gates `irq` with `rst_n` at its pad, so that it falls at once at a pin reset as the
+specification says; the release 1.2 bench found that releases 1.0 and 1.1 hold it until the
+second `core_clk` edge (doc/interface.rst, Global registers, ID, Resets). The copy is
+synthesized alone as the level's reference. The stage implements the change on the spare
+base with 30 spare gates, 2 spare flops and 4 spare buffers (taking over scan inputs where a
+net already drove eight loads) from four groups next to the register block, found by name;
+it moves their pins from the tie nets to the function's nets, routes the touched nets with an
+incremental global route, and fails if any cell was added, removed, moved or resized. Its
+netlist is proved equal to the patched RTL. The two flops join scan chain 2 where a link
+passes within 100 um (doc/test.rst). Its `[frozen]` table keeps ports, pins, pin order,
+outline and the base layers of the spare base.
+
+<img src="doc/layout_eco_pool_empty.png" width="320" alt="metal change of release 1.2">
+
+The 36 spare cells that the change uses (highlighted) and the change's wires alone.
+
+| Figure | Estimate | Goal | Measured |
+|---|---|---|---|
+| cells added | 0 | 0 | 0 |
+| cells moved | 0 | 0 | 0 (base layers kept: same cells in the same places, fill too) |
+| nets rerouted | about 113 (100 with changed pins, before the first sign-off run) | at most 150 | 109 |
+| worst setup | no negative slack | | +0.128 ns, func and bist at the slow corner, on release 1.1's comparator from `free_count[1]`, whose net took a load of the change (spare base: +0.394 ns) |
+| worst hold | no negative slack | | +0.043 ns (as before) |
+| scan chains | within 5% | | 1,479 / 1,480 / 1,508 / 1,480 |
+
 ## Building and testing
 
 The test command, run by CI, is:
@@ -157,19 +218,23 @@ The test command, run by CI, is:
     make ci
 
 It checks that the tools are present, runs the testbench, its coverage and its mutants
-under the sign-off command, the patched bench of each ECO on its patched RTL, then the flow through placement with the placement checks and
+under the sign-off command, the patched bench of each ECO that has a patch (releases 1.1 and
+1.2) on its patched RTL, then the flow through placement with the placement checks and
 their deliberately broken cases, the equivalence check of the globally placed netlist, the
 early sign-off run on the placed DEF, the floorplan check, the four-state reset check, the
 scan shift simulation, the RM latency check and the BIST fault check, each with its broken
 case. It takes about 13 minutes.
 
-`make signoff` rebuilds release 1.0 and then each ECO from committed files to the GDS, and
-for each runs the whole sign-off command, then the reset check on the RTL, synthesized and final netlists, the scan
-shift simulation of the final netlist (zero-delay and with SDF at the slow and fast
-corners), the routed floorplan check and the hand-off views with their read-back. It fails
-unless both verdicts are SIGNOFF PASS and every own check passes. `make signoff
-SIGNOFF_OPTIONS=--release` applies the release bars. It takes 100 to 110 minutes from an
-empty `build/`. `make ECO=watermarks ...` runs any target on the ECO's level.
+`make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
+from committed files to the GDS, each from the level before it. It then signs off the four
+levels side by side, four cores each: the whole sign-off command, then the reset check on the
+RTL, synthesized and final netlists, the scan shift simulation of the final netlist
+(zero-delay and with SDF at the slow and fast corners), the routed floorplan check and the
+hand-off views with their read-back. It fails unless every verdict is SIGNOFF PASS and
+every own check passes, and prints one line a level. `make signoff
+SIGNOFF_OPTIONS=--release` applies the release bars; its run time is given under Release
+1.2. `make ECO=NAME ...` runs any target on one level (`watermarks`, `spares`,
+`pool_empty`), and `make ECO=NAME signoff` signs off that level alone.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make final-def`,
 `make stage-timing STAGE=...`, `make clock-report STAGE=...`, `make equivalence NETLIST=...
@@ -188,7 +253,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `nelson_qm` is the chip top (release 1.0, locked) |
-| eco/ | the RTL and bench patch of each ECO |
+| eco/ | the RTL and bench patch of each functional ECO (`watermarks` for 1.1, `pool_empty` for 1.2, applied after it) |
 | tb/ | top-level testbench and reference model (release 1.0, locked); monitors of the own checks |
 | constraints/ | SDC by mode |
 | flow/ | layout configuration, hook scripts, ECO stages, fill and hand-off scripts |
