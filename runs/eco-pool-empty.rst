@@ -80,3 +80,119 @@ A partial sign-off run of the frozen check and the goals had been made on the
 first version of the stage, without the ``irq`` gate, to see that the
 configuration reads. It passed, and its figure was not read before the
 estimate was written.
+
+The stage
+---------
+
+``make ECO=pool_empty final-def`` builds the level under ``build/eco/pool_empty`` from the
+spare base's final database. ``flow/eco_pool_empty.tcl``
+
+1. lists the free spares (every input on a tie net, output open) and checks the
+   released cells that the change reads for the function it assumes (the read
+   request XOR and address NOR4 of release 1.1, the NAND2 in front of ``irq``, the
+   buffer in front of the ``irq`` pad);
+2. places each role at the mean of the released pins it joins, in a few rounds
+   for roles that join only other roles, and takes the nearest free spare of its
+   kind, then the two flops beside the roles they feed;
+3. moves the spares' pins from their tie nets to the change's nets, with a spare
+   buffer wherever a net would pass eight loads, and joins the flops' clock,
+   reset and scan enable pins to the nearest net of the interrupt register's
+   trees that has a load to spare (clock pins to leaf nets only);
+4. joins each flop into the nearest ``core_clk`` chain link within 100 um;
+5. destroys the wires of every net that lost a pin, routes globally in
+   incremental mode and in detail, and fails if a touched net has no wires, a net
+   drives more than eight loads, or any cell was added, removed, moved or resized.
+
+============================= ===================================================
+Used spares                   Where
+============================= ===================================================
+``g08`` (1,186.5, 1,210.5)    both flops, 15 gates of the write, read and status
+                              logic, buffer on ``req_addr[1]``
+``g03`` (1,186.5, 910.5)      4 gates of the empty detect and the enable load,
+                              buffer on ``free_count[0]``
+``g07`` (886.5, 1,210.5)      3 gates of the empty detect and the multiplexer of
+                              the bit 4 read, buffer on ``free_count[5]``
+``g09`` (1,486.5, 1,210.5)    4 gates of the read decode and read data bit 4
+``g13`` (1,186.5, 1,510.5)    ``irq`` gates and the ``rst_n`` gate, buffer on
+                              ``free_count[12]``
+============================= ===================================================
+
+The flops take ``eco_wm_clock_2``, a leaf of release 1.1 (35 and 13 um away),
+and reset and scan enable nets within 25 um. The stage takes 13 s on four
+threads.
+
+Sign-off of the level
+---------------------
+
+``make ECO=pool_empty signoff SIGNOFF_OPTIONS=--record`` on the working tree of
+commit 8e2762c (layout of 75fd98b; later stage edits only add report lines, and
+the final DEF stayed byte for byte the same) gave SIGNOFF PASS::
+
+    PASS  frozen       5 of 5 items passed, 298 s
+    PASS  crossings    14 of 14 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 1483 s
+    PASS  mutants      2 of 2 items passed, 2402 s
+    PASS  drc          3 of 3 items passed, 2599 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nelson_qm_pool_empty: 30 passed; not applicable: rebuilt, levels, faults, record
+
+========================== ========= ========= ==========
+Figure                     Estimate  Goal      Measured
+========================== ========= ========= ==========
+cells added                0         0         0
+cells moved                0         0         0
+cells removed, resized     0                   0, 0
+nets rerouted              about 113 150       109
+========================== ========= ========= ==========
+
+Worst slack of each mode and corner, the spare base against release 1.2, in ns:
+
+======= ======= ============ ============ ============ ============
+Mode    Corner  Setup spares Setup 1.2    Hold spares  Hold 1.2
+======= ======= ============ ============ ============ ============
+func    slow    +0.394       +0.128       +0.192       +0.192
+func    typical +1.315       +1.315       +0.094       +0.094
+func    fast    +1.443       +1.443       +0.043       +0.043
+bist    slow    +0.394       +0.128       +0.192       +0.192
+bist    typical +1.315       +1.315       +0.094       +0.094
+bist    fast    +1.443       +1.443       +0.043       +0.043
+shift   slow    +0.984       +0.983       +0.192       +0.192
+shift   typical +4.065       +4.065       +0.094       +0.094
+shift   fast    +5.643       +5.643       +0.043       +0.043
+capture slow    +0.984       +0.983       +0.192       +0.192
+capture typical +4.066       +4.065       +0.094       +0.094
+capture fast    +5.643       +5.643       +0.043       +0.043
+======= ======= ============ ============ ============ ============
+
+The worst setup path is release 1.1's comparator from ``u_engine/free_count[1]``
+to ``u_regs/free_low[5]``, not a path of the change. ``free_count[1]`` took a
+load of the change, the NOR3 of the empty detect in group ``g03``, and its net
+went to eight loads and 97 fF, so the flop's output slews in 0.62 ns and the
+path lost 266 ps::
+
+     8   97.2722    0.6180    0.7772    3.0251 ^ u_core/u_engine/free_count[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    ...
+                                        0.1283   slack (MET)
+
+Coverage of the bench on the patched RTL was 99.5% of lines and 99.2% of
+branches, and 27 of 30 mutants (19 of 20 in control logic) were caught. Power on
+the workload run is 54.63 mW (spare base 54.67), IR drop 0.18%, DRC and router
+violations 0, LVS 23 of 23.
+
+What failed on the way
+----------------------
+
+- The bench's new reset test held ``irq`` high into a pin reset and failed:
+  ``irq`` stayed high until the core reset reached its register. The patch gained
+  the ``rst_n`` gate, and the stage one AND2.
+- The first placement of that AND2 drove the ``irq`` pad directly and was taken
+  574 um from its anchor, with the pad's wire on an ``and2_1``. It now drives the
+  input of the released buffer in front of the pad (69 um from its anchor).
+- The level's sign-off did not depend on the patched copy's synthesis, since
+  the stage does not read it, so a sign-off could have compared the layout with a
+  stale reference. ``signoff-level`` now depends on the synthesized netlist.
+- The reset check's start-from-X guard failed on release 1.2, because every
+  output now follows ``rst_n`` at once (runs/reset-xcheck.rst).
+- The bench's runs take 46 s in all against the 40 s that the design file asks
+  for; sign-off notes that gate-level simulation and mutants run slower.
