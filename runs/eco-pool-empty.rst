@@ -176,7 +176,10 @@ path lost 266 ps::
                                         0.1283   slack (MET)
 
 Coverage of the bench on the patched RTL was 99.5% of lines and 99.2% of
-branches, and 27 of 30 mutants (19 of 20 in control logic) were caught. Power on
+branches, and 27 of 30 mutants (19 of 20 in control logic) were caught. The
+survivors are 10, 11 and 16 of the draw and 97 of the control draw, the same
+mutants of the SRAM wrappers and the reset control that survive release 1.0's
+bench (runs/mutant-tests.rst); none lies in the register block. Power on
 the workload run is 54.63 mW (spare base 54.67), IR drop 0.18%, DRC and router
 violations 0, LVS 23 of 23.
 

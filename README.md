@@ -51,7 +51,7 @@ a row names another run.
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | release run |
 | power | (figure only) | 54.9 mW on the workload run, typical corner (27.3 mW in the pads, 7.7 mW in the clocks) | release run |
 
-## Status of release 1.0
+## Status
 
 Closed: the specification (doc/interface.rst, doc/plan.rst) and its review table
 (doc/design_review.rst); the RTL of every unit at full size with all seven macros and the
@@ -62,8 +62,12 @@ straps over the rails, scan stitching, clock trees, routing, metal and device fi
 GDS with seal ring; every check of the sign-off command; the project's own reset, scan
 shift, floorplan, RM latency, BIST fault and hand-off checks; the hand-off views.
 
-Open: nothing for either release; every check of the sign-off command passes on both, and
-so do the project's own checks.
+Releases 1.1 and 1.2 close the same items on their own levels, with their patches, stages
+and sign-off configurations. For release 1.2 the spare base (540 spare cells) and the metal
+change are closed as given under Release 1.2.
+
+Open: nothing is listed as open for any release (there is no signoff/pending). The release
+state of each level is given in its own section below.
 
 Known weaknesses, not failures of any check:
 
@@ -81,8 +85,17 @@ Known weaknesses, not failures of any check:
 - Release 1.1: setup margin +0.407 ns on the ECO's comparator paths, copied from the patched
   synthesis as a ripple compare and repaired for the new cells alone; the bench's check of
   `FREE_LOW` under traffic allows one buffer, where a slot may count its grant ahead of its
-  departure; a restart aimed at the grant-reset window or into a BIST march is not tested at
-  the pins.
+  departure. Release 1.2's bench adds restarts in the sweep, in the discard window after a
+  grant reset and during a BIST march; a restart in the few cycles of the grant reset write
+  itself reads the same at the pins as one in the sweep (4,096 and 0), so it is not told
+  apart there.
+- Release 1.2: setup margin +0.128 ns on release 1.1's comparator from `free_count[1]`,
+  whose net took a load of the change over about 300 um; the change's own paths have more
+  margin. Releases 1.0 and 1.1 hold `irq` high at a pin reset until the second `core_clk`
+  edge (an erratum in doc/interface.rst, Resets). The bench's runs take 46 s against the
+  40 s that the design file asks for.
+- Mutants of release 1.2's sign-off draw: 27 of 30 caught (19 of 20 in control logic); the
+  survivors lie outside the register block (runs/eco-pool-empty.rst).
 
 ## Hand-off views
 
