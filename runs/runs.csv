@@ -23,3 +23,4 @@ eco,f41662a,0.394,0.00,0.043,0,,618210,31784,spare base on release 1.1: 540 spar
 signoff,nelson_qm_spares,0.394,0.00,0.043,0,0,618210,31784,whole sign-off of the spare base on the working tree of 7bbe485: 30 checks pass and record fails for want of a row; the figures were then written with --record by a run of the eight checks that make them; own checks pass
 eco,75fd98b,0.128,0.00,0.043,0,,618210,31784,metal-only change on the spare base: 30 spare gates and 2 spare flops joined, incremental global route; 0 cells added, 109 nets rerouted, 0 moved; base layers kept
 signoff,nelson_qm_pool_empty,0.128,0.00,0.043,0,0,618210,31784,whole sign-off of release 1.2 with --record on the working tree of 8e2762c: SIGNOFF PASS (30 checks); worst setup on release 1.1's comparator from free_count[1], whose net took a load of the change; reset check failed on its start-from-X guard (fixed in d994f74)
+signoff,2bb9a02,0.128,0.00,0.043,0,0,618210,31784,release run of make signoff from a clean clone over four levels signed off side by side (97 min): SIGNOFF PASS for nelson_qm (30 checks) and nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 checks each); every own check passes on all four; figures of release 1.2

@@ -19,9 +19,11 @@ from a clean checkout gave SIGNOFF PASS, and every own check of the project pass
 (runs/signoff-release.rst). Release 1.1 (commit d8cfdb3) adds two watermark registers by a
 functional ECO on release 1.0's routed database and is **signed off**: its release run gave
 SIGNOFF PASS for both releases, and every own check passed on both
-(runs/signoff-release-1.1.rst). Release 1.2 adds spare cells to release 1.1's layout and
-then a pool-empty interrupt, a new `ID` version and an `irq` reset fix through those spares
-in metal and via layers alone; its state is given under Release 1.2 below.
+(runs/signoff-release-1.1.rst). Release 1.2 (commit 2bb9a02) adds 540 spare cells to
+release 1.1's layout and then a pool-empty interrupt, a new `ID` version and an `irq` reset
+fix through those spares in metal and via layers alone, and is **signed off**: its release
+run gave SIGNOFF PASS for release 1.0, release 1.1, the spare base and release 1.2, and
+every own check passed on all four (runs/signoff-release-1.2.rst).
 
 ## Targets and results of release 1.0
 
@@ -171,6 +173,15 @@ Release 1.2 is made in two steps on release 1.1's routed database, each a level 
 with its own sign-off configuration. Releases 1.0 and 1.1 stay as released and are rebuilt
 and signed off as before.
 
+Release 1.2 is commit 2bb9a02. Its `make signoff SIGNOFF_OPTIONS=--release`, run from a
+clean checkout with an empty `build/`, rebuilt all four levels (release 1.0 and 1.1 from
+inputs unchanged since their release) and gave SIGNOFF PASS for `nelson_qm` (30 checks),
+`nelson_qm_watermarks`, `nelson_qm_spares` and `nelson_qm_pool_empty` (31 checks each, frozen,
+goals and record included). The reset check, the scan shift zero-delay and with SDF, the
+routed floorplan check and the hand-off read-back (within 0.1 ps of sign-off) passed on every
+level. The run took 97 minutes, the four sign-off runs side by side about 60 of them
+(runs/signoff-release-1.2.rst). The figures below come from that run.
+
 **Spare base** (`flow/eco_spares.tcl`, `signoff/nelson_qm_spares.toml`, runs/eco-spares.rst).
 540 spare cells in 18 groups on a 300 um grid over the logic band, placed in free row space
 with the fill taken out under them and every released cell locked (doc/plan.rst, Spare cells).
@@ -207,13 +218,20 @@ base with 30 spare gates, 2 spare flops and 4 spare buffers (taking over scan in
 net already drove eight loads) from four groups next to the register block, found by name;
 it moves their pins from the tie nets to the function's nets, routes the touched nets with an
 incremental global route, and fails if any cell was added, removed, moved or resized. Its
-netlist is proved equal to the patched RTL. The two flops join scan chain 2 where a link
+netlist is proved equal to the patched RTL, and the spare base's is shown not to be. The two
+flops join scan chain 2 where a link
 passes within 100 um (doc/test.rst). Its `[frozen]` table keeps ports, pins, pin order,
 outline and the base layers of the spare base.
 
 <img src="doc/layout_eco_pool_empty.png" width="320" alt="metal change of release 1.2">
 
 The 36 spare cells that the change uses (highlighted) and the change's wires alone.
+
+`make ECO=pool_empty final-def` builds release 1.2's layout, `make ECO=pool_empty gds` its
+GDS, and `make ECO=pool_empty handoff handoff-check` its hand-off views in
+`build/eco/pool_empty/handoff` (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of
+each mode) with their read-back, as for release 1.0; `ECO=spares` does the same for the spare
+base.
 
 | Figure | Estimate | Goal | Measured |
 |---|---|---|---|
@@ -236,7 +254,7 @@ under the sign-off command, the patched bench of each ECO that has a patch (rele
 their deliberately broken cases, the equivalence check of the globally placed netlist, the
 early sign-off run on the placed DEF, the floorplan check, the four-state reset check, the
 scan shift simulation, the RM latency check and the BIST fault check, each with its broken
-case. It takes about 13 minutes.
+case. It takes about 16 minutes.
 
 `make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
 from committed files to the GDS, each from the level before it. It then signs off the four
@@ -245,8 +263,8 @@ RTL, synthesized and final netlists, the scan shift simulation of the final netl
 (zero-delay and with SDF at the slow and fast corners), the routed floorplan check and the
 hand-off views with their read-back. It fails unless every verdict is SIGNOFF PASS and
 every own check passes, and prints one line a level. `make signoff
-SIGNOFF_OPTIONS=--release` applies the release bars; its run time is given under Release
-1.2. `make ECO=NAME ...` runs any target on one level (`watermarks`, `spares`,
+SIGNOFF_OPTIONS=--release` applies the release bars and takes about 97 minutes from an empty
+`build/`. `make ECO=NAME ...` runs any target on one level (`watermarks`, `spares`,
 `pool_empty`), and `make ECO=NAME signoff` signs off that level alone.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make final-def`,
