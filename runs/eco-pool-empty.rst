@@ -199,3 +199,11 @@ What failed on the way
   output now follows ``rst_n`` at once (runs/reset-xcheck.rst).
 - The bench's runs take 46 s in all against the 40 s that the design file asks
   for; sign-off notes that gate-level simulation and mutants run slower.
+
+Release run
+-----------
+
+The release run of commit 2bb9a02 (runs/signoff-release-1.2.rst) rebuilt the
+level from a clean checkout to the same final DEF, byte for byte, and gave
+SIGNOFF PASS with ``--release`` (31 checks, frozen, goals and record included)
+with the same figures as above, and every own check passed.

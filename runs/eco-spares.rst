@@ -113,3 +113,8 @@ from the wires of released nets that the full global route moved beside the
 tie nets, on the comparator paths of release 1.1. Other figures: placed cells
 31,784 (31,244), cell area 618,210 um2 (611,547), power on the workload run
 54.67 mW (54.66), IR drop 0.18%, router and DRC violations 0, LVS 23 of 23.
+
+The release run of commit 2bb9a02 (runs/signoff-release-1.2.rst) rebuilt the
+spare base from a clean checkout to the same final DEF and gave SIGNOFF PASS
+with ``--release`` (31 checks, record included) with the same figures, and
+every own check passed.
