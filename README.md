@@ -215,23 +215,16 @@ specification says; the release 1.2 bench found that releases 1.0 and 1.1 hold i
 second `core_clk` edge (doc/interface.rst, Global registers, ID, Resets). The copy is
 synthesized alone as the level's reference. The stage implements the change on the spare
 base with 30 spare gates, 2 spare flops and 4 spare buffers (taking over scan inputs where a
-net already drove eight loads) from four groups next to the register block, found by name;
+net already drove eight loads) from five groups around the register block, found by name;
 it moves their pins from the tie nets to the function's nets, routes the touched nets with an
 incremental global route, and fails if any cell was added, removed, moved or resized. Its
 netlist is proved equal to the patched RTL, and the spare base's is shown not to be. The two
-flops join scan chain 2 where a link
-passes within 100 um (doc/test.rst). Its `[frozen]` table keeps ports, pins, pin order,
-outline and the base layers of the spare base.
+flops join scan chain 2 where a link passes within 100 um (doc/test.rst). Its `[frozen]`
+table keeps ports, pins, pin order, outline and the base layers of the spare base.
 
 <img src="doc/layout_eco_pool_empty.png" width="320" alt="metal change of release 1.2">
 
 The 36 spare cells that the change uses (highlighted) and the change's wires alone.
-
-`make ECO=pool_empty final-def` builds release 1.2's layout, `make ECO=pool_empty gds` its
-GDS, and `make ECO=pool_empty handoff handoff-check` its hand-off views in
-`build/eco/pool_empty/handoff` (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of
-each mode) with their read-back, as for release 1.0; `ECO=spares` does the same for the spare
-base.
 
 | Figure | Estimate | Goal | Measured |
 |---|---|---|---|
@@ -241,6 +234,12 @@ base.
 | worst setup | no negative slack | | +0.128 ns, func and bist at the slow corner, on release 1.1's comparator from `free_count[1]`, whose net took a load of the change (spare base: +0.394 ns) |
 | worst hold | no negative slack | | +0.043 ns (as before) |
 | scan chains | within 5% | | 1,479 / 1,480 / 1,508 / 1,480 |
+
+`make ECO=pool_empty final-def` builds release 1.2's layout, `make ECO=pool_empty gds` its
+GDS, and `make ECO=pool_empty handoff handoff-check` its hand-off views in
+`build/eco/pool_empty/handoff` (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of
+each mode) with their read-back, as for release 1.0; `ECO=spares` does the same for the spare
+base.
 
 ## Building and testing
 
