@@ -31,7 +31,7 @@ synth: $(SYNTH_NETLIST)
 # the stamp is rewritten only when the listed contents or settings differ, so edits that keep the text leave synthesis alone
 $(SYNTH_DIR)/inputs.sha256: synth-inputs-changed
 	@mkdir -p $(@D); new=$@.new.$$$$; \
-	  { sha256sum $(sort $(SYNTH_FILES) $(wildcard constraints/*.sdc $(addsuffix /*,$(SYNTH_INCLUDE)))) tools/synth.tcl; \
+	  { sha256sum $(sort $(SYNTH_FILES) $(wildcard $(dir $(SYNTH_SDC))*.sdc $(addsuffix /*,$(SYNTH_INCLUDE)))) tools/synth.tcl; \
 	  echo "top $(SYNTH_TOP) sdc $(SYNTH_SDC) depth $(DESC_FIFO_DEPTH) include $(SYNTH_INCLUDE)"; \
 	  gatesyn --version; } > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
