@@ -1,4 +1,4 @@
-include = ["signoff/nelson_qm.limits.toml", "signoff/nelson_qm.shared.toml"]
+include = ["signoff/nelson_qm.limits.toml", "signoff/nelson_qm.shared.toml", "signoff/nelson_qm.modes.toml"]
 design = "design.json"
 
 [files]

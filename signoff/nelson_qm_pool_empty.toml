@@ -1,4 +1,4 @@
-include = ["signoff/nelson_qm.limits.toml", "signoff/nelson_qm.shared.toml"]
+include = ["signoff/nelson_qm.limits.toml", "signoff/nelson_qm.shared.toml", "signoff/nelson_qm.modes.toml"]
 design = "build/eco/pool_empty/design.json"
 
 # the patched copy's synthesis, which the metal change must equal, and its layout

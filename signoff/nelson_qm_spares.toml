@@ -1,4 +1,4 @@
-include = ["signoff/nelson_qm.limits.toml", "signoff/nelson_qm.shared.toml"]
+include = ["signoff/nelson_qm.limits.toml", "signoff/nelson_qm.shared.toml", "signoff/nelson_qm.modes.toml"]
 design = "build/eco/watermarks/design.json"
 
 # release 1.1's synthesis, which the spare cells leave unchanged, and the layout with the spares
