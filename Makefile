@@ -18,10 +18,44 @@ ECO_PATCHES_watermarks := eco/watermarks/watermarks.patch
 ECO_PATCHES_pool_empty := eco/watermarks/watermarks.patch eco/pool_empty/pool_empty.patch
 ECO_SOURCE_spares := watermarks
 ECO ?=
+
+# speed grades
+# A grade (GRADE=NAME) is laid out afresh by the whole flow from its own synthesis. Its source is a copy of the RTL and
+# bench with its patches applied in turn, and its constraints and flow settings stand in constraints/grade_NAME and
+# flow/grade_NAME, which no other level reads. Its results stand under build/grade/NAME.
+GRADES := 120
+GRADE_PATCHES_120 := eco/watermarks/watermarks.patch eco/pool_empty/pool_empty.patch eco/grade_120/grade_120.patch
+GRADE ?=
+
 BASE_FLOW_DIR := build/flow
 DESIGN_JSON := design.json
 SIGNOFF_NAME := nelson_qm
 LEVEL_DIR := build
+CONSTRAINTS_DIR := constraints
+FLOW_CONFIG := flow/config.mk
+flow_script = $(or $(wildcard flow/grade_$(GRADE)/$(1)),flow/$(1))
+ROW_FILL_CELLS := $(shell awk '/^export ROW_FILL_CELLS/ {for (i = 4; i <= NF; i++) printf "%s ", $$i}' flow/config.mk)
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error unknown GRADE $(GRADE))
+endif
+ifneq ($(ECO),)
+$(error ECO and GRADE are exclusive)
+endif
+SOURCE_DIR := build/grade/$(GRADE)
+DESIGN_JSON := $(SOURCE_DIR)/design.json
+SIGNOFF_NAME := nelson_qm_$(GRADE)
+LEVEL_DIR := $(SOURCE_DIR)
+SYNTH_DIR := $(SOURCE_DIR)/synth
+SYNTH_FILES := $(addprefix $(SOURCE_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_DIR := $(SOURCE_DIR)/flow
+CHECK_DIR := $(SOURCE_DIR)/checks
+CONSTRAINTS_DIR := constraints/grade_$(GRADE)
+FLOW_CONFIG := flow/grade_$(GRADE)/config.mk
+LAYOUT_SDC := $(CONSTRAINTS_DIR)/func.sdc
+SYNTH_SDC := $(CONSTRAINTS_DIR)/func.sdc
+SOURCE_PATCHES := $(GRADE_PATCHES_$(GRADE))
+endif
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error unknown ECO $(ECO))
@@ -36,6 +70,7 @@ SYNTH_DIR := $(SOURCE_DIR)/synth
 SYNTH_FILES := $(addprefix $(SOURCE_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FLOW_DIR := $(ECO_DIR)/flow
 CHECK_DIR := $(ECO_DIR)/checks
+SOURCE_PATCHES := $(ECO_PATCHES_$(SOURCE_ECO))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
@@ -83,34 +118,34 @@ endef
 
 ifeq ($(ECO),)
 $(STAMPS)/netlist.sha256: $(LAYOUT_NETLIST) FORCE
-	$(call write_stamp,$(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc)) flow/config.mk tools/layout.mk)
+	$(call write_stamp,$(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard $(CONSTRAINTS_DIR)/*.sdc)) $(sort $(FLOW_CONFIG) flow/config.mk) tools/layout.mk)
 
 $(STAMPS)/floorplan.sha256: $(STAMPS)/netlist.sha256 FORCE
-	$(call write_stamp,$< flow/pad_ring.tcl flow/tracks.tcl flow/scan_swap.tcl)
+	$(call write_stamp,$< $(call flow_script,pad_ring.tcl) $(call flow_script,tracks.tcl) $(call flow_script,scan_swap.tcl))
 
 $(STAMPS)/macros.sha256: $(STAMPS)/floorplan.sha256 FORCE
-	$(call write_stamp,$< flow/macro_place.tcl flow/rows.tcl)
+	$(call write_stamp,$< $(call flow_script,macro_place.tcl) $(call flow_script,rows.tcl))
 
 $(STAMPS)/grid.sha256: $(STAMPS)/macros.sha256 FORCE
-	$(call write_stamp,$< flow/pdn.tcl flow/pad_straps.tcl flow/rail_straps.tcl)
+	$(call write_stamp,$< $(call flow_script,pdn.tcl) $(call flow_script,pad_straps.tcl) $(call flow_script,rail_straps.tcl))
 
 $(STAMPS)/global_place.sha256: $(STAMPS)/grid.sha256 FORCE
-	$(call write_stamp,$< flow/scan_stitch.tcl)
+	$(call write_stamp,$< $(call flow_script,scan_stitch.tcl))
 
 $(STAMPS)/detail_place.sha256: $(STAMPS)/global_place.sha256 FORCE
 	$(call write_stamp,$<)
 
 $(STAMPS)/cts.sha256: $(STAMPS)/detail_place.sha256 FORCE
-	$(call write_stamp,$< flow/cts.tcl flow/post_cts.tcl flow/mode_hold.tcl)
+	$(call write_stamp,$< $(call flow_script,cts.tcl) $(call flow_script,post_cts.tcl) $(call flow_script,mode_hold.tcl))
 
 $(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 FORCE
-	$(call write_stamp,$< flow/global_route.tcl flow/post_global_route.tcl)
+	$(call write_stamp,$< $(call flow_script,global_route.tcl) $(call flow_script,post_global_route.tcl))
 
 $(STAMPS)/detail_route.sha256: $(STAMPS)/global_route.sha256 FORCE
 	$(call write_stamp,$<)
 
 $(STAMPS)/final.sha256: $(STAMPS)/detail_route.sha256 FORCE
-	$(call write_stamp,$< flow/final.tcl)
+	$(call write_stamp,$< $(call flow_script,final.tcl))
 
 # netlist
 $(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha256
@@ -161,47 +196,44 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha256 | $(FLOW_RESULTS)/5_1
 # final database, DEF and netlist
 # The stock final report is not run. Sign-off extracts the DEF itself, and the hand-off views are extracted from this
 # database.
+ifeq ($(GRADE),)
 $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.odb
 	DB_IN=$(FLOW_RESULTS)/5_route.odb DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v \
 	  $(LAYOUT_SCRIPT) flow/final.tcl > $(FLOW_LOGS)/6_final.log
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_final.sdc
 else
+# A grade's routed database gets the spare groups of the plan by the spare stage, which writes the final database.
+$(FLOW_RESULTS)/6_1_routed.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.odb
+	DB_IN=$(FLOW_RESULTS)/5_route.odb DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_1_routed.def VERILOG_OUT=$(FLOW_RESULTS)/6_1_routed.v \
+	  $(LAYOUT_SCRIPT) $(call flow_script,final.tcl) > $(FLOW_LOGS)/6_1_routed.log
+
+$(STAMPS)/spares.sha256: $(STAMPS)/final.sha256 FORCE
+	$(call write_stamp,$< $(call flow_script,eco_spares.tcl))
+
+$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/spares.sha256 | $(FLOW_RESULTS)/6_1_routed.odb
+	mkdir -p $(FLOW_DIR)/spares
+	DB_IN=$(FLOW_RESULTS)/6_1_routed.odb SDC_IN=$(FLOW_RESULTS)/5_route.sdc CORNER_LIBS="$(LAYOUT_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_VIEWS) CHAINS_IN=$(FLOW_DIR)/scan_chains.txt CHAINS_OUT=$(FLOW_DIR)/spares/scan_chains.txt \
+	  REPORT_OUT=$(FLOW_DIR)/spares/report.txt DRC_OUT=$(FLOW_DIR)/spares/drc.rpt ROUTE_THREADS=$(ROUTE_THREADS) \
+	  ROW_FILL_CELLS="$(ROW_FILL_CELLS)" DB_OUT=$@ ROUTED_DEF_OUT=$(FLOW_RESULTS)/6_spares_routed.def \
+	  DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v \
+	  $(LAYOUT_SCRIPT) $(call flow_script,eco_spares.tcl) > $(FLOW_LOGS)/6_spares.log || { tail -20 $(FLOW_LOGS)/6_spares.log; exit 1; }
+	cmp -s $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/spares/scan_chains.txt
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_final.sdc
+	grep -E "^(start|cells|groups)" $(FLOW_DIR)/spares/report.txt
+endif
+else
 # ECO level
-# The patched copy is rebuilt whenever the released RTL, bench or a patch change.
-ECO_PATCHES := $(ECO_PATCHES_$(SOURCE_ECO))
 START_FLOW_DIR := $(ECO_START_$(ECO))
 START_RESULTS := $(START_FLOW_DIR)/results/ihp-sg13g2/nelson_qm/base
-ROW_FILL_CELLS := $(shell awk '/^export ROW_FILL_CELLS/ {for (i = 4; i <= NF; i++) printf "%s ", $$i}' flow/config.mk)
 
-$(SOURCE_DIR)/stamps/source.sha256: FORCE
-	$(call write_stamp,$(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)))
-
-$(DESIGN_JSON): $(SOURCE_DIR)/stamps/source.sha256
-	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb
-	cp -r rtl tb $(SOURCE_DIR)/
-	cp design.json $@
-	for patch in $(ECO_PATCHES); do patch -d $(SOURCE_DIR) -p1 -s --no-backup-if-mismatch < $$patch; done
-	python3 -c 'import json, sys; folder, path = sys.argv[1:]; design = json.load(open(path)); \
-	  design["files"] = [folder + "/" + name for name in design["files"]]; \
-	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
-	  design["bench"]["inc"] = [folder + "/" + name for name in design["bench"]["inc"]]; \
-	  json.dump(design, open(path, "w"), indent=2)' $(SOURCE_DIR) $@
-
-$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON)
-
-.PHONY: eco-bench-check eco-picture
+.PHONY: eco-picture
 # The picture shows the ECO's cells highlighted, without wires, over the area that holds them.
 eco-picture: doc/layout_eco_$(ECO).png
 doc/layout_eco_$(ECO).png: $(FLOW_DIR)/nelson_qm.final.def flow/eco_picture.tcl
 	DEF_IN=$< REPORT_IN=$(FLOW_DIR)/eco_report.txt IMAGE_OUT=$(FLOW_DIR)/layout_eco_large.png IMAGE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/eco_picture.tcl > $(FLOW_LOGS)/eco_picture.log 2>&1
 	convert $(FLOW_DIR)/layout_eco_large.png -resize 640x640 -colors 64 $@
-eco-bench-check: $(DESIGN_JSON)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/$(SIGNOFF_NAME).bench
-
-.PHONY: eco-source
-eco-source: $(DESIGN_JSON)
-
 # Each stage reads the start level's final database and writes the final database, DEF and netlist as release 1.0's
 # final stage does, the scan chains, and a report of what it added, removed and joined.
 ECO_STAGE_INPUTS = $(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc $(START_FLOW_DIR)/scan_chains.txt \
@@ -236,6 +268,32 @@ $(START_RESULTS)/6_final.odb: FORCE
 	$(MAKE) --no-print-directory final ECO=$(filter-out build/flow,$(patsubst build/eco/%/flow,%,$(START_FLOW_DIR)))
 endif
 
+# patched source
+# The copy of an ECO level or a grade is rebuilt whenever the released RTL, bench or a patch change.
+.PHONY: eco-bench-check eco-source
+ifneq ($(SOURCE_DIR),)
+$(SOURCE_DIR)/stamps/source.sha256: FORCE
+	$(call write_stamp,$(SOURCE_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)))
+
+$(DESIGN_JSON): $(SOURCE_DIR)/stamps/source.sha256
+	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb
+	cp -r rtl tb $(SOURCE_DIR)/
+	cp design.json $@
+	for patch in $(SOURCE_PATCHES); do patch -d $(SOURCE_DIR) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 -c 'import json, sys; folder, path = sys.argv[1:]; design = json.load(open(path)); \
+	  design["files"] = [folder + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["inc"] = [folder + "/" + name for name in design["bench"]["inc"]]; \
+	  json.dump(design, open(path, "w"), indent=2)' $(SOURCE_DIR) $@
+
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON)
+
+eco-bench-check: $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/$(SIGNOFF_NAME).bench
+
+eco-source: $(DESIGN_JSON)
+endif
+
 # routed DEF for sign-off
 final-def: $(FLOW_DIR)/nelson_qm.final.def
 $(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
@@ -246,13 +304,13 @@ $(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
 # Metal5 fill leaves the logic band's windows under the density minimum, so those layers get fill sized to the gaps
 # between the wires. The kit's Activ and GatPoly fill takes most of an hour at this die size, so those two are filled
 # in tiles outside the cells instead.
-# From release 1.1 the kit's TopMetal fill is taken out of the process-monitor keep-out before the Metal1 to Metal5
+# From release 1.1, and in every grade, the kit's TopMetal fill is taken out of the process-monitor keep-out before the Metal1 to Metal5
 # fill, and the merged layout is checked for fill in the keep-out. Release 1.0 is built without either step, so that
 # its GDS stays as it was released.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIDE := $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
-keepout_step := $(if $(ECO),yes)
+keepout_step := $(if $(ECO)$(GRADE),yes)
 TOPMETAL_GDS := $(FLOW_DIR)/nelson_qm.topmetal.gds
 KEEPOUT_GDS := $(FLOW_DIR)/nelson_qm.keepout.gds
 METAL_FILL_INPUT := $(if $(keepout_step),$(KEEPOUT_GDS),$(TOPMETAL_GDS))
@@ -293,7 +351,7 @@ corner_libs = $(if $(filter slow%,$(1)),$(LAYOUT_LIBS),\
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nelson_qm_$(corner).spef)
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nelson_qm_$(corner).lib)
 HANDOFF_MODEL_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAMPS)/model_$(corner).sha256)
-HANDOFF_SDCS := $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(wildcard constraints/*.sdc))
+HANDOFF_SDCS := $(patsubst $(CONSTRAINTS_DIR)/%,$(HANDOFF_DIR)/constraints/%,$(wildcard $(CONSTRAINTS_DIR)/*.sdc))
 handoff: $(HANDOFF_DIR)/nelson_qm.gds $(HANDOFF_DIR)/nelson_qm.lef $(HANDOFF_DIR)/nelson_qm.v $(HANDOFF_SPEFS) \
 	$(HANDOFF_MODELS) $(HANDOFF_SDCS)
 
@@ -331,14 +389,14 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_STAMPS)/spef.sha256
 	  $(EXTRACT_SCRIPT) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log
 
 $(HANDOFF_MODEL_STAMPS): $(HANDOFF_STAMPS)/model_%.sha256: $(HANDOFF_STAMPS)/spef.sha256 FORCE
-	$(call write_stamp,$< $(FINAL_DB) $(LAYOUT_LEFS) $(call corner_libs,$*) $(wildcard constraints/*.sdc) \
+	$(call write_stamp,$< $(FINAL_DB) $(LAYOUT_LEFS) $(call corner_libs,$*) $(wildcard $(CONSTRAINTS_DIR)/*.sdc) \
 	  flow/handoff_model.tcl)
 
 # The model is timed in func, from a copy of the constraints without set_driving_cell.
 $(HANDOFF_MODELS): $(HANDOFF_DIR)/nelson_qm_%.lib: $(HANDOFF_STAMPS)/model_%.sha256 | $(HANDOFF_SPEFS)
 	rm -rf $(HANDOFF_WORK)/model_$*
 	mkdir -p $(HANDOFF_WORK)/model_$*
-	cp constraints/*.sdc $(HANDOFF_WORK)/model_$*
+	cp $(CONSTRAINTS_DIR)/*.sdc $(HANDOFF_WORK)/model_$*
 	sed -i '/^\s*set_driving_cell/d' $(HANDOFF_WORK)/model_$*/*.sdc
 	! grep -n set_driving_cell $(HANDOFF_WORK)/model_$*/*.sdc
 	DB_IN=$(FINAL_DB) CORNER_LIBS="$(call corner_libs,$*)" SPEF_IN=$(HANDOFF_DIR)/nelson_qm_$*.spef \
@@ -351,7 +409,7 @@ pads: $(FINAL_DB)
 	DB_IN=$(FINAL_DB) PADS_OUT=doc/pads.rst $(LAYOUT_SCRIPT) flow/pad_list.tcl > $(HANDOFF_WORK)/pad_list.log
 
 # constraints as sign-off reads them, each mode's file beside those that it sources
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%: constraints/%
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%: $(CONSTRAINTS_DIR)/%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -373,7 +431,7 @@ HANDOFF_CHECK = python3 scripts/handoff_check.py --layout-script "$(LAYOUT_SCRIP
 	--tolerance-ns $(HANDOFF_TOLERANCE_NS) \
 	$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)="$(call corner_libs,$(corner))")
 
-$(HANDOFF_SLACK)/report.json: $(FLOW_DIR)/nelson_qm.final.def $(wildcard constraints/*.sdc)
+$(HANDOFF_SLACK)/report.json: $(FLOW_DIR)/nelson_qm.final.def $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 	mkdir -p $(HANDOFF_WORK)
 	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) --only slack --out $(HANDOFF_SLACK) \
 	  > $(HANDOFF_WORK)/signoff_slack.log 2>&1 || true
@@ -423,10 +481,10 @@ PAD_REPORTS := $(foreach corner,$(PAD_CORNERS),$(PAD_OUT)/pad_margins_$(corner).
 pad-margins: $(PAD_REPORTS)
 
 $(PAD_REPORTS): $(PAD_OUT)/pad_margins_%.rpt: $(PAD_DESIGN) $(PAD_PARASITICS)/%.spef flow/pad_margins.tcl \
-	$(wildcard constraints/*.sdc)
+	$(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 	mkdir -p $(@D)
 	DB_IN=$(PAD_DB) NETLIST_IN=$(PAD_NETLIST) CORNER_LIBS="$(call corner_libs,$*)" SPEF_IN=$(PAD_PARASITICS)/$*.spef \
-	  MODE_SDC=constraints/func.sdc $(PAD_TIMER) flow/pad_margins.tcl > $(@:.rpt=.log) 2>&1 \
+	  MODE_SDC=$(CONSTRAINTS_DIR)/func.sdc $(PAD_TIMER) flow/pad_margins.tcl > $(@:.rpt=.log) 2>&1 \
 	  || { grep "^pad margins:" $(@:.rpt=.log) || tail -5 $(@:.rpt=.log); exit 1; }
 	mv $(@:.rpt=.log) $@
 	sed -n '/^pad margins in/,/^$$/p' $@
@@ -437,7 +495,7 @@ PAD_BROKEN := $(PAD_OUT)/broken
 pad-margins-broken: $(PAD_DESIGN) $(PAD_PARASITICS)/slow_1p08V_125C.spef flow/pad_margins.tcl
 	rm -rf $(PAD_BROKEN)
 	mkdir -p $(PAD_BROKEN)
-	cp constraints/*.sdc $(PAD_BROKEN)
+	cp $(CONSTRAINTS_DIR)/*.sdc $(PAD_BROKEN)
 	sed -i -e '/set_output_delay.*dep_data/d' -e '/set_output_delay.*-min.*spi_miso/d' $(PAD_BROKEN)/ports_mission.sdc
 	echo 'set_false_path -from [get_ports {arr_data[7]}]' >> $(PAD_BROKEN)/func.sdc
 	if DB_IN=$(PAD_DB) NETLIST_IN=$(PAD_NETLIST) CORNER_LIBS="$(call corner_libs,slow_1p08V_125C)" \
@@ -488,7 +546,8 @@ $(FLOW_DIR)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb
 # does. The routed stages before it have no such file and keep the layout tool's own extraction, which gives about
 # 2.4% more capacitance than sign-off's and leaves it unscaled at both corners.
 STAGE ?= 6_final
-STAGE_PARASITICS = $(if $(filter 5_% 6_%,$(STAGE)),extracted,placement)
+ENDPOINT_COUNT ?= 0
+STAGE_PARASITICS = $(if $(filter 5_1_%,$(STAGE)),global_routing,$(if $(filter 5_% 6_%,$(STAGE)),extracted,placement))
 STAGE_SPEF_slow = $(if $(filter 6_final,$(STAGE)),$(HANDOFF_DIR)/nelson_qm_slow_1p08V_125C.spef)
 STAGE_SPEF_fast = $(if $(filter 6_final,$(STAGE)),$(HANDOFF_DIR)/nelson_qm_fast_1p32V_m40C.spef)
 stage-timing: $(FLOW_RESULTS)/$(STAGE).odb $(STAGE_SPEF_slow) $(STAGE_SPEF_fast)
@@ -496,8 +555,8 @@ stage-timing: $(FLOW_RESULTS)/$(STAGE).odb $(STAGE_SPEF_slow) $(STAGE_SPEF_fast)
 	  libs=$$([ $$corner = slow ] && echo "$(LAYOUT_LIBS)" || echo "$(LAYOUT_FAST_LIBS)"); \
 	  spef=$$([ $$corner = slow ] && echo "$(STAGE_SPEF_slow)" || echo "$(STAGE_SPEF_fast)"); \
 	  report=$(FLOW_DIR)/timing_$(STAGE)_$${mode}_$$corner.rpt; \
-	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(STAGE_PARASITICS) SPEF_IN="$$spef" \
-	    MODE_SDC=$(CURDIR)/constraints/$$mode.sdc EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" \
+	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(STAGE_PARASITICS) SPEF_IN="$$spef" ENDPOINT_COUNT=$(ENDPOINT_COUNT) \
+	    MODE_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$mode.sdc EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" \
 	    $(LAYOUT_SCRIPT) flow/stage_timing.tcl > $$report 2>&1; \
 	  echo "$(STAGE) $$mode $$corner:" $$(grep -E "^(worst slack|tns)" $$report); \
 	done; done
@@ -510,7 +569,7 @@ clock-report: $(FLOW_RESULTS)/$(STAGE).odb
 	for corner in slow fast; do for mode in func bist shift capture; do \
 	  libs=$$([ $$corner = slow ] && echo "$(LAYOUT_LIBS)" || echo "$(LAYOUT_FAST_LIBS)"); \
 	  report=$(FLOW_DIR)/clock_$(STAGE)_$${mode}_$$corner.rpt; \
-	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(CLOCK_PARASITICS) MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	  DB_IN=$< CORNER_LIBS="$$libs" PARASITICS=$(CLOCK_PARASITICS) MODE_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$mode.sdc \
 	    EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" $(LAYOUT_SCRIPT) flow/clock_report.tcl > $$report 2>&1 || { tail -5 $$report; exit 1; }; \
 	  echo "$(STAGE) $$mode $$corner:"; grep -E "^clock |^  (registers|inverted|clock gates|SRAM)" $$report; \
 	done; done
@@ -715,10 +774,10 @@ TIMED_SPEF_fast := $(HANDOFF_DIR)/nelson_qm_fast_1p32V_m40C.spef
 
 $(TIMED_DIR)/slow.sdf: $(TIMED_SPEF_slow)
 $(TIMED_DIR)/fast.sdf: $(TIMED_SPEF_fast)
-$(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf: $(TIMED_DIR)/%.sdf: $(TIMED_DB) flow/write_sdf.tcl constraints/environment.sdc
+$(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf: $(TIMED_DIR)/%.sdf: $(TIMED_DB) flow/write_sdf.tcl $(CONSTRAINTS_DIR)/environment.sdc
 	mkdir -p $(@D)
 	DB_IN=$(TIMED_DB) SPEF_IN=$(TIMED_SPEF_$*) CORNER_LIBS="$(if $(filter fast,$*),$(LAYOUT_FAST_LIBS),$(LAYOUT_LIBS))" \
-	  SDF_OPTIONS="$(LAYOUT_SDF_OPTIONS)" ENVIRONMENT_SDC=constraints/environment.sdc SDF_OUT=$@ \
+	  SDF_OPTIONS="$(LAYOUT_SDF_OPTIONS)" ENVIRONMENT_SDC=$(CONSTRAINTS_DIR)/environment.sdc SDF_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/write_sdf.tcl > $(TIMED_DIR)/$*_sdf.log 2>&1 || { tail -5 $(TIMED_DIR)/$*_sdf.log; exit 1; }
 
 scan-shift-timed: $(TIMED_DIR)/slow.sdf $(TIMED_DIR)/fast.sdf $(TIMED_NETLIST)
@@ -747,8 +806,9 @@ scan-shift-timed-broken: $(TIMED_DIR)/fast.sdf $(TIMED_NETLIST)
 # A routed design must also hold utilization within the plan's window.
 # An ECO level has no routing stage of its own, so the DEF that its stage writes with the keep-out's routing
 # obstructions is checked.
-ROUTED_DB := $(if $(ECO),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_route.odb)
-ROUTED_DEF := $(if $(ECO),$(FLOW_RESULTS)/6_eco_routed.def,$(FLOW_RESULTS)/5_route.def)
+# A grade's spare stage writes such a DEF too, so that the spare cells count.
+ROUTED_DB := $(if $(ECO)$(GRADE),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_route.odb)
+ROUTED_DEF := $(if $(ECO),$(FLOW_RESULTS)/6_eco_routed.def,$(if $(GRADE),$(FLOW_RESULTS)/6_spares_routed.def,$(FLOW_RESULTS)/5_route.def))
 check-floorplan-routed: $(ROUTED_DB)
 	CHECK_DEF=$(ROUTED_DEF) CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log
@@ -758,27 +818,42 @@ check-floorplan-routed: $(ROUTED_DB)
 # checks: the four-state reset check, the scan shift simulation through every chain with zero delays and with the
 # SDF of the slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against
 # the run's slack. A level fails unless the verdict is SIGNOFF PASS and every own check passes. make signoff builds
-# release 1.0 and each ECO level in turn, since each starts from the one before, and then signs off all of them side
-# by side, each with its own share of the cores. SIGNOFF_OPTIONS=--release applies the release bars.
+# release 1.0 and each ECO level in turn, since each starts from the one before, and each grade beside them, and then
+# signs off all of them side by side, each with its own share of the cores. A grade's [frozen] table reads release
+# 1.2's DEF, so its sign-off waits for the builds of the ECO levels. SIGNOFF_OPTIONS=--release applies the release
+# bars.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= 10
-SIGNOFF_LEVELS := base $(ECOS)
-SIGNOFF_SHARE := 4
+SIGNOFF_LEVELS := base $(ECOS) $(addprefix grade_,$(GRADES))
+SIGNOFF_SHARE := 3
+level_args = case $$level in base) args=;; grade_*) args=GRADE=$${level#grade_};; *) args=ECO=$$level;; esac
+level_name = case $$level in base) name=nelson_qm;; grade_*) name=nelson_qm_$${level#grade_};; *) name=nelson_qm_$$level;; esac
 .PHONY: signoff-level
-ifeq ($(ECO),)
+ifeq ($(ECO)$(GRADE),)
 signoff:
 	mkdir -p build/signoff
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory synth gds final-def ECO=$${level#base} || exit 1; done
+	pids=""; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory synth gds final-def GRADE=$$grade > build/signoff/grade_$$grade.build.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for level in base $(ECOS); do \
+	  $(level_args); $(MAKE) --no-print-directory synth gds final-def $$args || { status=1; break; }; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do tail -3 build/signoff/grade_$$grade.build.log; done; \
+	exit $$status
 	for level in $(SIGNOFF_LEVELS); do \
-	  rm -f build/signoff/$$level.status; \
-	  { $(MAKE) --no-print-directory signoff-level ECO=$${level#base} SIGNOFF_JOBS=$(SIGNOFF_SHARE) \
+	  rm -f build/signoff/$$level.status; $(level_args); \
+	  { $(MAKE) --no-print-directory signoff-level $$args SIGNOFF_JOBS=$(SIGNOFF_SHARE) \
 	    > build/signoff/$$level.level.log 2>&1 && echo 0 > build/signoff/$$level.status \
 	    || echo 1 > build/signoff/$$level.status; } & \
 	done; \
 	wait
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  name=nelson_qm$${level:+_$$level}; name=$${name%_base}; \
+	  $(level_name); \
 	  echo "$$level: $$(tail -1 build/signoff/$$name.log), level exit $$(cat build/signoff/$$level.status)"; \
 	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
 	done; \

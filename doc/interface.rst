@@ -29,7 +29,7 @@ arr_frame     in    1     west     arrival bus frame, sampled on rising arr_clk
 dep_clk       out   1     east     forwarded interface clock, inverted arr_clk
 dep_data      out   16    east     departure bus data, changes after rising arr_clk
 dep_frame     out   1     east     departure bus frame
-core_clk      in    1     north    core clock, 106 MHz; scan clock in test mode
+core_clk      in    1     north    core clock, 106 MHz (120 MHz grade: 120 MHz); scan clock in test mode
 rst_n         in    1     north    chip reset, asynchronous, active low
 port_ready    in    8     north    output port ready, asynchronous, one bit a port
 arr_hold      out   1     north    arrival hold, changes after rising arr_clk
@@ -159,7 +159,8 @@ Slots
 The engine works in slots of exactly nine core_clk cycles. In each slot it
 takes at most one arrival descriptor from the arrival FIFO and writes at most
 one departure descriptor into the departure FIFO. At 106 MHz this is
-11.78 million arrivals and departures a second.
+11.78 million arrivals and departures a second, and at 120 MHz (8.33 ns) in
+the 120 MHz grade 13.34 million.
 
 Connections and buffers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,8 +215,10 @@ Pacing
 ~~~~~~
 
 Each port has a pacing interval ``PACE_INTERVAL`` in units of 1/256 core
-cycle (19,207, or 75.03 cycles, for the OC-12 cell rate of
-1.4128 Mcells/s at 106 MHz). The port keeps a due time. A port is due when
+cycle. For the OC-12 cell rate of 1.4128 Mcells/s software programs 19,207
+(75.03 cycles) at 106 MHz and 21,743 (84.93 cycles) in the 120 MHz grade,
+which read ``ID`` version 0x13 (see ID). Both values pace a port 0.04% above
+the OC-12 rate. The port keeps a due time. A port is due when
 the current time is at or after its due time. At each departure from the
 port the due time becomes ``max(due, now - interval) + interval``. Lateness
 is thus carried forward by at most one interval, so the rounding of
@@ -343,7 +346,7 @@ Address Name             Type Reset       Fields
 0x05    IRQ_ENABLE       RW   0           same bits as IRQ_STATUS
 0x06    BIST_CYCLES      RO   0           [16:0] core cycles of the last march, start to done
 0x07    POOL_SIZE        RW   64          [12:0] granted but unreturned buffers allowed (0 to 4,096)
-0x08    AVG_INTERVAL     RW   11,776      [19:0] averaging interval in slots; values below 1,024 act as 1,024
+0x08    AVG_INTERVAL     RW   see ID      [19:0] averaging interval in slots; values below 1,024 act as 1,024
 0x09    DEPTH_TH1        RW   4,095       [12:0] first target-rate threshold
 0x0A    DEPTH_TH2        RW   4,095       [12:0] second target-rate threshold
 0x0B    DEPTH_TH3        RW   4,095       [12:0] third target-rate threshold
@@ -446,13 +449,27 @@ ID
 Bits 31 to 8 of ``ID`` read 0x4E514D in every release. Bits 7 to 0 give the
 version, so that software can tell which registers exist.
 
-======= ============ ==================================================
-Release ID           Registers added
-======= ============ ==================================================
-1.0     0x4E514D01   none
-1.1     0x4E514D01   ``FREE_LOW``, ``OUTSTANDING_HIGH``
-1.2     0x4E514D03   ``IRQ_STATUS.pool_empty``, ``IRQ_ENABLE.pool_empty``
-======= ============ ==================================================
+======= ============ ========= ==================================================
+Release ID           Core      Registers added
+======= ============ ========= ==================================================
+1.0     0x4E514D01   106 MHz   none
+1.1     0x4E514D01   106 MHz   ``FREE_LOW``, ``OUTSTANDING_HIGH``
+1.2     0x4E514D03   106 MHz   ``IRQ_STATUS.pool_empty``, ``IRQ_ENABLE.pool_empty``
+1.3     0x4E514D13   120 MHz   none (the function of release 1.2)
+======= ============ ========= ==================================================
+
+Bit 4 of the version is set in the 120 MHz grade. Its registers and their
+behaviour are those of release 1.2, except the reset value of
+``AVG_INTERVAL``. Software programs ``PACE_INTERVAL``, ``AVG_INTERVAL`` and
+``LINK_CELLS`` in core cycles or slots, so it takes the grade's values from
+``ID``:
+
+=================== ================= ================= ===================
+Register            106 MHz           120 MHz grade     Time
+=================== ================= ================= ===================
+AVG_INTERVAL reset  11,776 slots      13,339 slots      1.0 ms
+PACE_INTERVAL       19,207            21,743            707.5 ns (OC-12)
+=================== ================= ================= ===================
 
 Release 1.1 was meant to read version 2 but reads 1, as release 1.0 does,
 so version 2 is never used. Software that reads version 1 must probe
@@ -478,7 +495,8 @@ Offset Name           Type Reset   Fields
 ====== ============== ==== ======= ================================================
 
 The host computes ``LINK_CELLS`` from the link rate and the interval
-(``LINK_RATE * AVG_INTERVAL * 9 / 106e6``).
+(``LINK_RATE * AVG_INTERVAL * 9 / f``, with f the core clock frequency,
+106e6 or 120e6).
 
 Memory access
 ~~~~~~~~~~~~~

@@ -13,6 +13,8 @@ if {$::env(PARASITICS) == "extracted" && $::env(SPEF_IN) != ""} {
   read_spef $::env(SPEF_IN)
 } elseif {$::env(PARASITICS) == "extracted"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
+} elseif {$::env(PARASITICS) == "global_routing"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -26,6 +28,9 @@ report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -digits 3
+if {[info exists ::env(ENDPOINT_COUNT)] && $::env(ENDPOINT_COUNT) > 0} {
+  report_checks -path_delay max -group_path_count $::env(ENDPOINT_COUNT) -endpoint_path_count 1 -format end
+}
 report_checks -path_delay min -group_path_count 3 -digits 3
 report_clock_skew -digits 3
 report_clock_skew -hold -digits 3
