@@ -11,5 +11,10 @@ LAYOUT_SDC ?= $(GRADE_CONSTRAINTS)/func.sdc
 export TEST_MODE_SDCS = $(GRADE_CONSTRAINTS)/shift.sdc $(GRADE_CONSTRAINTS)/capture.sdc
 
 # clock trees
-# The SRAM clock pins are tapped higher in the core_clk tree once it is built.
+# The SRAM clock pins are held off the tree while it is built, and tapped higher in it afterwards.
 export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
+
+# scan chains
+# A chain's tail must also take its input from cleared flops alone.
+export POST_GLOBAL_PLACE_TCL = $(GRADE_DIR)/scan_stitch.tcl
+export PRE_CTS_TCL = $(GRADE_DIR)/cts.tcl
