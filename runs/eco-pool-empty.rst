@@ -175,6 +175,13 @@ path lost 266 ps::
     ...
                                         0.1283   slack (MET)
 
+The 266 ps is the difference between the worst setup slacks of the spare base
+and of release 1.2, which lie on different paths. Timed path by path, the
+path from ``free_count[1]`` to ``free_low[5]`` went from +0.494 to +0.128 ns,
+a loss of 366 ps, and 29 touched nets lost more than 100 ps on some released
+path (runs/eco-slack-check.rst). This is release 1.2's known result of the
+slack check that now guards a metal change.
+
 Coverage of the bench on the patched RTL was 99.5% of lines and 99.2% of
 branches, and 27 of 30 mutants (19 of 20 in control logic) were caught. The
 survivors are 10, 11 and 16 of the draw and 97 of the control draw, the same
