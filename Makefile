@@ -663,9 +663,11 @@ clean-flow:
 bench-check:
 	signoff run signoff/nelson_qm.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/nelson_qm.bench
 
-# Levels without a patch of their own share the bench of the level that they take their source from.
+# Levels without a patch of their own share the bench of the level that they take their source from. Each grade's
+# bench runs at the grade's period.
 ci: tools-present bench-check ci-place ci-place-broken
 	$(foreach eco,$(ECOS),$(if $(ECO_SOURCE_$(eco)),,$(MAKE) --no-print-directory eco-bench-check ECO=$(eco);))
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory eco-bench-check GRADE=$(grade);)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
@@ -689,7 +691,7 @@ reset-xcheck: $(RESET_NETLISTS) $(DESIGN_JSON)
 	  --design $(DESIGN_JSON) || status=1; \
 	for netlist in $(RESET_NETLISTS); do \
 	  python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset \
-	    --name $$(basename $$netlist .v) --netlist $$netlist || status=1; \
+	    --name $$(basename $$netlist .v) --netlist $$netlist --design $(DESIGN_JSON) || status=1; \
 	done; \
 	exit $$status
 
@@ -813,6 +815,54 @@ check-floorplan-routed: $(ROUTED_DB)
 	CHECK_DEF=$(ROUTED_DEF) CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log
 
+# slack of a metal change
+# The released paths through every net whose pins a stage changed, as its report names them, are timed in func on the
+# start level and on the ECO level with their hand-off parasitics, at the slow corner for setup and at the fast one
+# for hold. A path that loses more than the bound fails the check. ECO_SLACK_START may name another start level.
+.PHONY: eco-slack-check eco-slack-check-broken
+ECO_SLACK_BOUND_NS := 0.100
+# Each metal-only level after release 1.2 is listed here, and its sign-off runs the check. Release 1.2 fails it
+# (runs/eco-slack-check.rst), which is its known result, so it is not listed.
+ECO_SLACK_LEVELS :=
+ECO_SLACK_START ?= $(patsubst %/flow,%,$(START_FLOW_DIR))
+ECO_SLACK_OUT ?= $(CHECK_DIR)/eco_slack
+ECO_SLACK = python3 scripts/eco_slack.py --layout-script "$(LAYOUT_SCRIPT)" --name $(SIGNOFF_NAME) \
+	--start-db $(ECO_SLACK_START)/flow/results/ihp-sg13g2/nelson_qm/base/6_final.odb \
+	--start-handoff $(ECO_SLACK_START)/handoff --eco-db $(FLOW_RESULTS)/6_final.odb --sdc $(CONSTRAINTS_DIR)/func.sdc \
+	--platform $(PLATFORM_VIEWS) --setup-corner slow_1p08V_125C --setup-libs "$(LAYOUT_LIBS)" \
+	--hold-corner fast_1p32V_m40C --hold-libs "$(LAYOUT_FAST_LIBS)" --bound-ns $(ECO_SLACK_BOUND_NS)
+
+eco-slack-check:
+	$(if $(ECO),,$(error eco-slack-check needs ECO=NAME))
+	$(ECO_SLACK) --report $(FLOW_DIR)/eco_report.txt --eco-handoff $(HANDOFF_DIR) --work $(ECO_SLACK_OUT)
+
+# The broken report of release 1.2 leaves out free_count[1], names a net that neither level has and holds a line of a
+# stage that adds cells. A second run gives the ECO level the start level's parasitics, and a third none. The check
+# must fail on each.
+ECO_SLACK_BROKEN := $(ECO_SLACK_OUT)/broken
+eco-slack-check-broken:
+	$(if $(filter pool_empty,$(ECO)),,$(error eco-slack-check-broken needs ECO=pool_empty))
+	rm -rf $(ECO_SLACK_BROKEN)
+	mkdir -p $(ECO_SLACK_BROKEN)/mismatched $(ECO_SLACK_BROKEN)/missing
+	sed -f tests/cases/eco_slack_broken.sed $(FLOW_DIR)/eco_report.txt > $(ECO_SLACK_BROKEN)/eco_report.txt
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  ln -s $(CURDIR)/$(ECO_SLACK_START)/handoff/nelson_qm_$$corner.spef $(ECO_SLACK_BROKEN)/mismatched/; done
+	if $(ECO_SLACK) --report $(ECO_SLACK_BROKEN)/eco_report.txt --eco-handoff $(HANDOFF_DIR) \
+	  --work $(ECO_SLACK_BROKEN)/report > $(ECO_SLACK_BROKEN)/report.out 2>&1; then \
+	  echo "eco_slack passed a broken report"; exit 1; fi
+	for views in mismatched missing; do \
+	  if $(ECO_SLACK) --report $(FLOW_DIR)/eco_report.txt --eco-handoff $(ECO_SLACK_BROKEN)/$$views \
+	    --work $(ECO_SLACK_BROKEN)/$$views/work > $(ECO_SLACK_BROKEN)/$$views.out 2>&1; then \
+	    echo "eco_slack passed with $$views parasitics"; exit 1; fi; \
+	done
+	for fault in "report.out:is not understood: added: eco_extra_inv" \
+	  "report.out:are not in the report: u_core\/u_engine\/free_count\[1\]" "report.out:are in neither level: no_such_net" \
+	  "mismatched.out:error pe_irq_next has no parasitics in $(ECO_SLACK_BROKEN)/mismatched/nelson_qm_slow_1p08V_125C.spef" \
+	  "missing.out:missing $(ECO_SLACK_BROKEN)/missing/nelson_qm_slow_1p08V_125C.spef" \
+	  "missing.out:FAIL, the check cannot run"; do \
+	  grep -F "$${fault#*:}" $(ECO_SLACK_BROKEN)/$${fault%%:*} || { echo "missed: $$fault"; exit 1; }; \
+	done
+
 # whole sign-off
 # Rebuilds a level's layout to GDS from committed files, runs the sign-off command on it and then the project's own
 # checks: the four-state reset check, the scan shift simulation through every chain with zero delays and with the
@@ -872,4 +922,5 @@ signoff-level: gds final-def $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory scan-shift-timed
 	$(MAKE) --no-print-directory check-floorplan-routed
 	$(MAKE) --no-print-directory handoff handoff-check
+	$(if $(filter $(ECO),$(ECO_SLACK_LEVELS)),$(MAKE) --no-print-directory eco-slack-check)
 	grep -q "^SIGNOFF PASS" build/signoff/$(SIGNOFF_NAME).log

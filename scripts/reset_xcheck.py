@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--patch", type=Path)
     parser.add_argument("--design", type=Path, default=Path("design.json"), help="design.json of the RTL to run")
+    parser.add_argument("--period-ns", type=float, help="core period, taken from the design file's first clock if not given")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
@@ -77,8 +78,12 @@ def main():
     file_list = args.work / f"{args.name}.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
     log = args.work / f"{args.name}.log"
-    command = args.simulator.split() + (["--netlist"] if args.netlist else []) + [str(file_list), TOP]
-    print(f"reset_xcheck {args.name}: {len(design_files)} design files, log {log}")
+    period = args.period_ns
+    if period is None:
+        period = json.loads((ROOT / args.design).read_text())["clocks"][0]["period_ns"]
+    command = args.simulator.split() + (["--netlist"] if args.netlist else []) + [str(file_list), TOP,
+                                                                                   f"+period_ns={period}"]
+    print(f"reset_xcheck {args.name}: {len(design_files)} design files, core period {period} ns, log {log}")
     try:
         with log.open("w") as stream:
             status = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT,

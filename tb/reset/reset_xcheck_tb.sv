@@ -2,7 +2,6 @@
 
 module reset_xcheck_tb;
 
-  localparam real CORE_PERIOD = 9.43;
   localparam real ARR_PERIOD = 10.0;
   localparam real SPI_PERIOD = 50.0;
 
@@ -59,7 +58,12 @@ module reset_xcheck_tb;
   );
 
   // clocks, free running from the start
-  always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  // core period of the level, 9.43 ns unless +period_ns gives another
+  real core_period = 9.43;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+  end
+  always #(core_period / 2) core_clk = !core_clk;
 
   initial begin
     #3.1;
