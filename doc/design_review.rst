@@ -258,3 +258,89 @@ begun to send. Deriving the budgets of the plan found F7 and F8.
      - the sign-off grid check (every supply pin on its net) and the IR
        drop (0.18% on VSS) of the release run
      - closed
+
+120 MHz grade
+-------------
+
+The grade of the same function at 8.33 ns was reviewed in the same way
+before its layout. G6 and G7 were found by the grade's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The bench keeps its own core period of 9.43 ns. A grade whose
+       netlist only works at 9.43 ns would pass the bench, and the
+       throughput figure would be release 1.2's 11.78 Mcells/s.
+     - serious
+     - The bench takes its period from ``+period_ns``, which sign-off adds
+       from the first clock of the level's design file. The grade's patch
+       gives ``core_clk`` 8.33 ns there, and the throughput bound follows
+       the slot (13.245 Mcells/s).
+     - the sign-off bench's clock item ("the runs applied 8.33 ns") and the workload figure of 13.339 Mcells/s (runs/grade-120-bench.rst)
+     - closed
+   * - G2
+     - With release 1.2's pacing interval of 19,207 at 8.33 ns every port
+       is paced 13% over the OC-12 rate. The paced run measures 12.80
+       Mcells/s and passes its lower bound of 11.30 alone.
+     - serious
+     - The interval is derived from the 707.5 ns of the specification
+       (21,743 at 8.33 ns), and the paced run also fails above 11.35
+       Mcells/s, as the limit's goal does.
+     - paced run at 11.308 Mcells/s, and the probe that programs 19,207 and fails above 11.35 (runs/grade-120-bench.rst)
+     - closed
+   * - G3
+     - The grade's constraints, modes or flow settings are read by a
+       released level's build or sign-off, so that release 1.0, 1.1 or
+       1.2 no longer rebuilds to its released DEF.
+     - serious
+     - The grade's constraints, flow settings, hooks and modes stand in
+       folders and files of their own, the shared sign-off file holds no
+       modes, and each level's stamps name only its own inputs.
+     - the release run of release 1.3, whose final DEFs of the four released levels equal those of release 1.2's run
+     - see runs/signoff-release-1.3.rst
+   * - G4
+     - A metal-only stage takes spares by distance and load count alone.
+       Release 1.2's stage loaded ``free_count[1]`` and a released path
+       lost 366 ps without any check of the stage failing.
+     - minor
+     - ``make eco-slack-check`` times the level before and after the
+       stage and fails when a released path through a touched net loses
+       more than 0.100 ns, naming the net. Release 1.2 fails it, its known
+       result, and later metal levels run it in their sign-off.
+     - make ECO=pool_empty eco-slack-check (fails on 29 nets, free_count[1] among them) and eco-slack-check-broken (runs/eco-slack-check.rst)
+     - closed
+   * - G5
+     - The SRAM read paths start near -0.1 ns at 8.33 ns. If three
+       different fixes miss the period, the grade would still be released
+       on a passing run with the target relaxed.
+     - serious
+     - The grade's limits are locked at 8.33 ns. A miss after three
+       attempts stays in the pending list with its best figure, and the
+       grade's sign-off ends SIGNOFF OPEN without ``--release``.
+     - the grade's whole sign-off run (the period was met by the SRAM clock plan, runs/grade-120-closure.rst)
+     - closed
+   * - G6
+     - A chain's tail that the reset clears can still load an unwritten
+       FIFO entry once traffic runs. On the first routed grade
+       ``scan_out[0]`` was unknown in the four-state reset check.
+     - minor
+     - The grade's stitch also asks that a tail's input come only from
+       cleared flops, ports and constants.
+     - the reset check of the grade's routed netlist at 8.33 ns
+     - closed
+   * - G7
+     - SRAM clock pins moved onto an upper tree net break the kit's fanout
+       limit of 8 (14 loads on one net).
+     - minor
+     - Each SRAM gets a buffer of its own on a net with room for it, and
+       the tree is built without the SRAMs.
+     - the sign-off electrical check of the grade
+     - closed

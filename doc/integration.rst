@@ -149,10 +149,11 @@ Pins                         Reference              Constraint                  
                                                                                    frames
 ``spi_miso``                 rising ``spi_sclk``    output delay -2.0 to 10.0 ns,  valid from 0 to 15 ns after each falling
                                                     2 pF                           edge
-``port_ready``, ``rst_n``    none                   9.43 ns from the pad, no hold  asynchronous, synchronized on chip
-                                                    check
-``scan_in``                  none                   9.43 ns from the pad, no hold  not driven in operation
-                                                    check
+``port_ready``, ``rst_n``    none                   one core period (9.43 ns, or   asynchronous, synchronized on chip
+                                                    8.33 ns in the 120 MHz grade)
+                                                    from the pad, no hold check
+``scan_in``                  none                   one core period from the pad,  not driven in operation
+                                                    no hold check
 ``scan_out``                 ``core_clk``           output delay 0 ns, 2 pF        not read in operation
 ``test_mode``, ``scan_en``   none                   held at 0                      held low
 ============================ ====================== ============================== ==========================================
@@ -162,14 +163,17 @@ register. The tester changes ``arr_data``, ``arr_frame``, ``spi_cs_n``,
 ``spi_mosi``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in`` 5 to 10 ns
 after the scan clock edge, and strobes every output 10 ns before the next
 edge (output delay 0 to 10 ns, with the loads above). ``port_ready`` keeps its
-9.43 ns bound. In test mode ``rst_n`` bypasses the reset synchronizers.
+bound of one mission core period. In test mode ``rst_n`` bypasses the reset
+synchronizers.
 
 From release 1.2, ``irq`` is gated by ``rst_n`` in front of its pad, so it
 falls as soon as ``rst_n`` falls, with or without ``core_clk``. In releases
 1.0 and 1.1 it falls at the second ``core_clk`` edge after ``rst_n`` falls. The
-path from ``rst_n`` to ``irq`` is timed within the 9.43 ns bound of ``rst_n``.
-Software tells the releases apart by the version in ``ID`` (interface
-specification, ID).
+path from ``rst_n`` to ``irq`` runs from pin to pin without a clock, and is
+bounded by one core period: 9.43 ns in release 1.2 (the bound of ``rst_n``)
+and 8.33 ns in the 120 MHz grade, whose constraints name the path. Software
+tells the releases apart by the version in ``ID`` (interface specification,
+ID).
 
 Signed-off figures
 ~~~~~~~~~~~~~~~~~~

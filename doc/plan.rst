@@ -782,3 +782,115 @@ Check                        Holds the design to
 scan shift simulation        a pattern shifted through every chain and out unchanged
 four-state reset check       no control output unknown after reset, in a four-state simulation
 ============================ ===================================================================
+
+
+120 MHz grade
+-------------
+
+The 120 MHz grade has the function of release 1.2 with ``core_clk`` at
+8.33 ns, for switches that run their core at that rate. It fits the same
+package and board: outline, pads and pad order, pinout, macros, power grid,
+pad ring, fill rules, interface clocks and every port budget are those of
+release 1.0. Its RTL is release 1.2's with one patch of its own
+(``eco/grade_120/grade_120.patch``), synthesized as a whole, and its layout is
+built afresh by the flow of release 1.0 with the settings of
+``flow/grade_120``. Its constraints are those of release 1.0 with the core
+period, its uncertainty and every bound of one core period at 8.33 ns
+(``constraints/grade_120``).
+
+What changes with the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================== ========================= =========================
+Figure                         106 MHz                   120 MHz grade
+============================== ========================= =========================
+core period, setup uncertainty 9.43 ns, 0.283 ns         8.33 ns, 0.25 ns
+slot of 9 cycles               84.9 ns                   75.0 ns
+cells a second each way        11.78 million             13.34 million
+``PACE_INTERVAL`` for OC-12    19,207 (75.03 cycles)     21,743 (84.93 cycles)
+``AVG_INTERVAL`` at reset      11,776 slots (1.0 ms)     13,339 slots (1.0 ms)
+``LINK_CELLS``                 rate x interval x 9 /     rate x interval x 9 /
+                               106e6                     120e6
+bound on crossings and         9.43 ns                   8.33 ns
+asynchronous inputs
+settling time of a             about 8.6 ns              about 7.5 ns
+synchronizer's first stage
+BIST march of 10,277 cycles    96.9 us                   85.6 us
+sweep of 128 slots             10.9 us                   9.6 us
+============================== ========================= =========================
+
+Software reads the grade from ``ID`` (version 0x13) and programs the intervals
+of its column. The reset value of ``AVG_INTERVAL`` keeps the averaging
+interval at 1.0 ms in both grades, and a pacing interval of 707.5 ns paces a
+port 0.04% above the OC-12 rate in both.
+
+A two-flop synchronizer's first stage has one core period less its own clock
+to output (about 0.45 ns at the slow corner) and the second stage's setup
+(about 0.35 ns) to settle, so 1.1 ns less than at 106 MHz. The project has no
+figure of the flops' resolution time constant, so no failure rate is derived
+for either grade. Every crossing keeps its scheme, and the crossings and
+asynchronous inputs are bounded by the shorter period, so that a Gray
+pointer's bits still land within one cycle of each other.
+
+What does not change: the slot schedule of the engine and its table accesses,
+the descriptor ports on the 100 MHz ``arr_clk``, the SPI, the four scan chains
+and the test modes at 40 ns, the BIST's cycle count, and the RM rewrite's
+limit of 8 core cycles.
+
+SRAM reads
+~~~~~~~~~~
+
+At 8.33 ns the read budget of the widest macro leaves nothing for wire and
+skew:
+
+======================================== ==========
+Item                                     ns
+======================================== ==========
+period                                   8.33
+clock to output, 7.33 x 1.05             -7.70
+setup uncertainty                        -0.25
+setup of a scan flop (sg13g2_sdfrbpq_1)  -0.34
+left for wire, clock skew and derate     0.04
+======================================== ==========
+
+With release 1.0's clock plan, which balances the SRAM clock pins with the
+registers, the routed grade's SRAM reads started at -0.008 ns at global route.
+The inputs of every macro had 2.0 ns and more of setup slack. The grade's
+clock plan therefore clocks each SRAM early on purpose. The tree is built
+without the SRAM clock pins (``flow/grade_120/cts.tcl``). Each SRAM then gets
+a ``sg13g2_buf_8`` of its own at its clock pins, fed from the tree net four
+levels above the leaf of the register that takes its read data, or higher
+where that net would exceed the fanout limit of 8
+(``flow/grade_120/post_cts.tcl``). The registers keep the read data's place
+at the pin row as in release 1.0.
+
+============================ ======================= ==============================
+SRAM clock, slow corner      planned                 routed, hand-off parasitics
+============================ ======================= ==============================
+latency, registers' mean     about 0.7 ns early      0.63 to 0.92 ns early (1.015
+1.93 ns                                              to 1.306 ns)
+worst read into a register   positive                +0.322 ns (``u_conn``)
+worst input setup            at least 0.5 ns         +0.654 ns (``u_link3``, tapped
+                                                     five levels up)
+============================ ======================= ==============================
+
+Chain tails
+~~~~~~~~~~~
+
+A chain's tail drives ``scan_out`` in operation too. The first routed grade
+ended chain 0 on ``u_engine/arrival_conn[9]``, which the reset clears but which
+loads an unwritten arrival FIFO entry once traffic runs, and the four-state
+reset check found ``scan_out[0]`` unknown. The grade's stitch
+(``flow/grade_120/scan_stitch.tcl``) therefore also asks of a tail that its
+input come only from flops that the reset clears, ports and constants, and
+moves the nearest earlier flop that meets every rule to the end, as for the
+other rules.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries the spare groups of the Spare cells section from its first
+layout. The spare stage of release 1.1's spare base (``flow/eco_spares.tcl``)
+runs on the grade's routed database with the same grid rule, mix and tie
+rules, and writes its final database. The grid, anchored on the grade's own
+register block, gives 19 groups of 30 cells (570 cells).
