@@ -581,8 +581,9 @@ $(FLOW_DIR)/layout_placed.png: $(FLOW_RESULTS)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	convert $(FLOW_DIR)/layout_placed_large.png -resize 640x640 -colors 64 $@
 
-route-picture: doc/layout.png
-doc/layout.png: $(FLOW_DIR)/nelson_qm.final.def
+ROUTE_PICTURE := doc/layout$(if $(GRADE),_grade_$(GRADE)).png
+route-picture: $(ROUTE_PICTURE)
+$(ROUTE_PICTURE): $(FLOW_DIR)/nelson_qm.final.def
 	DEF_IN=$< IMAGE_OUT=$(FLOW_DIR)/layout_routed_large.png IMAGE_WIDTH=2000 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/route_picture.log 2>&1
 	convert $(FLOW_DIR)/layout_routed_large.png -resize 640x640 -colors 64 $@
