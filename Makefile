@@ -870,15 +870,19 @@ eco-slack-check-broken:
 # SDF of the slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against
 # the run's slack. A level fails unless the verdict is SIGNOFF PASS and every own check passes. make signoff builds
 # release 1.0 and each ECO level in turn, since each starts from the one before, and each grade beside them, and then
-# signs off all of them side by side, each with its own share of the cores. A grade's [frozen] table reads release
+# signs off four levels at a time side by side, each with its own share of the cores, the next starting as one ends.
+# Four sign-off runs held up to 36 GB of the machine's 47 GB, so a fifth waits. A grade's [frozen] table reads release
 # 1.2's DEF, so its sign-off waits for the builds of the ECO levels. SIGNOFF_OPTIONS=--release applies the release
 # bars.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= 10
 SIGNOFF_LEVELS := base $(ECOS) $(addprefix grade_,$(GRADES))
-SIGNOFF_SHARE := 3
-level_args = case $$level in base) args=;; grade_*) args=GRADE=$${level#grade_};; *) args=ECO=$$level;; esac
-level_name = case $$level in base) name=nelson_qm;; grade_*) name=nelson_qm_$${level#grade_};; *) name=nelson_qm_$$level;; esac
+SIGNOFF_ORDER := $(addprefix grade_,$(GRADES)) base $(ECOS)
+SIGNOFF_PARALLEL := 4
+SIGNOFF_SHARE := 4
+SIGNOFF_LEVEL_TARGET := signoff-level
+level_args = case $$level in base) args=;; grade_*) args=GRADE=$${level\#grade_};; *) args=ECO=$$level;; esac
+level_name = case $$level in base) name=nelson_qm;; grade_*) name=nelson_qm_$${level\#grade_};; *) name=nelson_qm_$$level;; esac
 .PHONY: signoff-level
 ifeq ($(ECO)$(GRADE),)
 signoff:
@@ -895,13 +899,11 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do tail -3 build/signoff/grade_$$grade.build.log; done; \
 	exit $$status
-	for level in $(SIGNOFF_LEVELS); do \
-	  rm -f build/signoff/$$level.status; $(level_args); \
-	  { $(MAKE) --no-print-directory signoff-level $$args SIGNOFF_JOBS=$(SIGNOFF_SHARE) \
-	    > build/signoff/$$level.level.log 2>&1 && echo 0 > build/signoff/$$level.status \
-	    || echo 1 > build/signoff/$$level.status; } & \
-	done; \
-	wait
+	rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)
+	printf '%s\n' $(SIGNOFF_ORDER) | xargs -P $(SIGNOFF_PARALLEL) -I '{}' bash -c 'level={}; $(level_args); \
+	  $(MAKE) --no-print-directory $(SIGNOFF_LEVEL_TARGET) $$args SIGNOFF_JOBS=$(SIGNOFF_SHARE) \
+	  > build/signoff/$$level.level.log 2>&1 && echo 0 > build/signoff/$$level.status \
+	  || echo 1 > build/signoff/$$level.status' || true
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(level_name); \

@@ -24,3 +24,10 @@ signoff,nelson_qm_spares,0.394,0.00,0.043,0,0,618210,31784,whole sign-off of the
 eco,75fd98b,0.128,0.00,0.043,0,,618210,31784,metal-only change on the spare base: 30 spare gates and 2 spare flops joined, incremental global route; 0 cells added, 109 nets rerouted, 0 moved; base layers kept
 signoff,nelson_qm_pool_empty,0.128,0.00,0.043,0,0,618210,31784,whole sign-off of release 1.2 with --record on the working tree of 8e2762c: SIGNOFF PASS (30 checks); worst setup on release 1.1's comparator from free_count[1], whose net took a load of the change; reset check failed on its start-from-X guard (fixed in d994f74)
 signoff,2bb9a02,0.128,0.00,0.043,0,0,618210,31784,release run of make signoff from a clean clone over four levels signed off side by side (97 min): SIGNOFF PASS for nelson_qm (30 checks) and nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 checks each); every own check passes on all four; figures of release 1.2
+place,0c4fecf,-0.07,-60.88,-0.07,,,,,120 MHz grade: release 1.2's RTL synthesized at 8.33 ns and placed with release 1.0's flow (ideal clocks; the departure bus reads -3.73 ns without its tree); worst core path the u_conn read
+global_route,0c4fecf,-0.008,-0.01,0.100,1,,,,120 MHz grade with release 1.0's clock plan: SRAM reads -0.01 to +0.22 ns; SRAM clock pins 0.11 ns before the registers
+global_route,0c4fecf,0.353,0.00,0.103,,,,,120 MHz grade: SRAM clock pins moved to the tree net 3 levels above their leaf (0.60 ns early); later failed the electrical check on fanout (14 loads)
+global_route,b79bc96,0.218,0.00,0.101,,,,,120 MHz grade: one buffer for the SRAMs that reach one net, 4 levels up; register skew 0.317 ns
+global_route,b79bc96,-0.003,-0.011,0.102,,,,,120 MHz grade: one buffer an SRAM after removing their leaves; register skew 0.546 ns (not kept)
+global_route,b79bc96,0.331,0.00,0.101,,,,,120 MHz grade: tree built without the SRAMs, one buffer an SRAM 4 levels above its reading register's leaf (0.71 ns early); kept
+signoff,nelson_qm_120,0.322,0.00,0.068,0,0,616569,31585,whole sign-off of the 120 MHz grade with --record on the working tree of acf5d11: SIGNOFF PASS (30 checks); every own check passes (reset check at 8.33 ns, scan shift zero-delay and SDF, routed floorplan 52.4%, hand-off read-back); power 58.43 mW (release 1.2: 54.63)

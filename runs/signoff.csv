@@ -15,6 +15,22 @@ nelson_qm,setup_slack_ns,0.983412
 nelson_qm,synth_cells,25795
 nelson_qm,timed_endpoints,62766
 nelson_qm,wire_length_um,1.99198e+06
+nelson_qm_120,bench_bist_cycles,10277
+nelson_qm_120,bench_mcells_per_s,13.339
+nelson_qm_120,bench_paced_mcells_per_s,11.3078
+nelson_qm_120,cell_area_um2,616569
+nelson_qm_120,core_area_um2,2.10482e+06
+nelson_qm_120,die_area_um2,5.1984e+06
+nelson_qm_120,excepted_endpoints,5230
+nelson_qm_120,exceptions,19
+nelson_qm_120,hold_slack_ns,0.067803
+nelson_qm_120,max_delays_ns,8.33
+nelson_qm_120,period_ns,8.33
+nelson_qm_120,power_mw,58.4293
+nelson_qm_120,setup_slack_ns,0.322494
+nelson_qm_120,synth_cells,25942
+nelson_qm_120,timed_endpoints,63114
+nelson_qm_120,wire_length_um,1.96452e+06
 nelson_qm_pool_empty,bench_bist_cycles,10277
 nelson_qm_pool_empty,bench_mcells_per_s,11.783
 nelson_qm_pool_empty,bench_paced_mcells_per_s,11.3089
