@@ -23,7 +23,9 @@ SIGNOFF PASS for both releases, and every own check passed on both
 release 1.1's layout and then a pool-empty interrupt, a new `ID` version and an `irq` reset
 fix through those spares in metal and via layers alone, and is **signed off**: its release
 run gave SIGNOFF PASS for release 1.0, release 1.1, the spare base and release 1.2, and
-every own check passed on all four (runs/signoff-release-1.2.rst).
+every own check passed on all four (runs/signoff-release-1.2.rst). Release 1.3 is a 120 MHz
+speed grade of release 1.2's function, synthesized as a whole and laid out afresh in the same
+package and pinout; its state is given under Release 1.3 below.
 
 ## Targets and results of release 1.0
 
@@ -66,7 +68,11 @@ shift, floorplan, RM latency, BIST fault and hand-off checks; the hand-off views
 
 Releases 1.1 and 1.2 close the same items on their own levels, with their patches, stages
 and sign-off configurations. For release 1.2 the spare base (540 spare cells) and the metal
-change are closed as given under Release 1.2.
+change are closed as given under Release 1.2. The 120 MHz grade (release 1.3) closes the same
+items as release 1.0 at 8.33 ns on its own level `nelson_qm_120`: its patch, constraints,
+flow settings, layout with spare groups, sign-off and own checks. The slack check of a
+metal-only stage (`make ECO=NAME eco-slack-check`, runs/eco-slack-check.rst) is closed;
+release 1.2 fails it, which is that release's known result (below).
 
 Open: nothing is listed as open for any release (there is no signoff/pending). The release
 state of each level is given in its own section below.
@@ -98,6 +104,15 @@ Known weaknesses, not failures of any check:
   40 s that the design file asks for.
 - Mutants of release 1.2's sign-off draw: 27 of 30 caught (19 of 20 in control logic); the
   survivors lie outside the register block (runs/eco-pool-empty.rst).
+- Release 1.2 fails the slack check of a metal-only stage: 29 nets that the stage touched
+  lose more than 0.100 ns on some released path, `free_count[1]` among them (366 ps on its
+  path to `free_low[5]`; the 266 ps of its record is the difference of the worst slacks). The
+  check times one path an endpoint, func only, slow corner for setup and fast for hold, and
+  no real metal change has yet been seen to pass it (runs/eco-slack-check.rst).
+- Release 1.3 (120 MHz grade): hold +0.068 ns at the fast corner is the smallest margin; the
+  bench's runs take 44 s against the 40 s of the design file; the same four mutants survive
+  as in release 1.2; no figure of the flops' resolution time is known, so the synchronizers'
+  failure rate at 8.33 ns (about 7.5 ns of settling against 8.6 ns) is not derived.
 
 ## Hand-off views
 
@@ -241,6 +256,74 @@ GDS, and `make ECO=pool_empty handoff handoff-check` its hand-off views in
 each mode) with their read-back, as for release 1.0; `ECO=spares` does the same for the spare
 base.
 
+## Release 1.3: 120 MHz grade
+
+Release 1.3 is the 120 MHz grade `nelson_qm_120`: the function of release 1.2 with `core_clk`
+at 8.33 ns, in the same outline, pads, pad order and pinout, for switches that run their core
+at that rate. Its source is release 1.2's patched copy with one more patch,
+`eco/grade_120/grade_120.patch`: `ID` reads 0x4E514D13, `AVG_INTERVAL` resets to 13,339
+slots (1.0 ms, as 11,776 slots at 106 MHz), the design file gives `core_clk` 8.33 ns, and the
+bench follows the period (the OC-12 pacing interval of 21,743, a throughput bound from the
+slot, a new upper bound of 11.35 Mcells/s on the paced run; runs/grade-120-bench.rst).
+Software reads the grade from `ID` and programs its intervals (doc/interface.rst, ID). The
+copy is synthesized as a whole, so the watermark comparators and the pool-empty logic are
+ordinary logic here, and laid out by release 1.0's flow with the grade's own constraints
+(`constraints/grade_120`: core period, uncertainty and every bound of one core period at
+8.33 ns, the `rst_n` to `irq` path named) and settings (`flow/grade_120`). What differs from
+release 1.0's flow, each for a reason in doc/plan.rst (120 MHz grade):
+
+- the SRAM clock pins are kept off the tree while it is built, then each SRAM is clocked by a
+  buffer of its own from the tree net four levels above its reading register's leaf, 0.63 to
+  0.92 ns before the registers, since the SRAMs' 7.1 to 7.4 ns access left no room for wire
+  and skew at 8.33 ns while their inputs had 2 ns to spare (runs/grade-120-closure.rst);
+- a chain's tail must also take its input from cleared flops alone, after the reset check
+  found `scan_out[0]` unknown on the first routed grade;
+- the spare groups of release 1.2's plan are added by the spare stage on the grade's routed
+  database (19 groups, 570 cells).
+
+The sign-off configuration `signoff/nelson_qm_120.toml` takes the grade's synthesis, its SDC
+in each of the four modes and its limits (`signoff/nelson_qm_120.limits.toml`), and freezes
+release 1.2's ports, pins, pin order and outline, so that sign-off shows the grade to be a
+drop-in replacement. The released levels read none of the grade's files, and rebuild to
+their released final DEFs.
+
+<img src="doc/layout_grade_120.png" width="320" alt="routed layout of the 120 MHz grade">
+
+The routed grade: the same floorplan as release 1.0, with its own placement, tree and routing.
+
+Figures of the grade's whole sign-off run with `--record` (SIGNOFF PASS, 30 checks; layout
+inputs of commit b79bc96), beside release 1.2's release run:
+
+| Target | Specification | Release 1.3 | Release 1.2 |
+|---|---|---|---|
+| core clock | 120 MHz (8.33 ns), 0.25 ns setup uncertainty, 5% OCV, every mode and corner | met, 84 of 84 slack items | 106 MHz, met |
+| setup func / bist | no negative slack | +0.322 slow, +1.326 typical, +1.457 fast ns | +0.128 ns slow |
+| setup shift / capture | 40 ns | +1.315 slow, +4.247 typical, +5.675 fast ns | +0.983 ns slow |
+| hold, every mode | no negative slack | +0.206 slow, +0.122 typical, +0.068 fast ns | +0.043 ns fast |
+| bounds of one core period | at most 8.33 ns | 8.33 ns on crossings, `port_ready`, `rst_n`, `scan_in`, `rst_n` to `irq` | 9.43 ns |
+| throughput | at least 13.2 Mcells/s | 13.339 Mcells/s | 11.783 |
+| paced throughput | 11.30 to 11.35 Mcells/s | 11.308 Mcells/s (21,743 a port) | 11.309 |
+| BIST | under 40,000 cycles | 10,277 cycles (85.6 us) | 10,277 |
+| cells | about 31,000 (estimate) | 25,942 synthesized; 31,585 routed with 570 spare cells | 26,019; 31,784 |
+| utilization | 53% within 1.5 points | 52.4% routed | 52.5% |
+| scan chains | four within 5% | 1,486 / 1,487 / 1,487 / 1,487 | 1,479 / 1,480 / 1,508 / 1,480 |
+| outline, pads, pin order | as release 1.2 | unchanged (frozen check) | |
+| IR drop | 3% per core rail | 0.21% (2.52 mV) | 0.18% |
+| power, workload run | (figure only) | 58.43 mW (27.91 in the pads, 8.30 in the clocks) | 54.63 mW |
+| DRC, LVS, routing | clean | 0 violations, 23 of 23, 0 | same |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% lines, 99.2% branches; 27 of 30, 19 of 20 | same |
+| SRAM clock latency, slow | (clock plan) | 1.015 to 1.306 ns against the registers' 1.729 to 2.070 (mean 1.932) | balanced with the registers |
+| SRAM clock latency, fast | (clock plan) | 0.448 to 0.570 ns against 0.743 to 0.872 | |
+
+The worst setup path is the read of `u_conn` into its register (+0.322 ns); the worst SRAM
+input keeps +0.654 ns (`u_link3`). The period was met by the first well-founded fix, the
+SRAM clock plan, so no attempt count or pending row applies.
+
+`make GRADE=120 final-def` builds the grade's layout from its own synthesis, `make GRADE=120
+gds` its GDS, `make GRADE=120 handoff handoff-check` its hand-off views in
+`build/grade/120/handoff` (GDS, LEF, netlist, SPEF and Liberty at three corners, the grade's
+SDC of each mode) with their read-back, and `make GRADE=120 signoff` signs it off alone.
+
 ## Building and testing
 
 The test command, run by CI, is:
@@ -249,22 +332,25 @@ The test command, run by CI, is:
 
 It checks that the tools are present, runs the testbench, its coverage and its mutants
 under the sign-off command, the patched bench of each ECO that has a patch (releases 1.1 and
-1.2) on its patched RTL, then the flow through placement with the placement checks and
+1.2) on its patched RTL and the 120 MHz grade's bench at 8.33 ns, then the flow through placement with the placement checks and
 their deliberately broken cases, the equivalence check of the globally placed netlist, the
 early sign-off run on the placed DEF, the floorplan check, the four-state reset check, the
 scan shift simulation, the RM latency check and the BIST fault check, each with its broken
 case. It takes about 16 minutes.
 
 `make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
-from committed files to the GDS, each from the level before it. It then signs off the four
-levels side by side, four cores each: the whole sign-off command, then the reset check on the
+from committed files to the GDS, each from the level before it, and the 120 MHz grade from
+its own synthesis beside them. It then signs off the five levels, four at a time side by
+side with four cores each, the fifth as soon as one ends: the whole sign-off command, then the reset check on the
 RTL, synthesized and final netlists, the scan shift simulation of the final netlist
 (zero-delay and with SDF at the slow and fast corners), the routed floorplan check and the
 hand-off views with their read-back. It fails unless every verdict is SIGNOFF PASS and
 every own check passes, and prints one line a level. `make signoff
 SIGNOFF_OPTIONS=--release` applies the release bars and takes about 97 minutes from an empty
 `build/`. `make ECO=NAME ...` runs any target on one level (`watermarks`, `spares`,
-`pool_empty`), and `make ECO=NAME signoff` signs off that level alone.
+`pool_empty`), `make GRADE=120 ...` on the grade, and `make ECO=NAME signoff` or `make
+GRADE=120 signoff` signs off that level alone. `make ECO=NAME eco-slack-check` times a
+metal-only stage's level against the level before it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make final-def`,
 `make stage-timing STAGE=...`, `make clock-report STAGE=...`, `make equivalence NETLIST=...
@@ -283,10 +369,10 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `nelson_qm` is the chip top (release 1.0, locked) |
-| eco/ | the RTL and bench patch of each functional ECO (`watermarks` for 1.1, `pool_empty` for 1.2, applied after it) |
+| eco/ | the RTL and bench patch of each functional ECO (`watermarks` for 1.1, `pool_empty` for 1.2, applied after it) and of the 120 MHz grade (`grade_120`, applied after both) |
 | tb/ | top-level testbench and reference model (release 1.0, locked); monitors of the own checks |
-| constraints/ | SDC by mode |
-| flow/ | layout configuration, hook scripts, ECO stages, fill and hand-off scripts |
+| constraints/ | SDC by mode; `grade_120/` those of the 120 MHz grade |
+| flow/ | layout configuration, hook scripts, ECO stages, fill and hand-off scripts; `grade_120/` the grade's settings and hooks |
 | scripts/ | the project's own checks |
 | tools/ | everything that names the tools |
 | model/ | Murphi models of the grant protocol and the slot pipeline |
