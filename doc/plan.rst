@@ -894,3 +894,24 @@ layout. The spare stage of release 1.1's spare base (``flow/eco_spares.tcl``)
 runs on the grade's routed database with the same grid rule, mix and tie
 rules, and writes its final database. The grid, anchored on the grade's own
 register block, gives 19 groups of 30 cells (570 cells).
+
+Figures
+~~~~~~~
+
+From the grade's whole sign-off run (runs/runs.csv, SIGNOFF PASS) and its own checks:
+
+=============================== =================================== ==========================
+Figure                          Grade                               Release 1.2
+=============================== =================================== ==========================
+worst setup, func, slow         +0.322 ns (``u_conn`` read)         +0.128 ns at 9.43 ns
+worst hold, fast                +0.068 ns                           +0.043 ns
+throughput, workload run        13.339 Mcells/s                     11.783 Mcells/s
+paced throughput                11.308 Mcells/s                     11.309 Mcells/s
+BIST                            10,277 cycles                       10,277 cycles
+cells, synthesized / routed     25,942 / 31,585 with 570 spares     26,019 / 31,784
+utilization                     52.4%                               52.5%
+scan chains                     1,486 to 1,487                      1,479 to 1,508
+IR drop                         0.21%                               0.18%
+power, workload run             58.43 mW                            54.63 mW
+=============================== =================================== ==========================
+

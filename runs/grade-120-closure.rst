@@ -87,7 +87,15 @@ utilization                               52.5%                   52.4%
 scan chains                               1,479/1,480/1,508/1,480 1,486/1,487/1,487/1,487
 global route overflow                     0                       0
 detailed route violations                 0                       0
+power, workload run, typical corner       54.63 mW                58.43 mW
+of which pads / clock network             26.83 / 7.84 mW         27.91 / 8.30 mW
+workload run                              579.9 us                550.4 us
 ========================================= ======================= =======================
+
+Power comes from sign-off's power check on each level's workload run, with the final netlist, its parasitics and
+the run's activity at the level's own period (release 1.2: its release run; the grade: its whole sign-off run with
+``--record``). The core's share rises with the clock, from about 27.8 to 30.5 mW, and the pads change little,
+since the buses stay on the 100 MHz ``arr_clk`` and carry 13% more cells a second.
 
 The whole sign-off run of the grade is recorded in ``runs/signoff-release-1.3.rst``.
 
