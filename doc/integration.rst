@@ -171,7 +171,9 @@ falls as soon as ``rst_n`` falls, with or without ``core_clk``. In releases
 1.0 and 1.1 it falls at the second ``core_clk`` edge after ``rst_n`` falls. The
 path from ``rst_n`` to ``irq`` runs from pin to pin without a clock, and is
 bounded by one core period: 9.43 ns in release 1.2 (the bound of ``rst_n``)
-and 8.33 ns in the 120 MHz grade, whose constraints name the path. Software
+and 8.33 ns in the 120 MHz grade, whose constraints name the path. At the
+slow corner it takes 7.13 ns in release 1.2 and 6.23 ns in the grade, pads
+included (final databases with the hand-off parasitics). Software
 tells the releases apart by the version in ``ID`` (interface specification,
 ID).
 
