@@ -366,3 +366,34 @@ Cut layer Net Via                      Count Centres, x (um)                Cent
 TopVia2   VDD 2 x 2 cuts, 4.0 x 4.0 um 9     1676.2, 1751.8, 1827.4         1676.8, 1752.4, 1828.0
 TopVia2   VSS 2 x 2 cuts, 4.0 x 4.0 um 16    1638.4, 1714.0, 1789.6, 1865.2 1639.0, 1714.6, 1790.2, 1865.8
 ========= === ======================== ===== ============================== ==============================
+
+
+120 MHz grade
+-------------
+
+The 120 MHz grade (release 1.3) drops into the same package, board and
+footprint: its outline, pads, pad order and pins are those of release 1.2,
+and every interface budget above holds for it unchanged. The board supplies
+``core_clk`` at 120 MHz (8.33 ns, uncertainty 0.25 ns setup and 0.05 ns hold).
+``port_ready``, ``rst_n`` and ``scan_in`` are bounded by 8.33 ns from the pad
+in operation, and the engine moves up to 13.34 million cells a second each
+way, which the 100 MHz descriptor buses carry (six words, 60 ns a cell).
+
+Software reads ``ID`` 0x4E514D13 and then programs the grade's values:
+``PACE_INTERVAL`` 21,743 for the OC-12 rate, and ``LINK_CELLS`` from
+``LINK_RATE * AVG_INTERVAL * 9 / 120e6``. ``AVG_INTERVAL`` resets to 13,339
+slots, 1.0 ms as in release 1.2 (interface specification, ID).
+
+============================== ====================== ==========================
+Figure (grade's sign-off run)  Value                  Run
+============================== ====================== ==========================
+worst setup slack              +0.322 ns              ``runs/runs.csv``
+worst hold slack               +0.068 ns              ``runs/runs.csv``
+max delay bound                8.33 ns                ``runs/signoff.csv``
+power on the workload run      58.43 mW               ``runs/grade-120-closure.rst``
+IR drop                        0.21%                  ``runs/grade-120-closure.rst``
+============================== ====================== ==========================
+
+The pad margins of the section above were measured on release 1.0's layout
+and were not measured again on the grade's. Its port paths are part of the
+grade's slack figures, which pass in every mode and corner.
