@@ -391,7 +391,7 @@ worst setup slack              +0.322 ns              ``runs/runs.csv``
 worst hold slack               +0.068 ns              ``runs/runs.csv``
 max delay bound                8.33 ns                ``runs/signoff.csv``
 power on the workload run      58.43 mW               ``runs/grade-120-closure.rst``
-IR drop                        0.21%                  ``runs/grade-120-closure.rst``
+IR drop                        0.21%                  ``runs/signoff-release-1.3.rst``
 ============================== ====================== ==========================
 
 The pad margins of the section above were measured on release 1.0's layout
