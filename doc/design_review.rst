@@ -304,8 +304,8 @@ before its layout. G6 and G7 were found by the grade's own runs.
      - The grade's constraints, flow settings, hooks and modes stand in
        folders and files of their own, the shared sign-off file holds no
        modes, and each level's stamps name only its own inputs.
-     - the release run of release 1.3, whose final DEFs of the four released levels equal those of release 1.2's run
-     - see runs/signoff-release-1.3.rst
+     - the release run of release 1.3: the four released levels' final DEFs are byte for byte those of release 1.2's run, and their hand-off views too but for date stamps (runs/signoff-release-1.3.rst)
+     - closed
    * - G4
      - A metal-only stage takes spares by distance and load count alone.
        Release 1.2's stage loaded ``free_count[1]`` and a released path

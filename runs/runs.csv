@@ -31,3 +31,4 @@ global_route,b79bc96,0.218,0.00,0.101,,,,,120 MHz grade: one buffer for the SRAM
 global_route,b79bc96,-0.003,-0.011,0.102,,,,,120 MHz grade: one buffer an SRAM after removing their leaves; register skew 0.546 ns (not kept)
 global_route,b79bc96,0.331,0.00,0.101,,,,,120 MHz grade: tree built without the SRAMs, one buffer an SRAM 4 levels above its reading register's leaf (0.71 ns early); kept
 signoff,nelson_qm_120,0.322,0.00,0.068,0,0,616569,31585,whole sign-off of the 120 MHz grade with --record on the working tree of b79bc96 (layout inputs of b79bc96, reset check of c7d770e): SIGNOFF PASS (30 checks); every own check passes (reset check at 8.33 ns, scan shift zero-delay and SDF, routed floorplan 52.4%, hand-off read-back); power 58.43 mW (release 1.2: 54.63)
+signoff,c86b0c8,0.322,0.00,0.068,0,0,616569,31585,release run of make signoff from a clean clone over five levels (133 min): SIGNOFF PASS for nelson_qm_120 (31 checks) and nelson_qm (30) / nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 each); every own check passes on all five; released levels' final DEFs byte for byte as released; figures of the 120 MHz grade

@@ -23,9 +23,11 @@ SIGNOFF PASS for both releases, and every own check passed on both
 release 1.1's layout and then a pool-empty interrupt, a new `ID` version and an `irq` reset
 fix through those spares in metal and via layers alone, and is **signed off**: its release
 run gave SIGNOFF PASS for release 1.0, release 1.1, the spare base and release 1.2, and
-every own check passed on all four (runs/signoff-release-1.2.rst). Release 1.3 is a 120 MHz
-speed grade of release 1.2's function, synthesized as a whole and laid out afresh in the same
-package and pinout; its state is given under Release 1.3 below.
+every own check passed on all four (runs/signoff-release-1.2.rst). Release 1.3 (commit
+c86b0c8) is a 120 MHz speed grade of release 1.2's function, synthesized as a whole and laid
+out afresh in the same package and pinout, and is **signed off**: its release run gave SIGNOFF
+PASS for the grade and for releases 1.0, 1.1, the spare base and 1.2, rebuilt to their
+released final DEFs, and every own check passed on all five (runs/signoff-release-1.3.rst).
 
 ## Targets and results of release 1.0
 
@@ -258,7 +260,16 @@ base.
 
 ## Release 1.3: 120 MHz grade
 
-Release 1.3 is the 120 MHz grade `nelson_qm_120`: the function of release 1.2 with `core_clk`
+Release 1.3 is commit c86b0c8. Its `make signoff SIGNOFF_OPTIONS=--release`, run from a
+clean checkout with an empty `build/`, gave SIGNOFF PASS for `nelson_qm_120` (31 checks, frozen,
+goals and record included) and for `nelson_qm` (30), `nelson_qm_watermarks`, `nelson_qm_spares`
+and `nelson_qm_pool_empty` (31 each). The reset check (at 8.33 ns for the grade), the scan shift
+zero-delay and with SDF, the routed floorplan check and the hand-off read-back passed on all
+five. The four released levels' final DEFs are byte for byte those of release 1.2's release
+run, and so are their hand-off views but for the date stamps in the SPEF and GDS headers.
+The run took 133 minutes (runs/signoff-release-1.3.rst).
+
+The grade is `nelson_qm_120`: the function of release 1.2 with `core_clk`
 at 8.33 ns, in the same outline, pads, pad order and pinout, for switches that run their core
 at that rate. Its source is release 1.2's patched copy with one more patch,
 `eco/grade_120/grade_120.patch`: `ID` reads 0x4E514D13, `AVG_INTERVAL` resets to 13,339
@@ -291,8 +302,8 @@ their released final DEFs.
 
 The routed grade: the same floorplan as release 1.0, with its own placement, tree and routing.
 
-Figures of the grade's whole sign-off run with `--record` (SIGNOFF PASS, 30 checks; layout
-inputs of commit b79bc96), beside release 1.2's release run:
+Figures of the grade's sign-off (the release run gave the same figures as its whole run with
+`--record` on the layout inputs of commit b79bc96), beside release 1.2's release run:
 
 | Target | Specification | Release 1.3 | Release 1.2 |
 |---|---|---|---|
@@ -346,7 +357,7 @@ RTL, synthesized and final netlists, the scan shift simulation of the final netl
 (zero-delay and with SDF at the slow and fast corners), the routed floorplan check and the
 hand-off views with their read-back. It fails unless every verdict is SIGNOFF PASS and
 every own check passes, and prints one line a level. `make signoff
-SIGNOFF_OPTIONS=--release` applies the release bars and takes about 97 minutes from an empty
+SIGNOFF_OPTIONS=--release` applies the release bars and takes about 133 minutes from an empty
 `build/`. `make ECO=NAME ...` runs any target on one level (`watermarks`, `spares`,
 `pool_empty`), `make GRADE=120 ...` on the grade, and `make ECO=NAME signoff` or `make
 GRADE=120 signoff` signs off that level alone. `make ECO=NAME eco-slack-check` times a
