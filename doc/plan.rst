@@ -880,11 +880,13 @@ Chain tails
 A chain's tail drives ``scan_out`` in operation too. The first routed grade
 ended chain 0 on ``u_engine/arrival_conn[9]``, which the reset clears but which
 loads an unwritten arrival FIFO entry once traffic runs, and the four-state
-reset check found ``scan_out[0]`` unknown. The grade's stitch
-(``flow/grade_120/scan_stitch.tcl``) therefore also asks of a tail that its
-input come only from flops that the reset clears, ports and constants, and
-moves the nearest earlier flop that meets every rule to the end, as for the
-other rules.
+reset check found ``scan_out[0]`` unknown. The grade therefore sets
+``SCAN_TAIL_KNOWN_CONE = 1``, with which the stitch (``flow/scan_stitch.tcl``,
+the one stitch of every level) also asks of a tail that its input come only
+from flops that the reset clears, ports and constants, and moves the nearest
+earlier flop that meets every rule to the end, as for the other rules. The
+released levels leave the setting off and rebuild to their released final
+DEFs.
 
 Spare cells
 ~~~~~~~~~~~

@@ -109,6 +109,52 @@ proc reset_cleared {inst reset_nets} {
   return 0
 }
 
+# Returns 1 when the D input of a flop is computed only from flops that the reset
+# clears, ports and constants. A cleared flop that loads an unwritten FIFO entry
+# or SRAM word still turns unknown once traffic runs.
+proc known_cone {inst reset_nets} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net == "NULL"} {
+      return 0
+    }
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set driver [net_driver $net]
+    if {$driver == "NULL"} {
+      if {[llength [$net getBTerms]] == 0} {
+        return 0
+      }
+      continue
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[$master getType] == "BLOCK"} {
+      return 0
+    }
+    if {[$master getType] != "CORE"} {
+      continue
+    }
+    if {[regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]} {
+      if {![reset_cleared $source $reset_nets]} {
+        return 0
+      }
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return 1
+}
+
 # scan flops by clock root and edge
 set flops {}
 foreach inst [$block getInsts] {
@@ -165,18 +211,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # chain tails
 # scan_out follows the last flop of its chain in mission mode too, so that flop must be
 # one that the reset clears, or the pad stays unknown after reset. Nor may it be a
-# synchronizer's first stage. Where the tail breaks either rule, the nearest earlier flop
-# of the same clock and edge that keeps both moves to the end of the chain.
+# synchronizer's first stage. With SCAN_TAIL_KNOWN_CONE = 1 its input must also come only
+# from such flops, or the pad turns unknown once traffic runs. Where the tail breaks a
+# rule, the nearest earlier flop of the same clock and edge that keeps them all moves to
+# the end of the chain.
+set tail_cone [expr {[info exists ::env(SCAN_TAIL_KNOWN_CONE)] && $::env(SCAN_TAIL_KNOWN_CONE) == 1}]
 set moved_chains {}
 set tails_moved 0
 foreach members $chains {
   set last [expr {[llength $members] - 1}]
   set tail [lindex $members $last]
-  if {[lindex $tail 5] || ![lindex $tail 6]} {
+  if {[lindex $tail 5] || ![lindex $tail 6] || ($tail_cone && ![known_cone [lindex $tail 0] $reset_nets])} {
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
       set candidate [lindex $members $index]
       if {![lindex $candidate 5] && [lindex $candidate 6]
-          && [lindex $candidate 1] == [lindex $tail 1] && [lindex $candidate 2] == [lindex $tail 2]} {
+          && [lindex $candidate 1] == [lindex $tail 1] && [lindex $candidate 2] == [lindex $tail 2]
+          && (!$tail_cone || [known_cone [lindex $candidate 0] $reset_nets])} {
         break
       }
     }

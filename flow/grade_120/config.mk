@@ -16,5 +16,5 @@ export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
 
 # scan chains
 # A chain's tail must also take its input from cleared flops alone.
-export POST_GLOBAL_PLACE_TCL = $(GRADE_DIR)/scan_stitch.tcl
+export SCAN_TAIL_KNOWN_CONE = 1
 export PRE_CTS_TCL = $(GRADE_DIR)/cts.tcl
