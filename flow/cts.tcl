@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set wrapper_cells {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^u_core/(u_arr_clk_mux|u_spi_clk_mux|u_dep_clk_inv|.*u_gate|u_reset_ctrl/.*bypass)/u_cell$} $name]} {
+  if {[regexp {^u_core/(u_arr_clk_mux|u_spi_clk_mux|u_dep_clk_inv|.*u_gate\w*|u_reset_ctrl/.*bypass)/u_cell$} $name]} {
     lappend wrapper_cells $inst
     $inst setDoNotTouch 1
   }
