@@ -27,13 +27,23 @@ GRADES := 120
 GRADE_PATCHES_120 := eco/watermarks/watermarks.patch eco/pool_empty/pool_empty.patch eco/grade_120/grade_120.patch
 GRADE ?=
 
+# respins
+# A respin (RESPIN=NAME) is laid out afresh like a grade, at release 1.0's period. It reads release 1.0's constraints
+# and flow scripts, except the flow settings and scripts in flow/NAME, which no other level reads. Its source is a
+# copy of the RTL and bench with its patches applied in turn, and its results stand under build/respin/NAME.
+RESPINS := lp
+RESPIN_PATCHES_lp := eco/watermarks/watermarks.patch eco/pool_empty/pool_empty.patch eco/lp/lp.patch
+RESPIN ?=
+FRESH := $(GRADE)$(RESPIN)
+
 BASE_FLOW_DIR := build/flow
 DESIGN_JSON := design.json
 SIGNOFF_NAME := nelson_qm
 LEVEL_DIR := build
 CONSTRAINTS_DIR := constraints
 FLOW_CONFIG := flow/config.mk
-flow_script = $(or $(wildcard flow/grade_$(GRADE)/$(1)),flow/$(1))
+LEVEL_SETTINGS :=
+flow_script = $(or $(if $(LEVEL_SETTINGS),$(wildcard $(LEVEL_SETTINGS)/$(1))),flow/$(1))
 ROW_FILL_CELLS := $(shell awk '/^export ROW_FILL_CELLS/ {for (i = 4; i <= NF; i++) printf "%s ", $$i}' flow/config.mk)
 ifneq ($(GRADE),)
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -55,6 +65,26 @@ FLOW_CONFIG := flow/grade_$(GRADE)/config.mk
 LAYOUT_SDC := $(CONSTRAINTS_DIR)/func.sdc
 SYNTH_SDC := $(CONSTRAINTS_DIR)/func.sdc
 SOURCE_PATCHES := $(GRADE_PATCHES_$(GRADE))
+LEVEL_SETTINGS := flow/grade_$(GRADE)
+endif
+ifneq ($(RESPIN),)
+ifeq ($(filter $(RESPIN),$(RESPINS)),)
+$(error unknown RESPIN $(RESPIN))
+endif
+ifneq ($(ECO)$(GRADE),)
+$(error RESPIN, ECO and GRADE are exclusive)
+endif
+SOURCE_DIR := build/respin/$(RESPIN)
+DESIGN_JSON := $(SOURCE_DIR)/design.json
+SIGNOFF_NAME := nelson_qm_$(RESPIN)
+LEVEL_DIR := $(SOURCE_DIR)
+SYNTH_DIR := $(SOURCE_DIR)/synth
+SYNTH_FILES := $(addprefix $(SOURCE_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_DIR := $(SOURCE_DIR)/flow
+CHECK_DIR := $(SOURCE_DIR)/checks
+FLOW_CONFIG := flow/$(RESPIN)/config.mk
+SOURCE_PATCHES := $(RESPIN_PATCHES_$(RESPIN))
+LEVEL_SETTINGS := flow/$(RESPIN)
 endif
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
@@ -196,13 +226,14 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha256 | $(FLOW_RESULTS)/5_1
 # final database, DEF and netlist
 # The stock final report is not run. Sign-off extracts the DEF itself, and the hand-off views are extracted from this
 # database.
-ifeq ($(GRADE),)
+ifeq ($(FRESH),)
 $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.odb
 	DB_IN=$(FLOW_RESULTS)/5_route.odb DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_final.def VERILOG_OUT=$(FLOW_RESULTS)/6_final.v \
 	  $(LAYOUT_SCRIPT) flow/final.tcl > $(FLOW_LOGS)/6_final.log
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_final.sdc
 else
-# A grade's routed database gets the spare groups of the plan by the spare stage, which writes the final database.
+# The routed database of a grade or a respin gets the spare groups of the plan by the spare stage, which writes the
+# final database.
 $(FLOW_RESULTS)/6_1_routed.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.odb
 	DB_IN=$(FLOW_RESULTS)/5_route.odb DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_1_routed.def VERILOG_OUT=$(FLOW_RESULTS)/6_1_routed.v \
 	  $(LAYOUT_SCRIPT) $(call flow_script,final.tcl) > $(FLOW_LOGS)/6_1_routed.log
@@ -310,7 +341,7 @@ $(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIDE := $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
-keepout_step := $(if $(ECO)$(GRADE),yes)
+keepout_step := $(if $(ECO)$(FRESH),yes)
 TOPMETAL_GDS := $(FLOW_DIR)/nelson_qm.topmetal.gds
 KEEPOUT_GDS := $(FLOW_DIR)/nelson_qm.keepout.gds
 METAL_FILL_INPUT := $(if $(keepout_step),$(KEEPOUT_GDS),$(TOPMETAL_GDS))
@@ -581,7 +612,7 @@ $(FLOW_DIR)/layout_placed.png: $(FLOW_RESULTS)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	convert $(FLOW_DIR)/layout_placed_large.png -resize 640x640 -colors 64 $@
 
-ROUTE_PICTURE := doc/layout$(if $(GRADE),_grade_$(GRADE)).png
+ROUTE_PICTURE := doc/layout$(if $(GRADE),_grade_$(GRADE))$(if $(RESPIN),_$(RESPIN)).png
 route-picture: $(ROUTE_PICTURE)
 $(ROUTE_PICTURE): $(FLOW_DIR)/nelson_qm.final.def
 	DEF_IN=$< IMAGE_OUT=$(FLOW_DIR)/layout_routed_large.png IMAGE_WIDTH=2000 \
@@ -626,6 +657,36 @@ check-floorplan-broken: $(FLOW_RESULTS)/3_place.odb
 	  "chain 2: the link into" "differ by more than 5%"; do \
 	  grep -F "$$fault" $(FLOW_LOGS)/check_floorplan_broken.log || { echo "missed: $$fault"; exit 1; }; \
 	done
+# A respin's upper bound alone, set 10 points below the target, must fail too.
+	if CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=-10 CHECK_UTILIZATION_UPPER=1 \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_broken_upper.log 2>&1; then \
+	  echo "check_floorplan passed a utilization above its upper bound"; exit 1; fi
+	grep -E "utilization [0-9.]+% is above 43.0%" $(FLOW_LOGS)/check_floorplan_broken_upper.log
+
+# copies of release 1.0's constraints
+# The grade's mode files source their neighbours from their own folder, so six of its files are byte copies of release
+# 1.0's (constraints/grade_120/README.rst). Each listed copy must equal its original. The broken case compares a copy
+# with one changed line, and must fail.
+.PHONY: constraints-copies constraints-copies-broken
+CONSTRAINT_COPIES := bist capture clocks_test environment func shift
+COPIES_ROOT ?= .
+constraints-copies:
+	status=0; \
+	for name in $(CONSTRAINT_COPIES); do \
+	  cmp $(COPIES_ROOT)/constraints/$$name.sdc $(COPIES_ROOT)/constraints/grade_120/$$name.sdc \
+	    || { echo "constraints/grade_120/$$name.sdc differs from release 1.0's"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "constraints-copies: $(words $(CONSTRAINT_COPIES)) copies equal release 1.0's"; exit $$status
+
+constraints-copies-broken:
+	mkdir -p build/checks/constraints_copies/constraints/grade_120
+	cp constraints/*.sdc build/checks/constraints_copies/constraints/
+	cp constraints/grade_120/*.sdc build/checks/constraints_copies/constraints/grade_120/
+	sed -i 's/set_case_analysis 0/set_case_analysis 1/' build/checks/constraints_copies/constraints/grade_120/func.sdc
+	if $(MAKE) --no-print-directory constraints-copies COPIES_ROOT=build/checks/constraints_copies \
+	  > build/checks/constraints_copies/broken.out 2>&1; then \
+	  echo "constraints-copies passed a changed copy"; exit 1; fi
+	grep -F "constraints/grade_120/func.sdc differs from release 1.0's" build/checks/constraints_copies/broken.out
 
 .PHONY: model
 MODEL_DIR := build/model
@@ -669,6 +730,8 @@ bench-check:
 ci: tools-present bench-check ci-place ci-place-broken
 	$(foreach eco,$(ECOS),$(if $(ECO_SOURCE_$(eco)),,$(MAKE) --no-print-directory eco-bench-check ECO=$(eco);))
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory eco-bench-check GRADE=$(grade);)
+	$(foreach respin,$(RESPINS),$(MAKE) --no-print-directory eco-bench-check RESPIN=$(respin);)
+	$(MAKE) --no-print-directory constraints-copies constraints-copies-broken
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
@@ -809,11 +872,13 @@ scan-shift-timed-broken: $(TIMED_DIR)/fast.sdf $(TIMED_NETLIST)
 # A routed design must also hold utilization within the plan's window.
 # An ECO level has no routing stage of its own, so the DEF that its stage writes with the keep-out's routing
 # obstructions is checked.
-# A grade's spare stage writes such a DEF too, so that the spare cells count.
-ROUTED_DB := $(if $(ECO)$(GRADE),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_route.odb)
-ROUTED_DEF := $(if $(ECO),$(FLOW_RESULTS)/6_eco_routed.def,$(if $(GRADE),$(FLOW_RESULTS)/6_spares_routed.def,$(FLOW_RESULTS)/5_route.def))
+# The spare stage of a grade or a respin writes such a DEF too, so that the spare cells count.
+# A respin keeps release 1.0's outline with fewer cells, so only the window's upper bound holds for it (doc/plan.rst).
+ROUTED_DB := $(if $(ECO)$(FRESH),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/5_route.odb)
+ROUTED_DEF := $(if $(ECO),$(FLOW_RESULTS)/6_eco_routed.def,$(if $(FRESH),$(FLOW_RESULTS)/6_spares_routed.def,$(FLOW_RESULTS)/5_route.def))
 check-floorplan-routed: $(ROUTED_DB)
 	CHECK_DEF=$(ROUTED_DEF) CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
+	  CHECK_UTILIZATION_UPPER=$(if $(RESPIN),1,0) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log
 
 # slack of a metal change
@@ -869,27 +934,32 @@ eco-slack-check-broken:
 # checks: the four-state reset check, the scan shift simulation through every chain with zero delays and with the
 # SDF of the slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against
 # the run's slack. A level fails unless the verdict is SIGNOFF PASS and every own check passes. make signoff builds
-# release 1.0 and each ECO level in turn, since each starts from the one before, and each grade beside them, and then
-# signs off four levels at a time side by side, each with its own share of the cores, the next starting as one ends.
-# Four sign-off runs held up to 36 GB of the machine's 47 GB, so a fifth waits. A grade's [frozen] table reads release
-# 1.2's DEF, so its sign-off waits for the builds of the ECO levels. SIGNOFF_OPTIONS=--release applies the release
-# bars.
+# release 1.0 and each ECO level in turn, since each starts from the one before, and each grade and respin beside
+# them, and then signs off three levels at a time side by side, with five of the machine's 15 cores each, the next
+# starting as one ends. Four sign-off runs held up to 39 GB of the machine's 47 GB, so a fifth must wait. The levels
+# take about the same time, so six levels in two rounds of three keep every core busy to the end, where four and then
+# two left the last level alone on four cores for 25 to 50 minutes. The [frozen] tables of grades and respins read
+# release 1.2's DEF, so their sign-offs wait for the builds of the ECO levels. SIGNOFF_OPTIONS=--release applies the
+# release bars.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= 10
-SIGNOFF_LEVELS := base $(ECOS) $(addprefix grade_,$(GRADES))
-SIGNOFF_ORDER := $(addprefix grade_,$(GRADES)) base $(ECOS)
-SIGNOFF_PARALLEL := 4
-SIGNOFF_SHARE := 4
+SIGNOFF_LEVELS := base $(ECOS) $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(RESPINS))
+SIGNOFF_ORDER := $(addprefix respin_,$(RESPINS)) $(addprefix grade_,$(GRADES)) base $(ECOS)
+SIGNOFF_PARALLEL := 3
+SIGNOFF_SHARE := 5
 SIGNOFF_LEVEL_TARGET := signoff-level
-level_args = case $$level in base) args=;; grade_*) args=GRADE=$${level\#grade_};; *) args=ECO=$$level;; esac
-level_name = case $$level in base) name=nelson_qm;; grade_*) name=nelson_qm_$${level\#grade_};; *) name=nelson_qm_$$level;; esac
+level_args = case $$level in base) args=;; grade_*) args=GRADE=$${level\#grade_};; \
+	respin_*) args=RESPIN=$${level\#respin_};; *) args=ECO=$$level;; esac
+level_name = case $$level in base) name=nelson_qm;; grade_*) name=nelson_qm_$${level\#grade_};; \
+	respin_*) name=nelson_qm_$${level\#respin_};; *) name=nelson_qm_$$level;; esac
 .PHONY: signoff-level
-ifeq ($(ECO)$(GRADE),)
+ifeq ($(ECO)$(FRESH),)
 signoff:
 	mkdir -p build/signoff
 	pids=""; \
-	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory synth gds final-def GRADE=$$grade > build/signoff/grade_$$grade.build.log 2>&1 & \
+	for level in $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(RESPINS)); do \
+	  $(level_args); \
+	  $(MAKE) --no-print-directory synth gds final-def $$args > build/signoff/$$level.build.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; \
@@ -897,7 +967,7 @@ signoff:
 	  $(level_args); $(MAKE) --no-print-directory synth gds final-def $$args || { status=1; break; }; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do tail -3 build/signoff/grade_$$grade.build.log; done; \
+	for level in $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(RESPINS)); do tail -3 build/signoff/$$level.build.log; done; \
 	exit $$status
 	rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)
 	printf '%s\n' $(SIGNOFF_ORDER) | xargs -P $(SIGNOFF_PARALLEL) -I '{}' bash -c 'level={}; $(level_args); \

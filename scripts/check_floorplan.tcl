@@ -394,9 +394,19 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "utilization: %d cells, %.0f um2 over %.0f um2 free of %.0f um2 core: %.1f%% against %.1f%%" \
   $cells $cell_area $free_area $core_area $utilization $utilization_target]
 # The window is enforced only when it is given, which the routed check does. At placement the figure is reported.
+# With CHECK_UTILIZATION_UPPER set, only the window's upper bound is enforced, for a level whose outline was sized
+# for another netlist.
 if {[info exists ::env(CHECK_UTILIZATION_WINDOW)] && $::env(CHECK_UTILIZATION_WINDOW) != ""} {
   set utilization_window $::env(CHECK_UTILIZATION_WINDOW)
-  if {abs($utilization - $utilization_target) > $utilization_window} {
+  set utilization_upper [expr {$utilization_target + $utilization_window}]
+  if {[info exists ::env(CHECK_UTILIZATION_UPPER)] && $::env(CHECK_UTILIZATION_UPPER) == 1} {
+    if {$utilization > $utilization_upper} {
+      fail [format "utilization %.1f%% is above %.1f%%" $utilization $utilization_upper]
+    } else {
+      puts [format "utilization %.1f%% is at most %.1f%%, %+.1f points from %.1f%%" $utilization $utilization_upper \
+        [expr {$utilization - $utilization_target}] $utilization_target]
+    }
+  } elseif {abs($utilization - $utilization_target) > $utilization_window} {
     fail [format "utilization %.1f%% is more than %.1f points from %.1f%%" $utilization $utilization_window $utilization_target]
   } else {
     puts [format "utilization within %.1f points of %.1f%%" $utilization_window $utilization_target]
