@@ -231,6 +231,17 @@ foreach members $chains {
       }
     }
     if {$index < 0} {
+      # Where no flop of the tail's clock keeps the rules, one of another clock with the
+      # same edge ends the chain, behind a lockup latch.
+      for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        set candidate [lindex $members $index]
+        if {![lindex $candidate 5] && [lindex $candidate 6] && [lindex $candidate 2] == [lindex $tail 2]
+            && (!$tail_cone || [known_cone [lindex $candidate 0] $reset_nets])} {
+          break
+        }
+      }
+    }
+    if {$index < 0} {
       utl::error FLW 945 "no flop with a reset to end a chain in place of [plain_name [lindex $tail 0]]"
     }
     set members [lreplace $members $index $index]
