@@ -732,6 +732,8 @@ ci: tools-present bench-check ci-place ci-place-broken
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory eco-bench-check GRADE=$(grade);)
 	$(foreach respin,$(RESPINS),$(MAKE) --no-print-directory eco-bench-check RESPIN=$(respin);)
 	$(MAKE) --no-print-directory constraints-copies constraints-copies-broken
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory rm-latency bist-fault GRADE=$(grade);)
+	$(foreach respin,$(RESPINS),$(MAKE) --no-print-directory rm-latency bist-fault RESPIN=$(respin);)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
@@ -789,8 +791,8 @@ scan-shift-broken: $(SCAN_NETLIST)
 # RM rewrite latency
 # A monitor bound into the bench counts core cycles from the scheduler's pick to the departure FIFO push of every
 # backward RM cell, in every bench run. It reaches inside the design, so it stays out of the sign-off bench.
-rm-latency:
-	python3 scripts/rm_latency.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/rm_latency --name rtl
+rm-latency: $(DESIGN_JSON)
+	python3 scripts/rm_latency.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/rm_latency --name rtl --design $(DESIGN_JSON)
 
 # The patch puts one more register stage in front of the departure FIFO, and the rm_rewrite run must then fail on the
 # latency alone, with the bench's own checks passing.
@@ -810,8 +812,9 @@ rm-latency-broken:
 # the SPI frames of the bench's bist run. Each macro's run must read bist_done with its own fail bit alone, and a run
 # without a fault no fail bit. The monitor forces a pin inside the design, so it stays out of the sign-off bench.
 BIST_FAULT_DIR := $(CHECK_DIR)/bist_fault
-bist-fault:
-	python3 scripts/bist_fault.py --simulator $(SIMULATOR) --work $(BIST_FAULT_DIR) --name rtl --cpus $(SIM_THREADS)
+bist-fault: $(DESIGN_JSON)
+	python3 scripts/bist_fault.py --simulator $(SIMULATOR) --work $(BIST_FAULT_DIR) --name rtl --cpus $(SIM_THREADS) \
+	  --design $(DESIGN_JSON)
 
 # The patch keeps the conn wrapper's fail flag from being set. The bench passes on it, and the conn run must fail.
 bist-fault-broken:
@@ -826,6 +829,58 @@ bist-fault-broken:
 	  grep -qF "$$fault" $(BIST_FAULT_DIR)_broken/broken.out || { echo "missed: $$fault"; exit 1; }; \
 	done
 	grep -qx "BENCH PASS" $(BIST_FAULT_DIR)_broken/broken_conn.log || { echo "the bench failed on the broken RTL"; exit 1; }
+
+
+# bench probes of the 120 MHz grade
+# Each probe runs bench runs on a copy of the RTL of one level and the bench of another, with the probe's patches
+# applied, and must fail on the lines and measure the figures of runs/grade-120-bench.rst.
+.PHONY: bench-probes bench-probes-broken
+PROBE_DIR := $(CHECK_DIR)/bench_probes
+RELEASE_1_2_JSON := build/eco/pool_empty/design.json
+BENCH_PROBE = python3 scripts/bench_probe.py --simulator $(SIMULATOR) --work $(PROBE_DIR) --jobs 2
+ID_FAILURES := --fail bist reset_pin reset_soft startup drops same_slot regmap \
+  --allow "reads 0x4e514d03, expected 0x4e514d13" --allow "read ID 0x4e514d03" \
+  --allow "AVG_INTERVAL reset value: register 0x08 reads 0x00002e00, expected 0x0000341b"
+ifeq ($(GRADE),120)
+bench-probes: $(DESIGN_JSON)
+	$(MAKE) --no-print-directory eco-source ECO=pool_empty GRADE=
+	$(BENCH_PROBE) --name released_bench --design $(DESIGN_JSON) --bench-design $(RELEASE_1_2_JSON) --period-ns 8.33 \
+	  --fail bist reset_pin reset_soft startup drops same_slot regmap \
+	  --allow "reads 0x4e514d13, expected 0x4e514d03" --allow "read ID 0x4e514d13" \
+	  --allow "AVG_INTERVAL reset value: register 0x08 reads 0x0000341b, expected 0x00002e00" \
+	  --allow "the sweep ended before its watermark reads" \
+	  --figure workload mcells_per_s 13.339 --figure paced paced_mcells_per_s 12.8028 \
+	  --line reset_soft "ERROR 247481.0 ns: engine_hold: the sweep ended before its watermark reads" \
+	  --line reset_soft "ERROR 328901.0 ns: interface_hold: the sweep ended before its watermark reads"
+	$(BENCH_PROBE) --name release_rtl_8.33 --design $(RELEASE_1_2_JSON) --bench-design $(DESIGN_JSON) --period-ns 8.33 \
+	  $(ID_FAILURES) --figure workload mcells_per_s 13.339 --figure paced paced_mcells_per_s 11.3078 \
+	  --line regmap "ERROR 13006.0 ns: ID reset value: register 0x00 reads 0x4e514d03, expected 0x4e514d13 (mask 0xffffffff)" \
+	  --line regmap "ERROR 40784.8 ns: AVG_INTERVAL reset value: register 0x08 reads 0x00002e00, expected 0x0000341b (mask 0xffffffff)"
+	$(BENCH_PROBE) --name pace_19207 --design $(DESIGN_JSON) --patch tests/cases/grade_120_probe_pace_19207.patch \
+	  --period-ns 8.33 --runs paced --fail paced --figure paced paced_mcells_per_s 12.8028 \
+	  --line paced "ERROR 838081.0 ns: paced departures 12.8028 Mcells/s, above 11.35"
+	$(BENCH_PROBE) --name throttle --design $(DESIGN_JSON) --patch tests/cases/grade_120_probe_throttle.patch \
+	  --period-ns 8.33 --runs workload --fail workload --figure workload mcells_per_s 12.505 \
+	  --line workload "ERROR 484664.1 ns: throughput 12.505 Mcells/s is below 13.245"
+	$(BENCH_PROBE) --name release_rtl_9.43 --design $(RELEASE_1_2_JSON) --bench-design $(DESIGN_JSON) --period-ns 9.43 \
+	  $(ID_FAILURES) --figure workload mcells_per_s 11.783 --figure paced paced_mcells_per_s 11.3089 \
+	  --line regmap "ERROR 43130.8 ns: AVG_INTERVAL reset value: register 0x08 reads 0x00002e00, expected 0x0000341b (mask 0xffffffff)"
+
+# Without its patch the grade bench passes the paced run, so the pace probe must fail.
+bench-probes-broken: $(DESIGN_JSON)
+	mkdir -p $(PROBE_DIR)_broken
+	if python3 scripts/bench_probe.py --simulator $(SIMULATOR) --work $(PROBE_DIR)_broken --name unpatched \
+	  --design $(DESIGN_JSON) --period-ns 8.33 --runs paced --fail paced --figure paced paced_mcells_per_s 12.8028 \
+	  2>&1 | tee $(PROBE_DIR)_broken/unpatched.out; then \
+	  echo "bench_probe passed a probe whose change was left out"; exit 1; fi
+	for fault in "expected to fail on its checks, ended with BENCH PASS" \
+	  "FIGURE paced_mcells_per_s 11.3078, expected 12.8028" "bench_probe unpatched: FAIL in paced"; do \
+	  grep -qF "$$fault" $(PROBE_DIR)_broken/unpatched.out || { echo "missed: $$fault"; exit 1; }; \
+	done
+else
+bench-probes bench-probes-broken:
+	@echo "$@: the probes are those of the 120 MHz grade (make $@ GRADE=120)"; exit 1
+endif
 
 # timed shift
 # SDF is written from the final database one corner a session, with the parasitics that sign-off extracts. They are

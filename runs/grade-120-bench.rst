@@ -44,8 +44,10 @@ restores the nominal period afterwards.
 Runs
 ----
 
-All runs use the grade's design file with its file paths pointing into the patched copy, and a copy of
-``signoff/nelson_qm_120.toml`` that names it. Each run is ``--only lock,design,bench`` with four threads.
+The grade bench runs are sign-off runs of ``signoff/nelson_qm_120.toml``, which names the grade's design file with
+its file paths pointing into the patched copy. Each is ``--only lock,design,bench`` with four threads. The released
+bench on the grade RTL ran in sign-off as well, from a design file that took release 1.2's bench, and is now repeated
+as a probe (see Commands).
 
 =========== ============================= ============================ ==========================================
 Run         Released bench, grade RTL     Grade bench, grade RTL       Note
@@ -98,7 +100,8 @@ The probes below are not part of the patch.
 Probe                                          Result
 ============================================== ================================================================
 grade bench on release 1.2's RTL, 8.33 ns      bist, reset_pin, reset_soft, startup, drops, same_slot and
-                                               regmap fail on ``ID``, and regmap also on ``AVG_INTERVAL``
+                                               regmap fail on ``ID``, and regmap also on ``AVG_INTERVAL``,
+                                               while workload and paced measure 13.339 and 11.3078 Mcells/s
 grade bench programming 19,207, 8.33 ns        paced run measures 12.8028 Mcells/s and fails the upper bound
 grade bench with a scheduler that skips one    workload measures 12.505 Mcells/s and fails the bound of
 pick in sixteen, 8.33 ns                       13.245, which the released bound of 11.7 would have passed
@@ -106,45 +109,88 @@ grade bench on release 1.2's RTL, 9.43 ns      only the ``ID`` and ``AVG_INTERVA
                                                11.783 Mcells/s, paced 11.3089 Mcells/s, as released
 ============================================== ================================================================
 
-Failing lines of the probes::
+Failing lines of the probes, in the order of the table::
 
-  ERROR 40784.8 ns: AVG_INTERVAL reset value: register 0x08 reads 0x00002e00, expected 0x0000341b (mask 0xffffffff)
   ERROR 13006.0 ns: ID reset value: register 0x00 reads 0x4e514d03, expected 0x4e514d13 (mask 0xffffffff)
+  ERROR 40784.8 ns: AVG_INTERVAL reset value: register 0x08 reads 0x00002e00, expected 0x0000341b (mask 0xffffffff)
   ERROR 838081.0 ns: paced departures 12.8028 Mcells/s, above 11.35
   ERROR 484664.1 ns: throughput 12.505 Mcells/s is below 13.245
+  ERROR 43130.8 ns: AVG_INTERVAL reset value: register 0x08 reads 0x00002e00, expected 0x0000341b (mask 0xffffffff)
 
 The last probe shows that the derived lines give release 1.2's values at 9.43 ns, so one bench serves either
 period.
 
+The probes and the released bench on the grade RTL were first run in the sign-off bench and later repeated in the
+simulator with the committed patches. Every figure, verdict and quoted line above is the same in both, and so are
+the released bench's two ``the sweep ended before its watermark reads`` lines (247,481.0 and 328,901.0 ns). The
+only difference is the time of the reset_pin run's ``ID`` error, which no probe checks. It is 220,068.0 ns in the
+simulator against 220,063.0 ns at 8.33 ns, and 222,608.0 ns against 222,614.0 ns at 9.43 ns.
+
 Commands
 --------
 
-The configurations and design files were placed in ``/var/cache/nelson_qm/bench120``. The grade bench runs and
-the coverage and mutant run::
+The grade bench runs and the coverage and mutant run::
 
-  signoff run /var/cache/nelson_qm/bench120/nelson_qm_120_b.toml --only lock,design,bench -j 4 \
-    --out /var/cache/nelson_qm/bench120/bench
-  signoff run /var/cache/nelson_qm/bench120/nelson_qm_120_b.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out /var/cache/nelson_qm/bench120/mutants
+  make eco-source GRADE=120
+  signoff run signoff/nelson_qm_120.toml --only lock,design,bench -j 4 --out build/signoff/nelson_qm_120.bench
+  signoff run signoff/nelson_qm_120.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/nelson_qm_120.mutants
 
-The released bench on the grade RTL, and the probes, each with its own design file::
+The first run was repeated with the committed configuration and gave the same figures::
 
-  signoff run /var/cache/nelson_qm/bench120/nelson_qm_120_baseline.toml --only lock,design,bench -j 4 \
-    --out /var/cache/nelson_qm/bench120/baseline
-  signoff run /var/cache/nelson_qm/bench120/nelson_qm_120_probe_a_rtl.toml --only lock,design,bench -j 4 \
-    --out /var/cache/nelson_qm/bench120/probe_a_rtl.out.d
-  signoff run /var/cache/nelson_qm/bench120/nelson_qm_120_probe_19207.toml --only lock,design,bench -j 4 \
-    --out /var/cache/nelson_qm/bench120/probe_19207.out.d
-  signoff run /var/cache/nelson_qm/bench120/nelson_qm_120_probe_throttle.toml --only lock,design,bench -j 4 \
-    --out /var/cache/nelson_qm/bench120/probe_throttle.out.d
-  signoff run /var/cache/nelson_qm/bench120/nelson_qm_pool_empty_probe_106.toml --only lock,design,bench -j 4 \
-    --out /var/cache/nelson_qm/bench120/probe_106.out.d
+  PASS  bench        17 of 17 items passed, 72 s
+  figures: bench_mcells_per_s=13.339 bench_paced_mcells_per_s=11.308 bench_bist_cycles=10277
+
+The released bench on the grade RTL and the four probes run in the simulator::
+
+  make bench-probes GRADE=120
+
+The rule builds release 1.2's copy (``make eco-source ECO=pool_empty``) and runs ``scripts/bench_probe.py`` five
+times. The script copies ``rtl/`` from one design file and ``tb/`` from another into a work folder, applies the
+probe's patches to the copy, runs the named bench runs at the given core period, and checks the outcome. Each run
+that must fail must end with ``BENCH FAIL`` on its own checks and report no error other than the allowed ones, every
+other run must pass, and the quoted lines and ``FIGURE`` values must appear exactly. A run that cannot start, ends
+without a verdict or passes its time-out fails the probe. The patches are
+``tests/cases/grade_120_probe_pace_19207.patch``, which programs 19,207 in the bench, and
+``tests/cases/grade_120_probe_throttle.patch``, which makes the scheduler drop every sixteenth pick step. The five
+took 82 s with two runs at a time. ``make bench-probes-broken GRADE=120`` runs the 19,207 probe without its patch,
+which must fail because the paced run then passes at 11.3078 Mcells/s.
 
 Not run
 -------
 
-The gate-level runs of the bench were not made, because the grade's netlists were not part of this work, and no
-whole sign-off run was made. The RM latency and BIST fault checks were not run at 8.33 ns. The reset check's bench
-had its own core period of 9.43 ns; it now takes ``+period_ns`` from the level's design file as the sign-off bench
-does, and the grade's reset check runs at 8.33 ns (runs/signoff-release-1.3.rst). The twelve runs take 43 s against the 40 s that the design file asks
-for, as in release 1.2.
+The gate-level runs of the bench and a whole sign-off of the grade were made later, in the release run of release
+1.3 (runs/signoff-release-1.3.rst), where the grade passed. The reset check's bench had its own core period of
+9.43 ns. It now takes ``+period_ns`` from the level's design file as the sign-off bench does, and the grade's reset
+check runs at 8.33 ns (runs/signoff-release-1.3.rst). The probes were run on the RTL only.
+
+The RM latency and BIST fault checks take the level's design file and its core period, and were run on the
+grade's RTL and on release 1.2's::
+
+  make rm-latency bist-fault GRADE=120
+  make rm-latency bist-fault ECO=pool_empty
+
+Both passed on both levels.
+
+================================ ================================ ================================
+Check                            Release 1.2, 9.43 ns             Grade, 8.33 ns
+================================ ================================ ================================
+RM latency, bist run             128 cells, worst 8 cycles        128 cells, worst 8 cycles
+RM latency, drops run            6 cells, worst 8 cycles          6 cells, worst 8 cycles
+RM latency, rm_rewrite run       8 cells, worst 8 cycles          8 cells, worst 8 cycles
+BIST fault, no fault             ``STATUS`` 0x00000022            ``STATUS`` 0x00000022
+BIST fault, seven macros         each sets its own fail bit       each sets its own fail bit
+================================ ================================ ================================
+
+The other nine bench runs carry no backward RM cell. Lines of the grade's runs::
+
+  rm_latency: run rm_rewrite, 8 backward RM cells, worst pick to push 8 core cycles at 820801.7 ns, limit 8
+  rm_latency rtl: pass
+  bist_fault rtl conn: STATUS 0x00001022, bist_fail 0010000, pass, 10.4 s
+  bist_fault rtl: pass
+
+The broken cases of both checks (``tests/cases/rm_latency_broken.patch`` and ``tests/cases/bist_fault_broken.patch``)
+also apply to the grade's copy and are caught there, with a worst pick to push of 9 core cycles in rm_rewrite and
+``bist_fail`` 0000000 in the conn case, while the bench passes. The coverage and mutant run was not repeated with
+the committed configuration. In the first grade bench run the twelve runs took 43 s against the 40 s that the design
+file asks for, as in release 1.2, and the repeated run gave no such note.

@@ -34,30 +34,33 @@ def kit_models():
     return models
 
 
-def rtl_files(design, work, patch):
+def rtl_files(design, source, work, patch):
     files = [ROOT / name for name in design["files"]]
     if design.get("inc"):
         raise SystemExit("bist_fault: include folders in design.json are not handled")
     if patch is None:
         return files
 
-    # the patch is applied to a copy of rtl/, never to the repository
+    # the patch is applied to a copy of the level's rtl/, never to the repository or the level's own copy
     copy = work / "rtl_copy"
     shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    shutil.copytree(source / "rtl", copy / "rtl")
     result = subprocess.run(["patch", "-p1", "-d", str(copy), "-i", str(patch.resolve())],
                             capture_output=True, text=True)
     print(result.stdout.strip())
     if result.returncode != 0:
         print(result.stderr.strip())
         raise SystemExit(f"bist_fault: {patch} does not apply to the RTL")
-    return [copy / path.relative_to(ROOT) for path in files]
+    outside = [str(path) for path in files if not path.resolve().is_relative_to(source.resolve() / "rtl")]
+    if outside:
+        raise SystemExit("bist_fault: design files outside " + str(source / "rtl") + ": " + " ".join(outside))
+    return [copy / path.resolve().relative_to(source.resolve()) for path in files]
 
 
-def bist_plusargs(design):
+def bist_plusargs(design, period):
     for entry in design["bench"]["plusargs"]:
         if re.search(r"\+test=bist(\s|$)", entry):
-            return entry.split() + [f"+period_ns={design['clocks'][0]['period_ns']}"]
+            return entry.split() + [f"+period_ns={period}"]
     raise SystemExit("bist_fault: design.json has no bist run")
 
 
@@ -108,14 +111,22 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--name", required=True)
     parser.add_argument("--patch", type=Path)
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design.json of the level to run")
+    parser.add_argument("--period-ns", type=float, help="core period, the design file's first clock if not given")
     parser.add_argument("--faults", nargs="+", choices=["none"] + TABLES, default=["none"] + TABLES)
     parser.add_argument("--cpus", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design_path = ROOT / args.design
+    if not design_path.is_file():
+        print(f"bist_fault: no design file {design_path}")
+        return 1
+    design = json.loads(design_path.read_text())
+    period = args.period_ns if args.period_ns is not None else design["clocks"][0]["period_ns"]
+    print(f"bist_fault {args.name}: design {args.design}, core period {period} ns")
     args.work.mkdir(parents=True, exist_ok=True)
-    design_files = rtl_files(design, args.work, args.patch)
+    design_files = rtl_files(design, design_path.parent, args.work, args.patch)
     bench = design["bench"]
     files = design_files + kit_models() + [ROOT / name for name in bench["files"]] + [MONITOR]
     missing = [str(path) for path in files if not path.is_file()]
@@ -126,7 +137,7 @@ def main():
     file_list = args.work / f"{args.name}.f"
     includes = [f"+incdir+{ROOT / folder}" for folder in bench.get("inc", [])]
     file_list.write_text("".join(f"{entry}\n" for entry in includes + [str(path) for path in files]))
-    plusargs = bist_plusargs(design)
+    plusargs = bist_plusargs(design, period)
 
     # Each run is held to one CPU of its own with one simulation thread, because the simulator's build takes more
     # threads than it is given.

@@ -28,29 +28,31 @@ def kit_models():
     return models
 
 
-def rtl_files(design, work, patch):
+def rtl_files(design, source, work, patch):
     files = [ROOT / name for name in design["files"]]
     if design.get("inc"):
         raise SystemExit("rm_latency: include folders in design.json are not handled")
     if patch is None:
         return files
 
-    # the patch is applied to a copy of rtl/, never to the repository
+    # the patch is applied to a copy of the level's rtl/, never to the repository or the level's own copy
     copy = work / "rtl_copy"
     shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    shutil.copytree(source / "rtl", copy / "rtl")
     result = subprocess.run(["patch", "-p1", "-d", str(copy), "-i", str(patch.resolve())],
                             capture_output=True, text=True)
     print(result.stdout.strip())
     if result.returncode != 0:
         print(result.stderr.strip())
         raise SystemExit(f"rm_latency: {patch} does not apply to the RTL")
-    return [copy / path.relative_to(ROOT) for path in files]
+    outside = [str(path) for path in files if not path.resolve().is_relative_to(source.resolve() / "rtl")]
+    if outside:
+        raise SystemExit("rm_latency: design files outside " + str(source / "rtl") + ": " + " ".join(outside))
+    return [copy / path.resolve().relative_to(source.resolve()) for path in files]
 
 
-def run_plusargs(design, runs):
+def run_plusargs(design, runs, period):
     entries = design["bench"]["plusargs"]
-    period = design["clocks"][0]["period_ns"]
     chosen = []
     for entry in entries:
         name = re.search(r"\+test=(\S+)", entry).group(1)
@@ -92,13 +94,21 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--name", required=True)
     parser.add_argument("--patch", type=Path)
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design.json of the level to run")
+    parser.add_argument("--period-ns", type=float, help="core period, the design file's first clock if not given")
     parser.add_argument("--runs", nargs="*", default=[])
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design_path = ROOT / args.design
+    if not design_path.is_file():
+        print(f"rm_latency: no design file {design_path}")
+        return 1
+    design = json.loads(design_path.read_text())
+    period = args.period_ns if args.period_ns is not None else design["clocks"][0]["period_ns"]
+    print(f"rm_latency {args.name}: design {args.design}, core period {period} ns")
     args.work.mkdir(parents=True, exist_ok=True)
-    design_files = rtl_files(design, args.work, args.patch)
+    design_files = rtl_files(design, design_path.parent, args.work, args.patch)
     bench = design["bench"]
     files = design_files + kit_models() + [ROOT / name for name in bench["files"]] + [MONITOR]
     missing = [str(path) for path in files if not path.is_file()]
@@ -111,7 +121,7 @@ def main():
     file_list.write_text("".join(f"{entry}\n" for entry in includes + [str(path) for path in files]))
 
     failed = []
-    for name, plusargs in run_plusargs(design, args.runs):
+    for name, plusargs in run_plusargs(design, args.runs, period):
         log = args.work / f"{args.name}_{name}.log"
         command = args.simulator.split() + [str(file_list), bench["top"]] + plusargs
         print(f"rm_latency {args.name} {name}: log {log}")
