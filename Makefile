@@ -882,6 +882,41 @@ bench-probes bench-probes-broken:
 	@echo "$@: the probes are those of the 120 MHz grade (make $@ GRADE=120)"; exit 1
 endif
 
+# clock gate probes
+# Each probe holds one clock gate's enable low in a copy of the level's RTL, and at least one bench test must then
+# fail. The list holds gates of every enable kind of the respin and one FIFO entry.
+GATE_PROBES_lp := 'qm_regs:g_port[2].u_gate_link_rate:host-write' 'qm_regs:u_gate_depth_th1:host-write' \
+	'qm_regs:u_gate_avg_interval:host-write' 'qm_rate_unit:g_port[3].u_gate_depth:slot-port' \
+	'qm_scheduler:g_list[1].u_gate_tail:slot-port' 'qm_queue_engine:u_gate_departure_row:slot-port' \
+	'qm_rate_unit:g_result[4].u_gate_result:interval-end' 'qm_rate_unit:u_gate_snapshot:interval-end' \
+	'qm_divider:u_gate_work:busy-flag' 'qm_bist:u_gate_cycles:busy-flag' \
+	'qm_sram_1024x64:u_gate_dout:sram-read' 'qm_regs:u_gate_mem_rdata:sram-read' \
+	'qm_rm_rewrite:u_gate_stage_b:other' 'qm_queue_engine:u_gate_free_count:other' \
+	'qm_regs:g_counter[0].u_gate_counter:other' 'qm_desc_fifo:g_entry[3].u_gate:fifo-entry'
+GATE_PROBE_CPUS ?= 4
+.PHONY: gate-probes gate-probes-broken
+ifeq ($(RESPIN),lp)
+gate-probes: $(DESIGN_JSON)
+	python3 scripts/gate_probe.py --simulator $(SIMULATOR) --design $(DESIGN_JSON) --work $(CHECK_DIR)/gate_probe \
+	  $(addprefix --gate ,$(GATE_PROBES_$(RESPIN))) --cpus $(GATE_PROBE_CPUS)
+
+# The first gate is not in the design, and the second is an entry past the FIFO's depth of 16, which the rewrite
+# reaches but the simulator never builds.
+gate-probes-broken: $(DESIGN_JSON)
+	mkdir -p $(CHECK_DIR)/gate_probe_broken
+	if python3 scripts/gate_probe.py --simulator $(SIMULATOR) --design $(DESIGN_JSON) --work $(CHECK_DIR)/gate_probe_broken \
+	  --gate 'qm_desc_fifo:g_entry[3].u_no_gate' --gate 'qm_desc_fifo:g_entry[16].u_gate' --tests regmap --cpus 2 \
+	  2>&1 | tee $(CHECK_DIR)/gate_probe_broken/broken.out; then \
+	  echo "gate_probe passed gates that are not in the design"; exit 1; fi
+	for fault in "no instance g_entry[3].u_no_gate in module qm_desc_fifo" "regmap: no held-low gate in the elaborated design" \
+	  "gate_probe: 0 of 2 probes caught"; do \
+	  grep -qF "$$fault" $(CHECK_DIR)/gate_probe_broken/broken.out || { echo "missed: $$fault"; exit 1; }; \
+	done
+else
+gate-probes gate-probes-broken:
+	@echo "$@: the probe gates are those of the low-power respin (make $@ RESPIN=lp)"; exit 1
+endif
+
 # timed shift
 # SDF is written from the final database one corner a session, with the parasitics that sign-off extracts. They are
 # the level's hand-off SPEF files, which OpenROAD extracts from the final DEF, with the capacitance scaled up 12% for
