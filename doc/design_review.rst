@@ -344,3 +344,115 @@ before its layout. G6 and G7 were found by the grade's own runs.
        the tree is built without the SRAMs.
      - the sign-off electrical check of the grade
      - closed
+
+Low-power respin
+----------------
+
+The respin of release 1.2 for low power (release 1.4) was reviewed in the same
+way before its design work. L6 to L11 were found by the respin's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - About 42% of the workload run is connection setup with the engine
+       held. Gating the units only while the engine is held would take
+       about 4 mW off a whole-run figure and nothing off a switch in
+       service.
+     - serious
+     - The power goals hold on the run's steady traffic, 341,100 to
+       510,800 ns, where release 1.2 draws 76.78 mW, 31.35 mW of it in
+       the core.
+     - the power check of release 1.2's layout with the respin's limits (76.78 and 31.35 mW, both above their goals) and the respin's whole sign-off (runs/lp-power.rst)
+     - closed
+   * - L2
+     - With the power run's mode, corner and window in the level's own
+       configuration, the slow corner alone would lower the figure.
+     - serious
+     - The ``[power]`` table is in the locked limits.
+     - ``signoff lock`` and the power check's notes (window 341,100 to 510,800 ns, typical corner)
+     - closed
+   * - L3
+     - A gate held open cannot show the saving, and with the hold
+       multiplexers gone a gate that never opens breaks the function.
+     - serious
+     - One gate of each kind of enable is held low in a copy of the RTL,
+       and the bench must fail. The saving is shown by the power table by
+       unit and register group before and after.
+     - make RESPIN=lp gate-probes and gate-probes-broken (runs/lp-gate-probes.rst), runs/lp-power.rst
+     - closed
+   * - L4
+     - Release 1.0 routed at 51.6%, and gating removes about 2,000 hold
+       multiplexers in an outline that the pads fix, so the band of 53%
+       within 1.5 points fails.
+     - serious
+     - Utilization is a result in the respin, held to the upper bound of
+       54.5% alone, with the reason in the plan. No cell is added.
+     - the routed floorplan check of the respin (49.3%) and its broken case at 43%
+     - closed
+   * - L5
+     - Before the tree is built ``core_clk`` is one net driven by its pad,
+       so its switching is booked to the pads.
+     - serious
+     - Power is judged from the sign-off power check on routed layouts.
+     - runs/lp-power.rst
+     - closed
+   * - L6
+     - In a simulation that applies an asynchronous reset only at its
+       edge, a reset that is asserted from the start never reaches a
+       gated register whose gate stays shut. The sign-off bench failed
+       eleven runs (``EFCI_TH`` and ``FREE_LOW`` read zero).
+     - serious
+     - A gate whose registers have a reset also opens while that reset is
+       asserted.
+     - the respin's sign-off bench (twelve runs pass)
+     - closed
+   * - L7
+     - On the respin's first placement one chain's core flops were all
+       unreset FIFO entries, and the stitch found no tail.
+     - minor
+     - The stitch ends such a chain on the nearest earlier flop of another
+       clock with the same edge, behind a lockup latch. Levels that met
+       the rules before are unchanged.
+     - the respin's layout, and release 1.0 and the grade rebuilt to their released final DEFs
+     - closed
+   * - L8
+     - The bench's count of held buffers read a field of a null handle
+       under the simulator's expression coverage (reset_soft).
+     - minor
+     - The test is nested (a bench line of the respin's patch).
+     - the respin's coverage run
+     - closed
+   * - L9
+     - A departure FIFO write pointer reset before the flush reaches the
+       read side (mutant 110) sends a stale descriptor in one hold in
+       eighteen, and no earlier run hit that phase.
+     - minor
+     - reset_soft adds 18 engine holds with nothing to send, spread over
+       the ``arr_clk`` phase.
+     - reset_soft of the respin's bench (runs/lp-mutants.rst)
+     - closed
+   * - L10
+     - The reset term was first put on every gate. On gates whose
+       registers have no reset it does nothing (mutant 24 of the first
+       draw survived as equivalent).
+     - minor
+     - The term stands only on gates whose registers have a reset.
+     - the respin's mutant run
+     - closed
+   * - L11
+     - With the gate of ``CNT_DISCARDS`` held low the whole bench passes,
+       because the bench accepts any count between the model's bounds and
+       the lower bound stays zero.
+     - minor
+     - None in the respin. The bench's discard check would need a lower
+       bound from the model.
+     - gate probe of ``qm_regs:g_counter[2].u_gate_counter`` (runs/lp-gate-probes.rst)
+     - open

@@ -456,9 +456,12 @@ Release ID           Core      Registers added
 1.1     0x4E514D01   106 MHz   ``FREE_LOW``, ``OUTSTANDING_HIGH``
 1.2     0x4E514D03   106 MHz   ``IRQ_STATUS.pool_empty``, ``IRQ_ENABLE.pool_empty``
 1.3     0x4E514D13   120 MHz   none (the function of release 1.2)
+1.4     0x4E514D23   106 MHz   none (the function of release 1.2)
 ======= ============ ========= ==================================================
 
-Bit 4 of the version is set in the 120 MHz grade. Its registers and their
+Bit 5 of the version is set in the low-power respin of release 1.4, whose
+registers, reset values and behaviour are release 1.2's in every other
+respect. Bit 4 of the version is set in the 120 MHz grade. Its registers and their
 behaviour are those of release 1.2, except the reset value of
 ``AVG_INTERVAL``. Software programs ``PACE_INTERVAL``, ``AVG_INTERVAL`` and
 ``LINK_CELLS`` in core cycles or slots, so it takes the grade's values from

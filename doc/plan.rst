@@ -917,3 +917,138 @@ IR drop                         0.21%                               0.18%
 power, workload run             58.43 mW                            54.63 mW
 =============================== =================================== ==========================
 
+
+
+Low-power respin
+----------------
+
+Release 1.4 is a respin of release 1.2 for the next set of base masks, with
+the core's power cut where it goes. It keeps release 1.2's function,
+registers, package, pinout and 106 MHz clock, and release 1.0's outline, pad
+ring, macros and their places, power grid, keep-out, fill rules, scan plan
+and constraints. Its RTL is release 1.2's with one patch of its own
+(``eco/lp/lp.patch``), synthesized as a whole, and its layout is built afresh
+by release 1.0's flow with the settings and scripts of ``flow/lp``. It reads
+release 1.0's constraint files, since none of them differs.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power goals hold on the steady traffic of the bench's workload run, from
+341,100 to 510,800 ns, at the typical corner in func. One arrival and one
+departure pass in every slot there. Release 1.2 drew 76.78 mW there, 31.35 mW
+of it in the core. Its registers took 17.13 mW, because every flop that is
+clocked in every cycle takes about 4.6 uW at 106 MHz whether its data changes
+or not, and most of the 3,900 flops outside the descriptor FIFOs hold values
+that change once an averaging interval, once a slot for one port, or on a host
+write. The clock tree took 7.85 mW and the SRAMs 5.12 mW.
+
+Clock gating rule
+~~~~~~~~~~~~~~~~~
+
+A register group is a set of flops loaded under one condition.
+
+- A group of at least eight flops whose load condition is not true in every
+  cycle of steady traffic gets one clock gate, ``qm_clock_gate``
+  (``sg13g2_slgcp_1``), with ``scan_en`` on its test enable, so that every
+  gated register still shifts and captures.
+- A gated register loads under its gated clock and keeps no hold multiplexer.
+  Every branch of its process assigns it.
+- A register that loaded its own value in most cycles (a count plus zero, a
+  shift of zeros into zeros) loads only when its value changes, and is then
+  gated by the first rule.
+- Per-port arrays get one gate a port where each port's part loads under its
+  own condition.
+- A gate whose registers have an asynchronous reset also opens while that
+  reset is asserted. The registers then also take their reset value at clock
+  edges, as the free-running registers do, which a simulation that acts on a
+  reset only at its edge needs when the reset is already asserted at the start.
+  Gates whose registers have no reset do not take the term.
+- Groups of fewer than eight flops, and registers that load in every cycle,
+  stay on the free-running clock.
+
+The smallest group that pays for its gate follows from the sign-off power
+check of the respin's first layout. A gate cell takes about 1.9 uW on steady
+traffic, most of it in its clock pin, against about 4.6 uW for a free-running
+flop and under 0.1 uW for a gated flop that rarely loads. In power alone one
+flop would pay for a gate. The bound of eight comes from the tree and the
+area: a gate is one more sink of the always-running trunk, and its leaf needs
+a buffer of its own below a cluster of eight (the fanout limit), and the gate
+(30.8 um2) outweighs the hold multiplexers of fewer flops.
+
+No gated group keeps a hold multiplexer.
+
+Gated groups
+~~~~~~~~~~~~
+
+======================= ======= ============= =================================================
+Unit                    Gates   Flops gated   Groups and what loads them
+======================= ======= ============= =================================================
+``u_rate``              37      1,340         per-port depth, input and active counts (a
+                                              slot's port), the interval snapshot and each
+                                              port's target rate, fair share and load factor
+                                              (an interval's end), the round's work registers
+``u_rate/u_divider``    2       73            remainder, quotient and step, the divisor (busy)
+``u_regs``              44      982           configuration and port registers (a host write),
+                                              counters (their event), watermarks (a new
+                                              extreme), indirect access data
+``u_engine``            9       186           slot rows of the arrival and departure (a slot's
+                                              phase), free-list head, tail and count
+``u_engine/u_scheduler`` 25     349           per-port list head and tail (a slot's port),
+                                              pacing credit, the pick
+``u_rm_rewrite``        3       219           the three stages (a departure)
+``u_bist``              2       27            march word and cycle count (busy)
+SRAM wrappers           7       176           output register (a read)
+``u_arr_rx``            4       62            descriptor words (a frame word)
+``u_dep_tx``            2       64            departure word and shift register (a frame)
+FIFO entries            32      2,048         as in release 1.0
+all                     167     5,526         of 5,947 design flops
+======================= ======= ============= =================================================
+
+Besides the gates, the ``u_act`` tag write of cycle 4 goes out only for a
+connection's first arrival in an averaging interval, since the row already
+holds the current tag otherwise. The divider and the BIST controller stop with
+their gates when idle.
+
+Clock tree
+~~~~~~~~~~
+
+Each gate is placed at the centre of the registers that it clocks before the
+tree is built (``flow/cts.tcl``), so that its own leaf tree is short. The tree
+builder then takes each gate's clock pin as a sink of the trunk and balances
+the gated branches against the free-running ones. The gates sit five to nine
+levels below the pad and about 0.57 ns ahead of the registers' mean at the
+slow corner. An enable is launched by a register of the same clock and must
+reach the gate's latch before the gate's own clock edge, so an enable path has
+the period less that lead. Sign-off times these paths against the gate's setup
+and hold in every mode. On the respin's routed layout the tightest enable path
+keeps +2.69 ns of setup at the slow corner (a departure FIFO entry's gate, as
+in release 1.0) and +0.27 ns of hold at the fast corner (the gate of the
+``u_rm`` output register), in func with the layout tool's extraction.
+
+On steady traffic the leaves behind the gates switch only when their
+registers load, and the always-running trunk above the gates takes most of the
+tree's power. Release 1.0's tree settings (clusters of eight within 160 um,
+buffers of sizes 2 to 16) are kept. A trunk built without ``sg13g2_buf_16``
+took 56 more buffers and drew 3% more, because the smaller buffers' extra
+levels outweighed their lower input load (runs/lp-power.rst).
+
+Once the tree is built and repaired, cells off the critical paths give their
+spare slack back for smaller sizes (``flow/lp/post_cts.tcl``).
+
+Utilization
+~~~~~~~~~~~
+
+The outline is release 1.0's, sized for 53% of the free core with release
+1.0's netlist, and the respin is a drop-in replacement in the same package, so
+the outline stays. A gated register has no hold multiplexer, so the respin
+needs less area than release 1.2, and its utilization is a result. The routed
+floorplan check holds it to the upper bound of the window alone (54.5%) and
+reports the figure. No cell is added to raise it.
+
+Spare cells
+~~~~~~~~~~~
+
+The respin carries the spare groups of the Spare cells section from its first
+layout, placed by the spare stage of the spare base on its routed database, as
+in the 120 MHz grade.

@@ -31,6 +31,23 @@ nelson_qm_120,setup_slack_ns,0.322494
 nelson_qm_120,synth_cells,25942
 nelson_qm_120,timed_endpoints,63114
 nelson_qm_120,wire_length_um,1.96452e+06
+nelson_qm_lp,bench_bist_cycles,10277
+nelson_qm_lp,bench_mcells_per_s,11.783
+nelson_qm_lp,bench_paced_mcells_per_s,11.3089
+nelson_qm_lp,cell_area_um2,580528
+nelson_qm_lp,core_area_um2,2.10482e+06
+nelson_qm_lp,core_power_mw,11.4263
+nelson_qm_lp,die_area_um2,5.1984e+06
+nelson_qm_lp,excepted_endpoints,5400
+nelson_qm_lp,exceptions,18
+nelson_qm_lp,hold_slack_ns,0.058695
+nelson_qm_lp,max_delays_ns,9.43
+nelson_qm_lp,period_ns,9.43
+nelson_qm_lp,power_mw,56.896
+nelson_qm_lp,setup_slack_ns,0.354561
+nelson_qm_lp,synth_cells,20202
+nelson_qm_lp,timed_endpoints,63634
+nelson_qm_lp,wire_length_um,1.85562e+06
 nelson_qm_pool_empty,bench_bist_cycles,10277
 nelson_qm_pool_empty,bench_mcells_per_s,11.783
 nelson_qm_pool_empty,bench_paced_mcells_per_s,11.3089
