@@ -32,3 +32,7 @@ global_route,b79bc96,-0.003,-0.011,0.102,,,,,120 MHz grade: one buffer an SRAM a
 global_route,b79bc96,0.331,0.00,0.101,,,,,120 MHz grade: tree built without the SRAMs, one buffer an SRAM 4 levels above its reading register's leaf (0.71 ns early); kept
 signoff,nelson_qm_120,0.322,0.00,0.068,0,0,616569,31585,whole sign-off of the 120 MHz grade with --record on the working tree of b79bc96 (layout inputs of b79bc96, reset check of c7d770e): SIGNOFF PASS (30 checks); every own check passes (reset check at 8.33 ns, scan shift zero-delay and SDF, routed floorplan 52.4%, hand-off read-back); power 58.43 mW (release 1.2: 54.63)
 signoff,c86b0c8,0.322,0.00,0.068,0,0,616569,31585,release run of make signoff from a clean clone over five levels (133 min): SIGNOFF PASS for nelson_qm_120 (31 checks) and nelson_qm (30) / nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 each); every own check passes on all five; released levels' final DEFs byte for byte as released; figures of the 120 MHz grade
+route,8e90845,0.994,0.00,0.066,,,579175,26183,"low-power respin run 1: gated RTL laid out by release 1.0's flow; power 57.254 mW with 11.324 mW in the core on the steady-traffic window (sign-off --only power and --only slack,clocks,electrical); utilization 49.2%"
+route,eaefa3c,0.944,0.00,0.074,,,,,"respin run 2: power recovery after the tree's repair; core 11.308 mW (runs/lp-power.rst)"
+route,eaefa3c+,0.945,0.00,0.063,,,,,"respin run 3: tree buffers without sg13g2_buf_16, final netlist; trunk 268 buffers; clock network 2.727 mW against 2.683; core 11.395 mW; not kept"
+signoff,nelson_qm_lp,0.355,0.00,0.059,0,0,580528,26371,"whole sign-off of the respin with --record (layout inputs of e8cc0d5, bench of d424c66): SIGNOFF PASS (30 checks); power 56.896 mW, core 11.426 mW; worst setup in shift (func +1.013); every own check passes; utilization 49.3%"
