@@ -397,3 +397,34 @@ IR drop                        0.21%                  ``runs/signoff-release-1.3
 The pad margins of the section above were measured on release 1.0's layout
 and were not measured again on the grade's. Its port paths are part of the
 grade's slack figures, which pass in every mode and corner.
+
+
+Low-power respin
+----------------
+
+The low-power respin (release 1.4) drops into the same package, board and
+footprint as release 1.2: its outline, pads, pad order and pins are release
+1.2's, its clocks and every interface budget above hold unchanged, and its
+registers and their behaviour are release 1.2's. Software tells it apart by
+``ID`` 0x4E514D23 and programs it as release 1.2.
+
+On the workload's steady traffic (one arrival and one departure in every
+slot on all eight ports, typical corner) the chip draws 56.90 mW, 45.47 mW of
+it in the pads, against 76.78 mW for release 1.2, whose pads draw the same.
+Most of the pads' share is the departure bus and its clock driving their
+10 pF board loads.
+
+============================== ====================== ==========================
+Figure (respin's sign-off run) Value                  Run
+============================== ====================== ==========================
+worst setup slack              +0.355 ns (shift)      ``runs/runs.csv``
+worst hold slack               +0.059 ns              ``runs/runs.csv``
+power, steady traffic          56.90 mW               ``runs/lp-power.rst``
+core power, steady traffic     11.43 mW               ``runs/lp-power.rst``
+IR drop                        0.085%                 the sign-off run above
+============================== ====================== ==========================
+
+The pad margins of the section above were measured on release 1.0's layout
+and were not measured again on the respin's. Its port paths are part of its
+slack figures, which pass in every mode and corner.
+

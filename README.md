@@ -28,6 +28,10 @@ c86b0c8) is a 120 MHz speed grade of release 1.2's function, synthesized as a wh
 out afresh in the same package and pinout, and is **signed off**: its release run gave SIGNOFF
 PASS for the grade and for releases 1.0, 1.1, the spare base and 1.2, rebuilt to their
 released final DEFs, and every own check passed on all five (runs/signoff-release-1.3.rst).
+Release 1.4 is a low-power respin of release 1.2 at 106 MHz in the same package and pinout,
+with 135 more clock gates: on the workload's steady traffic it draws 56.90 mW, 11.43 mW of
+it in the core, against release 1.2's 76.78 and 31.35 mW. Its whole sign-off run gave
+SIGNOFF PASS; its release run is under Release 1.4 below.
 
 ## Targets and results of release 1.0
 
@@ -72,7 +76,9 @@ Releases 1.1 and 1.2 close the same items on their own levels, with their patche
 and sign-off configurations. For release 1.2 the spare base (540 spare cells) and the metal
 change are closed as given under Release 1.2. The 120 MHz grade (release 1.3) closes the same
 items as release 1.0 at 8.33 ns on its own level `nelson_qm_120`: its patch, constraints,
-flow settings, layout with spare groups, sign-off and own checks. The slack check of a
+flow settings, layout with spare groups, sign-off and own checks. The low-power respin
+(release 1.4) closes them on `nelson_qm_lp`, with its power goals on the steady-traffic
+window, the clock gate probes and the RM latency and BIST fault checks on its RTL. The slack check of a
 metal-only stage (`make ECO=NAME eco-slack-check`, runs/eco-slack-check.rst) is closed;
 release 1.2 fails it, which is that release's known result (below).
 
@@ -115,6 +121,16 @@ Known weaknesses, not failures of any check:
   bench's runs take 44 s against the 40 s of the design file; the same four mutants survive
   as in release 1.2; no figure of the flops' resolution time is known, so the synchronizers'
   failure rate at 8.33 ns (about 7.5 ns of settling against 8.6 ns) is not derived.
+- Release 1.4 (low-power respin): hold +0.059 ns at the fast corner is the smallest margin;
+  the bench's runs take about 68 s in the sign-off bench against the 40 s of the design file
+  (the reset_soft run gained 18 engine holds); with the gate of `CNT_DISCARDS` held shut the
+  whole bench still passes, since its discard check has no lower bound (runs/lp-gate-probes.rst,
+  design review L11); four mutants of the draw survive, two equivalent, one latency only and
+  one caught by the BIST fault check (runs/lp-mutants.rst); `scan_out` pads follow their
+  chains' tail flops in operation, which cost up to 0.49 mW on one layout (runs/lp-power.rst);
+  the pad margins of doc/integration.rst were not measured again on the respin's layout.
+- The RM latency and BIST fault checks ran on the 120 MHz grade's RTL at 8.33 ns and pass
+  (runs/grade-120-bench.rst); CI runs them on the grade and the respin.
 
 ## Hand-off views
 
@@ -335,6 +351,93 @@ gds` its GDS, `make GRADE=120 handoff handoff-check` its hand-off views in
 `build/grade/120/handoff` (GDS, LEF, netlist, SPEF and Liberty at three corners, the grade's
 SDC of each mode) with their read-back, and `make GRADE=120 signoff` signs it off alone.
 
+## Release 1.4: low-power respin
+
+Release 1.4 is commit 02ab32c. Its release run is described in runs/signoff-release-1.4.rst.
+
+The respin is `nelson_qm_lp`: release 1.2's function, registers, package, pinout and 106 MHz
+clock, synthesized as a whole and laid out afresh as the next set of base masks, with the
+core's power cut where it goes. Its source is release 1.2's patched copy with one more patch,
+`eco/lp/lp.patch`, and its layout is release 1.0's flow with the settings and scripts of
+`flow/lp`. It reads release 1.0's constraints, since none of them differs. What differs from
+release 1.2, each for a reason in doc/plan.rst (Low-power respin):
+
+- 135 more clock gates (`qm_clock_gate`, `sg13g2_slgcp_1` with `scan_en` as test enable), 167
+  in all, over 5,526 of the 5,947 flops: every register group of at least eight flops whose
+  load condition is not true in every cycle, in the rate unit, divider, registers, engine,
+  scheduler, RM rewrite, BIST controller, SRAM output registers and the arrival and
+  departure units. A gated register keeps no hold multiplexer. A gate whose registers have
+  a reset also opens while that reset is asserted.
+- the `u_act` tag write goes out only for a connection's first arrival in an interval;
+- `ID` reads 0x4E514D23 (doc/interface.rst, ID);
+- the bench changes its `ID` constant, nests one test of a null handle, and adds 18 engine
+  holds to its reset_soft run, which catch a mutant that no earlier run caught
+  (runs/lp-mutants.rst); the workload and paced runs are release 1.2's;
+- power recovery after the clock tree's repair (`flow/lp/post_cts.tcl`), and the chain tail
+  rule of the 120 MHz grade (`SCAN_TAIL_KNOWN_CONE`);
+- the spare groups of the plan, placed by the spare stage on its routed database (21 groups).
+
+The sign-off configuration `signoff/nelson_qm_lp.toml` includes the respin's locked limits
+(`signoff/nelson_qm_lp.limits.toml`, with the power window), takes its synthesis and release
+1.0's SDC in the four modes, and freezes release 1.2's ports, pins, pin order and outline. The
+released levels read none of its files.
+
+<img src="doc/layout_lp.png" width="320" alt="routed layout of the low-power respin">
+
+The routed respin: release 1.0's floorplan, with its own placement, tree and routing.
+
+Figures of the respin's whole sign-off run with `--record` (layout inputs of commit e8cc0d5,
+bench of d424c66), beside release 1.2's release run. Power is taken on the steady traffic of
+the workload run (341,100 to 510,800 ns, typical corner, func), which the locked limits fix.
+The README's earlier power figures (54.63 mW for release 1.2, 58.43 mW for the grade) are
+over the whole workload run, 42% of which is connection setup, and are another basis.
+
+| Target | Specification | Release 1.4 | Release 1.2 |
+|---|---|---|---|
+| power, steady traffic | at most 67.5 mW | 56.90 mW | 76.78 mW |
+| core power, steady traffic | at most 22.0 mW (chip less pads) | 11.43 mW | 31.35 mW |
+| power by category | (figure) | registers 2.79, clock 2.79, SRAMs 4.86, other logic 0.99, pads 45.47 mW | 17.13, 7.85, 5.12, 1.25, 45.44 mW |
+| core clock | 106 MHz (9.43 ns), 0.283 ns setup uncertainty, 5% OCV, every mode and corner | met, 84 of 84 slack items | met |
+| setup func / bist | no negative slack | +1.013 slow, +1.339 typical, +1.456 fast ns | +0.128 ns slow |
+| setup shift / capture | 40 ns | +0.355 slow, +3.733 typical, +5.463 fast ns | +0.983 ns slow |
+| hold, every mode | no negative slack | +0.232 slow, +0.130 typical, +0.059 fast ns | +0.043 ns fast |
+| throughput | at least 11.7 Mcells/s | 11.783 Mcells/s | 11.783 |
+| paced throughput | 11.30 to 11.35 Mcells/s | 11.309 Mcells/s | 11.309 |
+| BIST | under 40,000 cycles | 10,277 cycles | 10,277 |
+| cells | about 31,000 (estimate) | 20,202 synthesized; 26,371 routed with 630 spare cells | 26,019; 31,784 |
+| utilization | at most 54.5% (a result in the frozen outline) | 49.3% routed | 52.5% |
+| scan chains | four within 5% | 1,486 / 1,487 / 1,487 / 1,487 | 1,479 / 1,480 / 1,508 / 1,480 |
+| outline, pads, pin order | as release 1.2 | unchanged (frozen check) | |
+| IR drop | 3% per core rail | 0.085% (1.02 mV) | 0.18% |
+| DRC, LVS, routing | clean | 0 violations, 23 of 23, 0 | same |
+| coverage, mutants | 90%; 85% and 70% | 99.5% lines, 99.2% branches; 26 of 30, 18 of 20 | 27 of 30, 19 of 20 |
+| gate probes | one gate of each enable kind held shut fails the bench | 16 of 16 caught | |
+
+Clock trees of the signed-off layout from the project's own report (`make RESPIN=lp
+clock-report STAGE=6_final`, func, extracted parasitics), beside release 1.2's final layout:
+
+| Figure | Release 1.4 | Release 1.2 |
+|---|---|---|
+| `core_clk` tree buffers | 1,140 | 844 |
+| `arr_clk` tree buffers | 346 | 375 |
+| clock gates, `core_clk` / `arr_clk` | 145 / 22 | 16 / 16 |
+| flops behind gates, `core_clk` / `arr_clk` | 4,408 of 4,613 / 1,118 of 1,215 | 1,056 of 4,613 / 992 of 1,215 |
+| register insertion delay, slow: range (mean), skew | 1.878 to 2.187 ns (2.040), 0.308 ns | 1.693 to 1.883 ns (1.783), 0.190 ns |
+| register insertion delay, fast: range (mean), skew | 0.811 to 0.935 ns (0.874), 0.124 ns | 0.725 to 0.803 ns (0.762), 0.078 ns |
+| gates ahead of the registers' mean, slow | 0.572 ns | 0.679 ns |
+| tree power, steady traffic | 2.46 mW in tree buffers (1.99 in the trunk above the gates) | 7.71 mW |
+
+The tree keeps release 1.0's settings (clusters of eight within 160 um, buffer sizes 2 to
+16): a trunk without the largest buffer took 56 more buffers and drew more
+(runs/lp-power.rst). Power recovery saved 0.016 mW. The gate probes are in
+runs/lp-gate-probes.rst, the power tables by unit and register group in runs/lp-power.rst.
+
+`make RESPIN=lp final-def` builds the respin's layout from its own synthesis, `make RESPIN=lp
+gds` its GDS, `make RESPIN=lp handoff handoff-check` its hand-off views in
+`build/respin/lp/handoff` (GDS, LEF, netlist, SPEF and Liberty at three corners, the SDC of
+each mode) with their read-back, `make RESPIN=lp gate-probes` the probes, and `make RESPIN=lp
+signoff` signs it off alone.
+
 ## Building and testing
 
 The test command, run by CI, is:
@@ -343,24 +446,30 @@ The test command, run by CI, is:
 
 It checks that the tools are present, runs the testbench, its coverage and its mutants
 under the sign-off command, the patched bench of each ECO that has a patch (releases 1.1 and
-1.2) on its patched RTL and the 120 MHz grade's bench at 8.33 ns, then the flow through placement with the placement checks and
-their deliberately broken cases, the equivalence check of the globally placed netlist, the
+1.2) on its patched RTL, the 120 MHz grade's bench at 8.33 ns and the respin's bench, the
+check that the grade's copies of release 1.0's constraints are unchanged, the RM latency and
+BIST fault checks on the grade's and the respin's RTL, then the flow through placement with
+the placement checks and their deliberately broken cases, the equivalence check of the globally placed netlist, the
 early sign-off run on the placed DEF, the floorplan check, the four-state reset check, the
 scan shift simulation, the RM latency check and the BIST fault check, each with its broken
 case. It takes about 16 minutes.
 
 `make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
-from committed files to the GDS, each from the level before it, and the 120 MHz grade from
-its own synthesis beside them. It then signs off the five levels, four at a time side by
-side with four cores each, the fifth as soon as one ends: the whole sign-off command, then the reset check on the
+from committed files to the GDS, each from the level before it, and the 120 MHz grade and
+the low-power respin from their own synthesis beside them. It then signs off the six levels,
+three at a time side by side with five cores each, the next as soon as one ends, since four
+runs held up to 39 GB of the machine's 47 GB and the levels take about the same time: the
+whole sign-off command, then the reset check on the
 RTL, synthesized and final netlists, the scan shift simulation of the final netlist
 (zero-delay and with SDF at the slow and fast corners), the routed floorplan check and the
 hand-off views with their read-back. It fails unless every verdict is SIGNOFF PASS and
 every own check passes, and prints one line a level. `make signoff
 SIGNOFF_OPTIONS=--release` applies the release bars and takes about 133 minutes from an empty
 `build/`. `make ECO=NAME ...` runs any target on one level (`watermarks`, `spares`,
-`pool_empty`), `make GRADE=120 ...` on the grade, and `make ECO=NAME signoff` or `make
-GRADE=120 signoff` signs off that level alone. `make ECO=NAME eco-slack-check` times a
+`pool_empty`), `make GRADE=120 ...` on the grade, `make RESPIN=lp ...` on the respin, and
+`make ECO=NAME signoff`, `make GRADE=120 signoff` or `make RESPIN=lp signoff` signs off that
+level alone. `make GRADE=120 bench-probes` repeats the probes of the grade's bench
+(runs/grade-120-bench.rst). `make ECO=NAME eco-slack-check` times a
 metal-only stage's level against the level before it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make final-def`,
@@ -380,10 +489,10 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `nelson_qm` is the chip top (release 1.0, locked) |
-| eco/ | the RTL and bench patch of each functional ECO (`watermarks` for 1.1, `pool_empty` for 1.2, applied after it) and of the 120 MHz grade (`grade_120`, applied after both) |
+| eco/ | the RTL and bench patch of each functional ECO (`watermarks` for 1.1, `pool_empty` for 1.2, applied after it), of the 120 MHz grade (`grade_120`, applied after both) and of the low-power respin (`lp`, applied after both) |
 | tb/ | top-level testbench and reference model (release 1.0, locked); monitors of the own checks |
-| constraints/ | SDC by mode; `grade_120/` those of the 120 MHz grade |
-| flow/ | layout configuration, hook scripts, ECO stages, fill and hand-off scripts; `grade_120/` the grade's settings and hooks |
+| constraints/ | SDC by mode; `grade_120/` those of the 120 MHz grade (the respin reads release 1.0's) |
+| flow/ | layout configuration, hook scripts, ECO stages, fill and hand-off scripts; `grade_120/` the grade's settings and hooks, `lp/` the respin's |
 | scripts/ | the project's own checks |
 | tools/ | everything that names the tools |
 | model/ | Murphi models of the grant protocol and the slot pipeline |
