@@ -163,7 +163,8 @@ The bench change sits in the respin's patch, ``eco/lp/lp.patch``. It touches ``t
 Open
 ----
 
-The sign-off mutant run was not repeated with the new holds, so mutant 110 has not yet been caught in the sign-off's
-own run. The proofs for mutants 10 and 29 were not repeated on the respin's RTL, and the latencies for mutant 11
+The respin's whole sign-off run with ``--record``, with the new holds in its bench, then caught mutant 110 in the
+sign-off's own run: 26 of 30 over all (survivors 10, 11, 17 and 29, two set aside by rule) and 18 of 20 in control
+logic (survivors 95 and 108, three others proved equivalent); lines 99.5%, branches 99.2%. The proofs for mutants 10 and 29 were not repeated on the respin's RTL, and the latencies for mutant 11
 were not measured again. No stimulus outside the specification was tried to show mutant 108 at the pads. The
 arrival FIFO path of mutant 110 is left without a test.
