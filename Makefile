@@ -339,7 +339,11 @@ $(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
 # fill, and the merged layout is checked for fill in the keep-out. Release 1.0 is built without either step, so that
 # its GDS stays as it was released.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+# The kit's cell library writes a fixed file name into the temporary folder while it loads, so the GDS steps of
+# levels built side by side each get a folder of their own, or one can delete another's file.
+KIT_TMP = $(abspath $(FLOW_DIR))/klayout_tmp
+KIT_KLAYOUT = mkdir -p $(KIT_TMP) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout TMPDIR=$(KIT_TMP) \
+	klayout -n sg13g2 -zz
 DIE_SIDE := $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
 keepout_step := $(if $(ECO)$(FRESH),yes)
 TOPMETAL_GDS := $(FLOW_DIR)/nelson_qm.topmetal.gds
