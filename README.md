@@ -353,7 +353,7 @@ SDC of each mode) with their read-back, and `make GRADE=120 signoff` signs it of
 
 ## Release 1.4: low-power respin
 
-Release 1.4 is commit 02ab32c. Its release run is described in runs/signoff-release-1.4.rst.
+Release 1.4 is commit 92180ac. Its release run is described in runs/signoff-release-1.4.rst.
 
 The respin is `nelson_qm_lp`: release 1.2's function, registers, package, pinout and 106 MHz
 clock, synthesized as a whole and laid out afresh as the next set of base masks, with the
