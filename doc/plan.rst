@@ -1008,7 +1008,14 @@ all                     167     5,526         of 5,947 design flops
 Besides the gates, the ``u_act`` tag write of cycle 4 goes out only for a
 connection's first arrival in an averaging interval, since the row already
 holds the current tag otherwise. The divider and the BIST controller stop with
-their gates when idle.
+their gates when idle. Two SRAM accesses stay although a slot may not use
+them: the ``u_rm`` read of cycle 2 goes out for every departure, because the
+cell's kind is known only in cycle 4, and the ``u_act`` read of cycle 0 goes
+out even when the port's list holds one connection, because the list's head
+and tail sit in the scheduler.
+
+No violation was left on the routed layout, so the respin needed no repair
+stage on its routed database.
 
 Clock tree
 ~~~~~~~~~~
