@@ -452,7 +452,8 @@ BIST fault checks on the grade's and the respin's RTL, then the flow through pla
 the placement checks and their deliberately broken cases, the equivalence check of the globally placed netlist, the
 early sign-off run on the placed DEF, the floorplan check, the four-state reset check, the
 scan shift simulation, the RM latency check and the BIST fault check, each with its broken
-case. It takes about 16 minutes.
+case. Two runs from clean clones with an empty home folder took 18.6 and 25.2 minutes, each
+beside the builds and sign-off runs of a release run.
 
 `make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
 from committed files to the GDS, each from the level before it, and the 120 MHz grade and
