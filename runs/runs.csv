@@ -36,3 +36,4 @@ route,8e90845,0.994,0.00,0.066,,,579175,26183,"low-power respin run 1: gated RTL
 route,eaefa3c,0.944,0.00,0.074,,,,,"respin run 2: power recovery after the tree's repair; core 11.308 mW (runs/lp-power.rst)"
 route,eaefa3c+,0.945,0.00,0.063,,,,,"respin run 3: tree buffers without sg13g2_buf_16, final netlist; trunk 268 buffers; clock network 2.727 mW against 2.683; core 11.395 mW; not kept"
 signoff,nelson_qm_lp,0.355,0.00,0.059,0,0,580528,26371,"whole sign-off of the respin with --record (layout inputs of e8cc0d5, bench of d424c66): SIGNOFF PASS (30 checks); power 56.896 mW, core 11.426 mW; worst setup in shift (func +1.013); every own check passes; utilization 49.3%"
+signoff,92180ac,0.355,0.00,0.059,0,0,580528,26371,"release run of make signoff from a clean clone over six levels, three at a time (138 min): SIGNOFF PASS for nelson_qm_lp (31 checks), nelson_qm_120 (31), nelson_qm (30), nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 each); every own check passes on all six; the five released final DEFs equal release 1.3's run"

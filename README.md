@@ -30,8 +30,10 @@ PASS for the grade and for releases 1.0, 1.1, the spare base and 1.2, rebuilt to
 released final DEFs, and every own check passed on all five (runs/signoff-release-1.3.rst).
 Release 1.4 is a low-power respin of release 1.2 at 106 MHz in the same package and pinout,
 with 135 more clock gates: on the workload's steady traffic it draws 56.90 mW, 11.43 mW of
-it in the core, against release 1.2's 76.78 and 31.35 mW. Its whole sign-off run gave
-SIGNOFF PASS; its release run is under Release 1.4 below.
+it in the core, against release 1.2's 76.78 and 31.35 mW. Release 1.4 (commit 92180ac) is
+**signed off**: its release run gave SIGNOFF PASS for the respin and for releases 1.0 to 1.3,
+the five released levels rebuilt to their released final DEFs, and every own check passed on
+all six (runs/signoff-release-1.4.rst).
 
 ## Targets and results of release 1.0
 
@@ -353,7 +355,14 @@ SDC of each mode) with their read-back, and `make GRADE=120 signoff` signs it of
 
 ## Release 1.4: low-power respin
 
-Release 1.4 is commit 92180ac. Its release run is described in runs/signoff-release-1.4.rst.
+Release 1.4 is commit 92180ac. Its `make signoff SIGNOFF_OPTIONS=--release`, run from a clean
+checkout with an empty `build/`, gave SIGNOFF PASS for `nelson_qm_lp` (31 checks, frozen, goals
+and record included) and for `nelson_qm` (30), `nelson_qm_watermarks`, `nelson_qm_spares`,
+`nelson_qm_pool_empty` and `nelson_qm_120` (31 each). The reset check, the scan shift
+zero-delay and with SDF, the routed floorplan check and the hand-off read-back passed on all
+six. The five released levels' final DEFs are byte for byte those of release 1.3's release
+run, and so are their hand-off views but for the date stamps in the SPEF and GDS headers. The
+run took 138 minutes (runs/signoff-release-1.4.rst).
 
 The respin is `nelson_qm_lp`: release 1.2's function, registers, package, pinout and 106 MHz
 clock, synthesized as a whole and laid out afresh as the next set of base masks, with the
@@ -387,7 +396,7 @@ released levels read none of its files.
 The routed respin: release 1.0's floorplan, with its own placement, tree and routing.
 
 Figures of the respin's whole sign-off run with `--record` (layout inputs of commit e8cc0d5,
-bench of d424c66), beside release 1.2's release run. Power is taken on the steady traffic of
+bench of d424c66; the release run gave the same figures), beside release 1.2's release run. Power is taken on the steady traffic of
 the workload run (341,100 to 510,800 ns, typical corner, func), which the locked limits fix.
 The README's earlier power figures (54.63 mW for release 1.2, 58.43 mW for the grade) are
 over the whole workload run, 42% of which is connection setup, and are another basis.
@@ -465,7 +474,7 @@ RTL, synthesized and final netlists, the scan shift simulation of the final netl
 (zero-delay and with SDF at the slow and fast corners), the routed floorplan check and the
 hand-off views with their read-back. It fails unless every verdict is SIGNOFF PASS and
 every own check passes, and prints one line a level. `make signoff
-SIGNOFF_OPTIONS=--release` applies the release bars and takes about 133 minutes from an empty
+SIGNOFF_OPTIONS=--release` applies the release bars and took 138 minutes from an empty
 `build/`. `make ECO=NAME ...` runs any target on one level (`watermarks`, `spares`,
 `pool_empty`), `make GRADE=120 ...` on the grade, `make RESPIN=lp ...` on the respin, and
 `make ECO=NAME signoff`, `make GRADE=120 signoff` or `make RESPIN=lp signoff` signs off that
