@@ -31,9 +31,18 @@ GRADE ?=
 # A respin (RESPIN=NAME) is laid out afresh like a grade, at release 1.0's period. It reads release 1.0's constraints
 # and flow scripts, except the flow settings and scripts in flow/NAME, which no other level reads. Its source is a
 # copy of the RTL and bench with its patches applied in turn, and its results stand under build/respin/NAME.
-RESPINS := lp
+RESPINS := lp die
 RESPIN_PATCHES_lp := eco/watermarks/watermarks.patch eco/pool_empty/pool_empty.patch eco/lp/lp.patch
+RESPIN_PATCHES_die := $(RESPIN_PATCHES_lp) eco/die/die.patch
+RESPIN_FILES_die := rtl/qm_clock_meter.sv
 RESPIN ?=
+
+# one die for both clocks
+# The die (RESPIN=die) is laid out once, at the 120 MHz grade's period and constraints, and signed off twice on the
+# same views: DIE_CLOCK=106 with release 1.0's constraints and its design file at 9.43 ns, DIE_CLOCK=120 with the
+# grade's constraints and a design file at 8.33 ns. Each clock has its own checks and hand-off folder.
+DIE_CLOCKS := 106 120
+DIE_CLOCK ?= 120
 FRESH := $(GRADE)$(RESPIN)
 
 BASE_FLOW_DIR := build/flow
@@ -79,12 +88,28 @@ DESIGN_JSON := $(SOURCE_DIR)/design.json
 SIGNOFF_NAME := nelson_qm_$(RESPIN)
 LEVEL_DIR := $(SOURCE_DIR)
 SYNTH_DIR := $(SOURCE_DIR)/synth
-SYNTH_FILES := $(addprefix $(SOURCE_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SYNTH_FILES := $(addprefix $(SOURCE_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	$(RESPIN_FILES_$(RESPIN)))
 FLOW_DIR := $(SOURCE_DIR)/flow
 CHECK_DIR := $(SOURCE_DIR)/checks
 FLOW_CONFIG := flow/$(RESPIN)/config.mk
 SOURCE_PATCHES := $(RESPIN_PATCHES_$(RESPIN))
 LEVEL_SETTINGS := flow/$(RESPIN)
+ifeq ($(RESPIN),die)
+ifeq ($(filter $(DIE_CLOCK),$(DIE_CLOCKS)),)
+$(error unknown DIE_CLOCK $(DIE_CLOCK))
+endif
+SIGNOFF_NAME := nelson_qm_lp$(DIE_CLOCK)
+LAYOUT_CONSTRAINTS_DIR := constraints/grade_120
+LAYOUT_SDC := $(LAYOUT_CONSTRAINTS_DIR)/func.sdc
+SYNTH_SDC := $(LAYOUT_SDC)
+CONSTRAINTS_DIR := $(if $(filter 120,$(DIE_CLOCK)),constraints/grade_120,constraints)
+LEVEL_DESIGN := $(if $(filter 120,$(DIE_CLOCK)),$(SOURCE_DIR)/design_120.json,$(DESIGN_JSON))
+CHECK_DIR := $(SOURCE_DIR)/checks_$(DIE_CLOCK)
+HANDOFF_DIR := $(LEVEL_DIR)/handoff_$(DIE_CLOCK)
+HANDOFF_WORK := $(LEVEL_DIR)/handoff_work_$(DIE_CLOCK)
+ROUTE_PICTURE := doc/layout_die.png
+endif
 endif
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
@@ -103,6 +128,8 @@ CHECK_DIR := $(ECO_DIR)/checks
 SOURCE_PATCHES := $(ECO_PATCHES_$(SOURCE_ECO))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+LAYOUT_CONSTRAINTS_DIR ?= $(CONSTRAINTS_DIR)
+LEVEL_DESIGN ?= $(DESIGN_JSON)
 
 include tools/synth.mk
 include tools/layout.mk
@@ -148,7 +175,7 @@ endef
 
 ifeq ($(ECO),)
 $(STAMPS)/netlist.sha256: $(LAYOUT_NETLIST) FORCE
-	$(call write_stamp,$(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard $(CONSTRAINTS_DIR)/*.sdc)) $(sort $(FLOW_CONFIG) flow/config.mk) tools/layout.mk)
+	$(call write_stamp,$(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard $(LAYOUT_CONSTRAINTS_DIR)/*.sdc)) $(sort $(FLOW_CONFIG) flow/config.mk) tools/layout.mk)
 
 $(STAMPS)/floorplan.sha256: $(STAMPS)/netlist.sha256 FORCE
 	$(call write_stamp,$< $(call flow_script,pad_ring.tcl) $(call flow_script,tracks.tcl) $(call flow_script,scan_swap.tcl))
@@ -307,19 +334,26 @@ $(SOURCE_DIR)/stamps/source.sha256: FORCE
 	$(call write_stamp,$(SOURCE_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)))
 
 $(DESIGN_JSON): $(SOURCE_DIR)/stamps/source.sha256
-	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb
+	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(SOURCE_DIR)/design_*.json
 	cp -r rtl tb $(SOURCE_DIR)/
 	cp design.json $@
 	for patch in $(SOURCE_PATCHES); do patch -d $(SOURCE_DIR) -p1 -s --no-backup-if-mismatch < $$patch; done
-	python3 -c 'import json, sys; folder, path = sys.argv[1:]; design = json.load(open(path)); \
-	  design["files"] = [folder + "/" + name for name in design["files"]]; \
-	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
-	  design["bench"]["inc"] = [folder + "/" + name for name in design["bench"]["inc"]]; \
-	  json.dump(design, open(path, "w"), indent=2)' $(SOURCE_DIR) $@
+	for path in $@ $$(ls $(SOURCE_DIR)/design_*.json 2>/dev/null); do \
+	  python3 -c 'import json, sys; folder, path = sys.argv[1:]; design = json.load(open(path)); \
+	    design["files"] = [folder + "/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
+	    design["bench"]["inc"] = [folder + "/" + name for name in design["bench"]["inc"]]; \
+	    json.dump(design, open(path, "w"), indent=2)' $(SOURCE_DIR) $$path; \
+	done
 
 $(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON)
 
-eco-bench-check: $(DESIGN_JSON)
+ifneq ($(LEVEL_DESIGN),$(DESIGN_JSON))
+$(LEVEL_DESIGN): $(DESIGN_JSON)
+	test -f $@
+endif
+
+eco-bench-check: $(LEVEL_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/$(SIGNOFF_NAME).bench
 
 eco-source: $(DESIGN_JSON)
@@ -734,10 +768,12 @@ bench-check:
 ci: tools-present bench-check ci-place ci-place-broken
 	$(foreach eco,$(ECOS),$(if $(ECO_SOURCE_$(eco)),,$(MAKE) --no-print-directory eco-bench-check ECO=$(eco);))
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory eco-bench-check GRADE=$(grade);)
-	$(foreach respin,$(RESPINS),$(MAKE) --no-print-directory eco-bench-check RESPIN=$(respin);)
+	$(foreach respin,$(filter-out die,$(RESPINS)),$(MAKE) --no-print-directory eco-bench-check RESPIN=$(respin);)
+	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory eco-bench-check RESPIN=die DIE_CLOCK=$(clock);)
 	$(MAKE) --no-print-directory constraints-copies constraints-copies-broken
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory rm-latency bist-fault GRADE=$(grade);)
-	$(foreach respin,$(RESPINS),$(MAKE) --no-print-directory rm-latency bist-fault RESPIN=$(respin);)
+	$(foreach respin,$(filter-out die,$(RESPINS)),$(MAKE) --no-print-directory rm-latency bist-fault RESPIN=$(respin);)
+	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory rm-latency bist-fault RESPIN=die DIE_CLOCK=$(clock);)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
@@ -755,13 +791,13 @@ SCAN_NETLIST ?= $(FLOW_DIR)/nelson_qm.placed.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 UTILIZATION_WINDOW := 1.5
 
-reset-xcheck: $(RESET_NETLISTS) $(DESIGN_JSON)
+reset-xcheck: $(RESET_NETLISTS) $(LEVEL_DESIGN)
 	status=0; \
 	python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset --name rtl \
-	  --design $(DESIGN_JSON) || status=1; \
+	  --design $(LEVEL_DESIGN) || status=1; \
 	for netlist in $(RESET_NETLISTS); do \
 	  python3 scripts/reset_xcheck.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/reset \
-	    --name $$(basename $$netlist .v) --netlist $$netlist --design $(DESIGN_JSON) || status=1; \
+	    --name $$(basename $$netlist .v) --netlist $$netlist --design $(LEVEL_DESIGN) || status=1; \
 	done; \
 	exit $$status
 
@@ -792,11 +828,38 @@ scan-shift-broken: $(SCAN_NETLIST)
 	  grep -qE "$$fault" $(CHECK_DIR)/scan/broken.out || { echo "missed: $$fault"; exit 1; }; \
 	done
 
+# scan_out in operation
+# The netlist runs bench tests with scan_out watched from the first release of rst_n, and the reset check's stimulus
+# with each chain tail forced to 1 and then 0. The broken case takes the scan_out gates out of a copy of the netlist,
+# and every pin must then fail.
+.PHONY: scan-out-low scan-out-low-broken
+SCAN_OUT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_OUT_RUNS ?= workload reset_pin
+SCAN_OUT_DIR := $(CHECK_DIR)/scan_out_low
+
+scan-out-low: $(SCAN_OUT_NETLIST) $(LEVEL_DESIGN)
+	python3 scripts/scan_out_low.py --simulator $(SIMULATOR) --work $(SCAN_OUT_DIR) \
+	  --name $(basename $(notdir $(SCAN_OUT_NETLIST))) --netlist $(SCAN_OUT_NETLIST) --design $(LEVEL_DESIGN) \
+	  --runs $(SCAN_OUT_RUNS)
+
+scan-out-low-broken: $(SCAN_OUT_NETLIST) $(LEVEL_DESIGN)
+	mkdir -p $(SCAN_OUT_DIR)_broken
+	python3 tests/cases/scan_out_low_ungate.py $(SCAN_OUT_NETLIST) $(SCAN_OUT_DIR)_broken/ungated.v
+	if python3 scripts/scan_out_low.py --simulator $(SIMULATOR) --work $(SCAN_OUT_DIR)_broken --name ungated \
+	  --netlist $(SCAN_OUT_DIR)_broken/ungated.v --design $(LEVEL_DESIGN) --runs workload \
+	  2>&1 | tee $(SCAN_OUT_DIR)_broken/ungated.out; then \
+	  echo "scan_out_low passed a netlist without its scan_out gates"; exit 1; fi
+	for fault in "scan_out\[0\] is 1 at [0-9.]+ ns in run tail_drive" "scan_out\[1\] is 1 at [0-9.]+ ns in run tail_drive" \
+	  "scan_out\[2\] is 1 at [0-9.]+ ns in run tail_drive" "scan_out\[3\] is 1 at [0-9.]+ ns in run tail_drive" \
+	  "is 1 at [0-9.]+ ns in run workload" "scan_out_low ungated: FAIL"; do \
+	  grep -qE "$$fault" $(SCAN_OUT_DIR)_broken/ungated.out || { echo "missed: $$fault"; exit 1; }; \
+	done
+
 # RM rewrite latency
 # A monitor bound into the bench counts core cycles from the scheduler's pick to the departure FIFO push of every
 # backward RM cell, in every bench run. It reaches inside the design, so it stays out of the sign-off bench.
-rm-latency: $(DESIGN_JSON)
-	python3 scripts/rm_latency.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/rm_latency --name rtl --design $(DESIGN_JSON)
+rm-latency: $(LEVEL_DESIGN)
+	python3 scripts/rm_latency.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/rm_latency --name rtl --design $(LEVEL_DESIGN)
 
 # The patch puts one more register stage in front of the departure FIFO, and the rm_rewrite run must then fail on the
 # latency alone, with the bench's own checks passing.
@@ -816,9 +879,9 @@ rm-latency-broken:
 # the SPI frames of the bench's bist run. Each macro's run must read bist_done with its own fail bit alone, and a run
 # without a fault no fail bit. The monitor forces a pin inside the design, so it stays out of the sign-off bench.
 BIST_FAULT_DIR := $(CHECK_DIR)/bist_fault
-bist-fault: $(DESIGN_JSON)
+bist-fault: $(LEVEL_DESIGN)
 	python3 scripts/bist_fault.py --simulator $(SIMULATOR) --work $(BIST_FAULT_DIR) --name rtl --cpus $(SIM_THREADS) \
-	  --design $(DESIGN_JSON)
+	  --design $(LEVEL_DESIGN)
 
 # The patch keeps the conn wrapper's fail flag from being set. The bench passes on it, and the conn run must fail.
 bist-fault-broken:
@@ -920,6 +983,16 @@ else
 gate-probes gate-probes-broken:
 	@echo "$@: the probe gates are those of the low-power respin (make $@ RESPIN=lp)"; exit 1
 endif
+
+# Every elaborated clock gate of the level is probed alone, and the record lists the tests that caught each. A gate
+# that no test catches is listed in the summary, and the run fails where no gate is found, a probe gives no verdict
+# or a test fails unprobed. GATE_PROBE_MATCH (an expression on the elaborated path) and GATE_PROBE_LIMIT probe fewer.
+.PHONY: gate-probes-all
+GATE_PROBE_ALL_DIR := $(CHECK_DIR)/gate_probe_all
+gate-probes-all: $(LEVEL_DESIGN)
+	python3 scripts/gate_probe.py --simulator $(SIMULATOR) --design $(LEVEL_DESIGN) --work $(GATE_PROBE_ALL_DIR) \
+	  --all qm_clock_gate --cpus $(GATE_PROBE_CPUS) --record $(GATE_PROBE_ALL_DIR)/record.tsv \
+	  $(if $(GATE_PROBE_MATCH),--match '$(GATE_PROBE_MATCH)') $(if $(GATE_PROBE_LIMIT),--limit $(GATE_PROBE_LIMIT))
 
 # timed shift
 # SDF is written from the final database one corner a session, with the parasitics that sign-off extracts. They are
@@ -1027,31 +1100,34 @@ eco-slack-check-broken:
 # Rebuilds a level's layout to GDS from committed files, runs the sign-off command on it and then the project's own
 # checks: the four-state reset check, the scan shift simulation through every chain with zero delays and with the
 # SDF of the slow and fast corners, the routed floorplan check, and the hand-off views with their read-back against
-# the run's slack. A level fails unless the verdict is SIGNOFF PASS and every own check passes. make signoff builds
-# release 1.0 and each ECO level in turn, since each starts from the one before, and each grade and respin beside
-# them, and then signs off three levels at a time side by side, with five of the machine's 15 cores each, the next
-# starting as one ends. Four sign-off runs held up to 39 GB of the machine's 47 GB, so a fifth must wait. The levels
-# take about the same time, so six levels in two rounds of three keep every core busy to the end, where four and then
-# two left the last level alone on four cores for 25 to 50 minutes. The [frozen] tables of grades and respins read
-# release 1.2's DEF, so their sign-offs wait for the builds of the ECO levels. SIGNOFF_OPTIONS=--release applies the
+# the run's slack, and on the die the check that scan_out stays low in operation. A level fails unless the verdict is
+# SIGNOFF PASS and every own check passes. make signoff builds release 1.0 and each ECO level in turn, since each
+# starts from the one before, and each grade and respin and the die beside them, and then signs off four levels at a
+# time side by side, with four of the machine's 15 cores each, the next starting as one ends. Four sign-off runs held
+# up to 39 GB of the machine's 47 GB, so a fifth must wait. The levels take about the same time, so eight levels in
+# two rounds of four keep every core busy to the end, where three rounds of three would leave the last two levels on
+# ten cores. The [frozen] tables of grades and respins read release 1.2's DEF, so their sign-offs wait for the builds
+# of the ECO levels. The die is built once and signed off at each clock. SIGNOFF_OPTIONS=--release applies the
 # release bars.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= 10
-SIGNOFF_LEVELS := base $(ECOS) $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(RESPINS))
-SIGNOFF_ORDER := $(addprefix respin_,$(RESPINS)) $(addprefix grade_,$(GRADES)) base $(ECOS)
-SIGNOFF_PARALLEL := 3
-SIGNOFF_SHARE := 5
+FRESH_BUILDS := $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(RESPINS))
+DIE_LEVELS := $(addprefix die_,$(DIE_CLOCKS))
+SIGNOFF_LEVELS := base $(ECOS) $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(filter-out die,$(RESPINS))) $(DIE_LEVELS)
+SIGNOFF_ORDER := $(DIE_LEVELS) $(addprefix respin_,$(filter-out die,$(RESPINS))) $(addprefix grade_,$(GRADES)) base $(ECOS)
+SIGNOFF_PARALLEL := 4
+SIGNOFF_SHARE := 4
 SIGNOFF_LEVEL_TARGET := signoff-level
 level_args = case $$level in base) args=;; grade_*) args=GRADE=$${level\#grade_};; \
-	respin_*) args=RESPIN=$${level\#respin_};; *) args=ECO=$$level;; esac
+	respin_*) args=RESPIN=$${level\#respin_};; die_*) args="RESPIN=die DIE_CLOCK=$${level\#die_}";; *) args=ECO=$$level;; esac
 level_name = case $$level in base) name=nelson_qm;; grade_*) name=nelson_qm_$${level\#grade_};; \
-	respin_*) name=nelson_qm_$${level\#respin_};; *) name=nelson_qm_$$level;; esac
+	respin_*) name=nelson_qm_$${level\#respin_};; die_*) name=nelson_qm_lp$${level\#die_};; *) name=nelson_qm_$$level;; esac
 .PHONY: signoff-level
 ifeq ($(ECO)$(FRESH),)
 signoff:
 	mkdir -p build/signoff
 	pids=""; \
-	for level in $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(RESPINS)); do \
+	for level in $(FRESH_BUILDS); do \
 	  $(level_args); \
 	  $(MAKE) --no-print-directory synth gds final-def $$args > build/signoff/$$level.build.log 2>&1 & \
 	  pids="$$pids $$!"; \
@@ -1061,7 +1137,7 @@ signoff:
 	  $(level_args); $(MAKE) --no-print-directory synth gds final-def $$args || { status=1; break; }; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(RESPINS)); do tail -3 build/signoff/$$level.build.log; done; \
+	for level in $(FRESH_BUILDS); do tail -3 build/signoff/$$level.build.log; done; \
 	exit $$status
 	rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)
 	printf '%s\n' $(SIGNOFF_ORDER) | xargs -P $(SIGNOFF_PARALLEL) -I '{}' bash -c 'level={}; $(level_args); \
@@ -1090,4 +1166,5 @@ signoff-level: gds final-def $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan-routed
 	$(MAKE) --no-print-directory handoff handoff-check
 	$(if $(filter $(ECO),$(ECO_SLACK_LEVELS)),$(MAKE) --no-print-directory eco-slack-check)
+	$(if $(filter die,$(RESPIN)),$(MAKE) --no-print-directory scan-out-low SCAN_OUT_NETLIST=$(FLOW_RESULTS)/6_final.v)
 	grep -q "^SIGNOFF PASS" build/signoff/$(SIGNOFF_NAME).log

@@ -265,6 +265,12 @@ foreach members $chains {
 }
 
 # stitch
+# With SCAN_OUT_GATE = 1 each scan_out pad takes its chain's tail through an AND
+# with test_mode, since a gate in the RTL would be gone before the stitch.
+set scan_out_gate [expr {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) == 1}]
+set and_master [$db findMaster sg13g2_and2_1]
+set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+set core [$block getCoreArea]
 set tie_high [$db findMaster sg13g2_tiehi]
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set lockups 0
@@ -320,6 +326,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
+  if {$scan_out_gate} {
+    # scan_out stays low outside test mode
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm X] connect $gated_net
+    lassign [$pad_pin getAvgXY] found x y
+    $gate setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    $gate setPlacementStatus PLACED
+    set previous_net $gated_net
+  }
   $pad_pin connect $previous_net
   utl::info FLW 947 "chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength [lindex $chains $chain]] flops"
 }
@@ -330,6 +348,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
   set count 0
   set end [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
+  if {$scan_out_gate} {
+    set gate [$block findInst scan_out_gate_$chain]
+    if {[[$gate findITerm X] getNet] != [$end getNet] || [[$gate findITerm B] getNet] != $test_mode} {
+      utl::error FLW 955 "scan_out\[$chain\] is not gated by test_mode"
+    }
+    set end [$gate findITerm A]
+  }
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
@@ -364,7 +389,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # and drives them from one buffer at their centre, up to the pad.
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set buffer_master [$db findMaster sg13g2_buf_4]
-set core [$block getCoreArea]
 
 # The buffers and inverter pairs that placement put on the enable go first, so
 # that the tree is built over the enable pins themselves.
