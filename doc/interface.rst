@@ -353,6 +353,7 @@ Address Name             Type Reset       Fields
 0x0C    EFCI_TH          RW   4,095       [12:0] EFCI marking threshold
 0x0D    CI_TH            RW   4,095       [12:0] CI threshold
 0x0E    NI_TH            RW   4,095       [12:0] NI threshold
+0x0F    CORE_CLOCK       RO   0           [11:0] core_clk cycles in 1,024 arr_clk cycles, [31] valid (release 1.5)
 0x10    MEM_ADDR         RW   0           [9:0] row, [18:16] table (see Memory access)
 0x11    MEM_WDATA0       RW   0           write data bits 31:0
 0x12    MEM_WDATA1       RW   0           write data bits 63:32
@@ -376,7 +377,8 @@ by a pin reset. They keep counting across engine and interface holds.
 
 RS registers are watermarks: a write of any value restarts them (see
 Watermarks). In release 1.0, addresses 0x16 and 0x17 are unlisted and read
-zero.
+zero. Before release 1.5, address 0x0F is unlisted and reads zero (see Core
+clock).
 
 Watermarks
 ~~~~~~~~~~
@@ -457,6 +459,7 @@ Release ID           Core      Registers added
 1.2     0x4E514D03   106 MHz   ``IRQ_STATUS.pool_empty``, ``IRQ_ENABLE.pool_empty``
 1.3     0x4E514D13   120 MHz   none (the function of release 1.2)
 1.4     0x4E514D23   106 MHz   none (the function of release 1.2)
+1.5     0x4E514D24   either    ``CORE_CLOCK``
 ======= ============ ========= ==================================================
 
 Bit 5 of the version is set in the low-power respin of release 1.4, whose
@@ -474,10 +477,40 @@ AVG_INTERVAL reset  11,776 slots      13,339 slots      1.0 ms
 PACE_INTERVAL       19,207            21,743            707.5 ns (OC-12)
 =================== ================= ================= ===================
 
+Release 1.5 is one die for both clocks, the gated design of release 1.4
+with ``CORE_CLOCK``. Its ``ID`` reads the same at 106 and at 120 MHz, so
+software takes the clock from ``CORE_CLOCK`` and programs the column of the
+table above that it gives. ``AVG_INTERVAL`` resets to 11,776 slots, which is
+1.0 ms at 106 MHz only. At 120 MHz software writes 13,339, as it writes
+``PACE_INTERVAL`` and ``LINK_CELLS`` for its clock. Software that takes the
+clock from bit 4 of the version must not run on this die: at 120 MHz it would
+program the 106 MHz values, and the ports would then be paced 13% above the
+OC-12 rate and ER would come out 13% high.
+
 Release 1.1 was meant to read version 2 but reads 1, as release 1.0 does,
 so version 2 is never used. Software that reads version 1 must probe
 ``FREE_LOW`` (zero in release 1.0 after a pin reset, 4,096 in release 1.1)
 to tell the two apart.
+
+Core clock
+~~~~~~~~~~
+
+``CORE_CLOCK`` counts the ``core_clk`` cycles in each window of 1,024 cycles
+of ``arr_clk``, which is 100 MHz on every board, and is updated at the end of
+every window (10.24 us). The window's end crosses into the core through a
+two-flop synchronizer, so a count can be one above or below the exact
+figure. The first window after a pin reset starts part way through and is
+not kept, so bit 31 (valid) is set about 20.5 us after the reset. The core
+clock is ``CORE_CLOCK[11:0] x 100 MHz / 1,024``:
+
+================ =============== ===============
+Core clock       Count           Software uses
+================ =============== ===============
+106 MHz          1,085 to 1,087  106 MHz values
+120 MHz          1,228 to 1,230  120 MHz values
+================ =============== ===============
+
+A count below 1,158, halfway between the two, selects the 106 MHz values.
 
 Port registers
 ~~~~~~~~~~~~~~
