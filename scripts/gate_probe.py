@@ -18,6 +18,8 @@ MARK = "gate_probe: held low in "
 VERDICT_LINE = re.compile(r"^BENCH (PASS|FAIL)\b")
 LOOP_HEADER = re.compile(r"\bfor\s*\(\s*(?:genvar\s+)?(\w+)\s*=[^;()]*;[^;()]*;[^;()]*\)\s*$")
 PATH_STEP = re.compile(r"^(\w+)(?:\[(\d+)\])?$")
+SITE_MARK = "gate_probe: site "
+SITE_LINE = re.compile(rf"^{SITE_MARK}(\w+):([\w.]*):(\w+) (\S+)$")
 
 
 class ProbeError(Exception):
@@ -122,7 +124,7 @@ def find_module(files, name):
     return found[0]
 
 
-def rewrite(text, gate, start, stop):
+def rewrite(text, gate, start, stop, scope=None):
     masked = mask_comments(text)
     *blocks, (instance, _) = gate["steps"]
 
@@ -174,7 +176,20 @@ def rewrite(text, gate, start, stop):
 
     # The marker prints the scope of every held-low copy, so that a run shows where the gate was really held.
     marker = f"\n  if ({guard}) begin : g_gate_probe\n    initial $display(\"{MARK}%m\");\n  end\n"
-    changed = (text[:port.end()] + held + text[port_close:semicolon + 1] + marker + text[semicolon + 1:])
+    prefix = ""
+    statement = masked.rfind("\n", 0, candidates[0][0]) + 1
+
+    # One elaborated copy of a module instantiated more than once is chosen by its scope, which is known only at
+    # run time, so the hold comes from a flag that the copy in that scope sets at time 0, before any clock edge.
+    if scope is not None:
+        if not re.fullmatch(r"\s*\w+\s*", masked[statement:candidates[0][0]]):
+            raise ProbeError(f"{gate['path']} does not start its own line with its module name")
+        held = f"gate_probe_held ? 1'b0 : ({original})"
+        prefix = (f"  bit gate_probe_held = 1'b0;\n  initial if ($sformatf(\"%m\") == \"{scope}\") begin\n"
+                  f"    gate_probe_held = 1'b1;\n    $display(\"{MARK}%m\");\n  end\n")
+        marker = "\n"
+    changed = (text[:statement] + prefix + text[statement:port.end()] + held + text[port_close:semicolon + 1] + marker
+               + text[semicolon + 1:])
     if held == original or changed == text:
         raise ProbeError(f"the rewrite leaves {gate['path']} as it was")
     return changed, original, held
@@ -202,7 +217,7 @@ def snapshot(design_files, bench_files, include_folders, folder):
 def probe_source(gate, design_files, folder):
     path, start, stop = find_module(design_files, gate["module"])
     text = path.read_text()
-    changed, original, held = rewrite(text, gate, start, stop)
+    changed, original, held = rewrite(text, gate, start, stop, gate.get("scope"))
 
     # the rewrite goes to a copy, never to the level's source
     shutil.rmtree(folder, ignore_errors=True)
@@ -215,7 +230,7 @@ def probe_source(gate, design_files, folder):
     return copied, f"{path.name}: .{PORT}({original}) -> .{PORT}({held})"
 
 
-def judge(log, status, probed):
+def judge(log, status, probed, scope=None):
     lines = log.read_text(errors="replace").splitlines()
     verdicts = [match.group(1) for match in map(VERDICT_LINE.match, lines) if match]
     errors = [line for line in lines if re.search(r"error|fatal|assert", line, re.IGNORECASE)]
@@ -224,6 +239,8 @@ def judge(log, status, probed):
         return "broken", f"{len(verdicts)} BENCH PASS/FAIL lines, exit {status}", marks
     if probed and not marks:
         return "broken", "no held-low gate in the elaborated design", marks
+    if scope is not None and marks != [scope]:
+        return "broken", f"held low in {', '.join(marks)}, not in {scope} alone", marks
     if verdicts[0] == "FAIL":
         return "fail", (errors or [line for line in lines if line.startswith("BENCH FAIL")])[0], marks
 
@@ -233,16 +250,86 @@ def judge(log, status, probed):
     return "pass", "", marks
 
 
+# Every instance of the wrapper in a copy of the source prints its module, the named blocks around it in that module
+# and its elaborated scope, in a run that a bound module ends at 1 ns.
+def census_source(design_files, wrapper, bench_top, folder):
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    copied = []
+    sites = 0
+    for source in design_files:
+        text = source.read_text()
+        masked = mask_comments(text)
+        inserts = []
+        for module in re.finditer(r"\bmodule\s+(\w+)", masked):
+            stop = re.compile(r"\bendmodule\b").search(masked, module.end())
+            if stop is None:
+                raise ProbeError(f"module {module.group(1)} in {source} has no endmodule")
+            if module.group(1) == wrapper:
+                continue
+            blocks = [(begin.start(), block_end(masked, begin.start()), begin.group(1))
+                      for begin in re.finditer(r"\bbegin\s*:\s*(\w+)", masked[:stop.start()])
+                      if begin.start() > module.end()]
+            for match in re.finditer(rf"\b{wrapper}\b\s*(#\s*\()?", masked[module.end():stop.start()]):
+                position = module.end() + match.end()
+                if match.group(1):
+                    position = closing(masked, position - 1) + 1
+                instance = re.compile(r"\s*(\w+)\s*\(").match(masked, position)
+                if instance is None:
+                    raise ProbeError(f"an instance of {wrapper} in module {module.group(1)} cannot be read")
+                semicolon = masked.find(";", closing(masked, instance.end() - 1))
+                labels = [label for begin, end, label in sorted(blocks) if begin < position < end]
+                site = f"{module.group(1)}:{'.'.join(labels)}:{instance.group(1)}"
+                inserts.append((semicolon + 1, f"\n  initial $display(\"{SITE_MARK}{site} %m\");\n"))
+        for offset, marker in sorted(inserts, reverse=True):
+            text = text[:offset] + marker + text[offset:]
+        sites += len(inserts)
+        (folder / source.name).write_text(text)
+        copied.append(folder / source.name)
+    stop_file = folder / "gate_probe_census_stop.sv"
+    stop_file.write_text("module gate_probe_census_stop;\n  initial #1 $finish;\nendmodule\n\n"
+                         f"bind {bench_top} gate_probe_census_stop u_gate_probe_census_stop ();\n")
+    return copied + [stop_file], sites
+
+
+def census(log):
+    gates = []
+    for line in log.read_text(errors="replace").splitlines():
+        match = SITE_LINE.match(line)
+        if not match:
+            continue
+        module, labels, instance, scope = match.groups()
+        labels = labels.split(".") if labels else []
+        steps = scope.split(".")[len(scope.split(".")) - len(labels):] if labels else []
+        if [PATH_STEP.match(step).group(1) if PATH_STEP.match(step) else None for step in steps] != labels:
+            raise ProbeError(f"scope {scope} does not end in the blocks {'.'.join(labels)} of module {module}")
+        gate = parse_gate(f"{module}:{'.'.join(steps + [instance])}")
+        gate["scope"] = scope
+        gate["elaborated"] = f"{scope}.{instance}"
+        gates.append(gate)
+    paths = [gate["elaborated"] for gate in gates]
+    if len(set(paths)) != len(paths):
+        raise ProbeError("an elaborated gate is listed twice")
+    return sorted(gates, key=lambda gate: [int(part) if part.isdigit() else part
+                                           for part in re.split(r"(\d+)", gate["elaborated"])])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--work", type=Path, required=True)
-    parser.add_argument("--gate", action="append", required=True, help="MODULE:INSTANCE[:LABEL], repeatable")
+    parser.add_argument("--gate", action="append", default=[], help="MODULE:INSTANCE[:LABEL], repeatable")
+    parser.add_argument("--all", metavar="WRAPPER", help="probe every elaborated instance of this module, each alone")
+    parser.add_argument("--match", help="with --all, only the instances whose elaborated path this expression finds")
+    parser.add_argument("--limit", type=int, help="with --all, only the first instances in the order of their paths")
+    parser.add_argument("--record", type=Path, help="table of the outcome of every probe")
     parser.add_argument("--tests", nargs="*", default=[])
     parser.add_argument("--cpus", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
+    if bool(args.gate) == bool(args.all):
+        parser.error("give either --gate or --all")
 
     design_path = args.design if args.design.is_absolute() else ROOT / args.design
     design = json.loads(design_path.read_text())
@@ -267,22 +354,6 @@ def main():
     design_files, bench_files, include_folders = snapshot(design_files, bench_files, include_folders, work / "source")
     includes = [f"+incdir+{folder}" for folder in include_folders]
 
-    # probed sources
-    sources = {"reference": design_files}
-    problems = {}
-    for gate in gates:
-        name = re.sub(r"\W+", "_", gate["spec"]).strip("_")
-        gate["name"] = name
-        try:
-            sources[name], change = probe_source(gate, design_files, work / name / "rtl")
-            print(f"gate_probe {gate['spec']}: {change}")
-        except ProbeError as error:
-            problems[name] = str(error)
-    for name, files in sources.items():
-        (work / name).mkdir(parents=True, exist_ok=True)
-        entries = includes + [str(path) for path in files + kit_models() + bench_files]
-        (work / name / "files.f").write_text("".join(f"{entry}\n" for entry in entries))
-
     # Each run is held to one CPU of its own with one simulation thread, because the simulator's build takes more
     # threads than it is given.
     allowed = sorted(os.sched_getaffinity(0))
@@ -295,6 +366,61 @@ def main():
     simulator = args.simulator.split()
     if not Path(simulator[0]).is_absolute() and (ROOT / simulator[0]).exists():
         simulator[0] = str(ROOT / simulator[0])
+
+    # elaborated gates
+    if args.all:
+        folder = work / "census"
+        try:
+            files, sites = census_source(design_files, args.all, bench["top"], folder / "rtl")
+        except ProbeError as error:
+            print(f"gate_probe: FAIL, {error}")
+            return 1
+        entries = includes + [str(path) for path in files + kit_models() + bench_files]
+        (folder / "files.f").write_text("".join(f"{entry}\n" for entry in entries))
+        log = folder / "census.log"
+        cpu = allowed[-1]
+        try:
+            with log.open("w") as stream:
+                status = subprocess.run(simulator + [str(folder / "files.f"), bench["top"]] + runs[0][1], cwd=folder,
+                                        stdout=stream, stderr=subprocess.STDOUT, env=environment, timeout=args.timeout,
+                                        preexec_fn=lambda: os.sched_setaffinity(0, {cpu})).returncode
+            gates = census(log)
+        except (OSError, subprocess.TimeoutExpired, ProbeError) as error:
+            print(f"gate_probe: FAIL, the census of {args.all} does not run: {error}")
+            return 1
+        if status != 0:
+            print(f"gate_probe: FAIL, the census of {args.all} ended with exit {status}, log {log}")
+            return 1
+        print(f"gate_probe: {len(gates)} elaborated instances of {args.all}, from {sites} in the source, log {log}")
+        if not gates:
+            print(f"gate_probe: FAIL, no instance of {args.all} in the elaborated design")
+            return 1
+        total = len(gates)
+        if args.match:
+            gates = [gate for gate in gates if re.search(args.match, gate["elaborated"])]
+        if args.limit is not None:
+            gates = gates[:args.limit]
+        if len(gates) < total:
+            print(f"gate_probe: {len(gates)} of them probed")
+        if not gates:
+            print("gate_probe: FAIL, no instance left to probe")
+            return 1
+
+    # probed sources
+    sources = {"reference": design_files}
+    problems = {}
+    for gate in gates:
+        name = re.sub(r"\W+", "_", gate.get("elaborated", gate["spec"])).strip("_")
+        gate["name"] = name
+        try:
+            sources[name], change = probe_source(gate, design_files, work / name / "rtl")
+            print(f"gate_probe {gate.get('elaborated', gate['spec'])}: {change}")
+        except ProbeError as error:
+            problems[name] = str(error)
+    for name, files in sources.items():
+        (work / name).mkdir(parents=True, exist_ok=True)
+        entries = includes + [str(path) for path in files + kit_models() + bench_files]
+        (work / name / "files.f").write_text("".join(f"{entry}\n" for entry in entries))
 
     def run(job):
         name, (test, plusargs) = job
@@ -312,8 +438,9 @@ def main():
             return job, ("broken", f"no end after {args.timeout} s", [])
         finally:
             cpus.put(cpu)
-        return job, judge(log, status, name != "reference")
+        return job, judge(log, status, name != "reference", held_scopes.get(name))
 
+    held_scopes = {gate["name"]: gate["scope"] for gate in gates if "scope" in gate}
     jobs = [(name, run_entry) for name in sources for run_entry in runs]
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=args.cpus) as pool:
@@ -326,13 +453,16 @@ def main():
         print(f"gate_probe reference: {test} does not pass unprobed, {results[('reference', test)][1]}")
 
     failed = []
+    missed = []
+    records = []
     caught_count = 0
     for gate in gates:
-        title = gate["spec"] + (f" ({gate['label']})" if gate["label"] else "")
+        title = gate.get("elaborated", gate["spec"]) + (f" ({gate['label']})" if gate["label"] else "")
         name = gate["name"]
         if name in problems:
             print(f"gate_probe {title}: FAIL, {problems[name]}")
-            failed.append(gate["spec"])
+            failed.append(gate.get("elaborated", gate["spec"]))
+            records.append((gate, "broken", "", problems[name]))
             continue
         outcomes = {test: results[(name, test)] for test, _ in runs}
         broken = [test for test, outcome in outcomes.items() if outcome[0] == "broken"]
@@ -343,7 +473,8 @@ def main():
             print(f"gate_probe {title}: FAIL, no verdict from " + ", ".join(broken))
             for test in broken:
                 print(f"  {test}: {outcomes[test][1]}")
-            failed.append(gate["spec"])
+            failed.append(gate.get("elaborated", gate["spec"]))
+            records.append((gate, "broken", " ".join(broken), outcomes[broken[0]][1]))
         elif caught:
             caught_count += 1
             print(f"gate_probe {title}: caught by "
@@ -351,15 +482,30 @@ def main():
             print(f"  first error in {caught[0]}: {outcomes[caught[0]][1]}")
             if all(outcomes[test][0] == "assertion" for test in caught):
                 print("  the bench passed every test, only assertions in the design failed")
+            records.append((gate, "caught", " ".join(caught), outcomes[caught[0]][1]))
         else:
             print(f"gate_probe {title}: NOT caught, every test passed"
                   + (" that passes unprobed" if reference_bad else ""))
-            failed.append(gate["spec"])
+            missed.append(gate.get("elaborated", gate["spec"]))
+            records.append((gate, "missed", "", ""))
+
+            # a gate that no test catches fails a list of chosen gates, but is only listed in a survey of them all
+            if not args.all:
+                failed.append(gate["spec"])
         for scope in scopes:
             print(f"  held low in {scope}")
 
     if reference_bad:
         failed.append("reference")
+    if args.record:
+        rows = ["gate\tmodule path\toutcome\ttests\tfirst error"]
+        rows += [f"{gate.get('elaborated', gate['spec'])}\t{gate['spec']}\t{outcome}\t{tests}\t{error}"
+                 for gate, outcome, tests, error in records]
+        args.record.parent.mkdir(parents=True, exist_ok=True)
+        args.record.write_text("\n".join(rows) + "\n")
+        print(f"gate_probe: record in {args.record}")
+    if args.all:
+        print(f"gate_probe: missed {len(missed)}: " + (" ".join(missed) if missed else "none"))
     print(f"gate_probe: {caught_count} of {len(gates)} probes caught, "
           + ("pass" if not failed else "FAIL in " + " ".join(failed)))
     return 0 if not failed else 1
