@@ -202,7 +202,7 @@ $(STAMPS)/detail_route.sha256: $(STAMPS)/global_route.sha256 FORCE
 	$(call write_stamp,$<)
 
 $(STAMPS)/final.sha256: $(STAMPS)/detail_route.sha256 FORCE
-	$(call write_stamp,$< $(call flow_script,final.tcl))
+	$(call write_stamp,$< $(call flow_script,final.tcl) $(if $(LEVEL_SETTINGS),$(wildcard $(LEVEL_SETTINGS)/antenna_pins.txt)))
 
 # netlist
 $(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha256
@@ -263,7 +263,8 @@ else
 # final database.
 $(FLOW_RESULTS)/6_1_routed.odb: $(STAMPS)/final.sha256 | $(FLOW_RESULTS)/5_route.odb
 	DB_IN=$(FLOW_RESULTS)/5_route.odb DB_OUT=$@ DEF_OUT=$(FLOW_RESULTS)/6_1_routed.def VERILOG_OUT=$(FLOW_RESULTS)/6_1_routed.v \
-	  $(LAYOUT_SCRIPT) $(call flow_script,final.tcl) > $(FLOW_LOGS)/6_1_routed.log
+	  CORNER_LIBS="$(LAYOUT_LIBS)" PLATFORM_DIR=$(PLATFORM_VIEWS) ROUTE_THREADS=$(ROUTE_THREADS) ROW_FILL_CELLS="$(ROW_FILL_CELLS)" \
+	  $(LAYOUT_SCRIPT) $(call flow_script,final.tcl) > $(FLOW_LOGS)/6_1_routed.log || { tail -20 $(FLOW_LOGS)/6_1_routed.log; exit 1; }
 
 $(STAMPS)/spares.sha256: $(STAMPS)/final.sha256 FORCE
 	$(call write_stamp,$< $(call flow_script,eco_spares.tcl))
