@@ -452,7 +452,88 @@ way before its design work. L6 to L11 were found by the respin's own runs.
        because the bench accepts any count between the model's bounds and
        the lower bound stays zero.
      - minor
-     - None in the respin. The bench's discard check would need a lower
-       bound from the model.
-     - gate probe of ``qm_regs:g_counter[2].u_gate_counter`` (runs/lp-gate-probes.rst)
-     - open
+     - None in the respin. The die's bench makes three discards certain
+       in reset_soft and checks that the count rises by three (D4).
+     - gate probe of ``qm_regs:g_counter[2].u_gate_counter`` (runs/lp-gate-probes.rst, runs/die-bench.rst)
+     - open in release 1.4, closed on the die
+
+
+One die for both clocks
+-----------------------
+
+The plan for one die at 106 and 120 MHz (release 1.5) was reviewed in the same
+way before its design work. D6 and D7 were found by the die's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - One ``ID`` at both clocks misleads software that takes its clock
+       from bit 4 of the version: at 120 MHz with the 106 MHz values the
+       ports pace 13% above OC-12 and ER comes out 13% high.
+     - serious
+     - ``CORE_CLOCK`` counts core cycles in 1,024 ``arr_clk`` cycles, and
+       software takes the clock from it. The interface specification (ID,
+       Core clock) and the integration notes say that software reading
+       bit 4 must not run on the die.
+     - the bench's ``CORE_CLOCK`` checks at 9.43 and 8.33 ns (runs/die-bench.rst)
+     - closed
+   * - D2
+     - A power window named by the bench's own FIGURE lines could be
+       printed over the setup or the drain, and a change that slid the
+       workload's timeline would move steady traffic out of the window
+       unseen.
+     - serious
+     - Numeric windows at both levels, and locked goals that hold the
+       printed window (``steady_from_ns``, ``steady_to_ns``) within one
+       slot of each.
+     - the goals check of both levels; an ``AVG_INTERVAL`` write in the workload moves the window by 30 slots (runs/die-bench.rst)
+     - closed
+   * - D3
+     - The scan stitch connects each chain's tail to its pad after
+       synthesis, so an AND in the RTL would be gone and the pads would
+       still switch in operation.
+     - serious
+     - The stitch places an AND with ``test_mode`` in front of each
+       ``scan_out`` pad and checks it as it traces the chains.
+     - ``make scan-out-low`` on the final netlist, and scan shift through the gates
+     - closed
+   * - D4
+     - The design file's twelve runs leave no room for a new run.
+     - minor
+     - The discard case goes into reset_soft, the ``CORE_CLOCK`` checks
+       into regmap and reset_pin.
+     - the design check (12 runs)
+     - closed
+   * - D5
+     - The plan named two different benches for the 120 MHz level, and the
+       grade's lacked the respin's null test and engine holds.
+     - minor
+     - One bench, the respin's with the die's and the grade's period
+       changes, run from a design file at each period.
+     - both levels' bench checks
+     - closed
+   * - D6
+     - The meter's ``arr_clk`` counter took the interface reset. After an
+       interface hold the first window spanned the hold, and
+       ``CORE_CLOCK`` read a wrong count with valid set (959 at 106 MHz,
+       1,620 at 120 MHz) for about 10 us.
+     - serious
+     - The counter takes the interface's pin reset alone.
+     - regmap's reads across its interface hold (runs/die-bench.rst)
+     - closed
+   * - D7
+     - Two SRAM taps placed at their SRAMs hung their wires on one trunk
+       net and delayed 32 registers below it by 0.2 ns, which made the
+       register skew 0.45 ns.
+     - minor
+     - Each tap buffer stands beside the driver of the net that it taps.
+     - the clock report of each layout (runs/die-closure.rst)
+     - closed

@@ -981,29 +981,29 @@ No gated group keeps a hold multiplexer.
 Gated groups
 ~~~~~~~~~~~~
 
-======================= ======= ============= =================================================
-Unit                    Gates   Flops gated   Groups and what loads them
-======================= ======= ============= =================================================
-``u_rate``              37      1,340         per-port depth, input and active counts (a
-                                              slot's port), the interval snapshot and each
-                                              port's target rate, fair share and load factor
-                                              (an interval's end), the round's work registers
-``u_rate/u_divider``    2       73            remainder, quotient and step, the divisor (busy)
-``u_regs``              44      982           configuration and port registers (a host write),
-                                              counters (their event), watermarks (a new
-                                              extreme), indirect access data
-``u_engine``            9       186           slot rows of the arrival and departure (a slot's
-                                              phase), free-list head, tail and count
-``u_engine/u_scheduler`` 25     349           per-port list head and tail (a slot's port),
-                                              pacing credit, the pick
-``u_rm_rewrite``        3       219           the three stages (a departure)
-``u_bist``              2       27            march word and cycle count (busy)
-SRAM wrappers           7       176           output register (a read)
-``u_arr_rx``            4       62            descriptor words (a frame word)
-``u_dep_tx``            2       64            departure word and shift register (a frame)
-FIFO entries            32      2,048         as in release 1.0
-all                     167     5,526         of 5,947 design flops
-======================= ======= ============= =================================================
+======================== ======= ============= =================================================
+Unit                     Gates   Flops gated   Groups and what loads them
+======================== ======= ============= =================================================
+``u_rate``               37      1,340         per-port depth, input and active counts (a
+                                               slot's port), the interval snapshot and each
+                                               port's target rate, fair share and load factor
+                                               (an interval's end), the round's work registers
+``u_rate/u_divider``     2       73            remainder, quotient and step, the divisor (busy)
+``u_regs``               44      982           configuration and port registers (a host write),
+                                               counters (their event), watermarks (a new
+                                               extreme), indirect access data
+``u_engine``             9       186           slot rows of the arrival and departure (a slot's
+                                               phase), free-list head, tail and count
+``u_engine/u_scheduler`` 25      349           per-port list head and tail (a slot's port),
+                                               pacing credit, the pick
+``u_rm_rewrite``         3       219           the three stages (a departure)
+``u_bist``               2       27            march word and cycle count (busy)
+SRAM wrappers            7       176           output register (a read)
+``u_arr_rx``             4       62            descriptor words (a frame word)
+``u_dep_tx``             2       64            departure word and shift register (a frame)
+FIFO entries             32      2,048         as in release 1.0
+all                      167     5,526         of 5,947 design flops
+======================== ======= ============= =================================================
 
 Besides the gates, the ``u_act`` tag write of cycle 4 goes out only for a
 connection's first arrival in an averaging interval, since the row already
@@ -1059,3 +1059,132 @@ Spare cells
 The respin carries the spare groups of the Spare cells section from its first
 layout, placed by the spare stage of the spare base on its routed database, as
 in the 120 MHz grade.
+
+
+One die for both clocks
+-----------------------
+
+Release 1.5 is one die for boards that clock the core at 106 MHz and at
+120 MHz. It is the respin's gated design with one patch of its own
+(``eco/die/die.patch``), synthesized as a whole and laid out once, closed at
+8.33 ns at the slow corner, and signed off twice on the same final DEF, GDS
+and netlists:
+
+=================== ========== ================================ ===========================
+Level               Core clock Constraints                      Bench
+=================== ========== ================================ ===========================
+``nelson_qm_lp106`` 9.43 ns    release 1.0's (``constraints``)  design file at 9.43 ns
+``nelson_qm_lp120`` 8.33 ns    the grade's                      design file at 8.33 ns
+                               (``constraints/grade_120``)      (``design_120.json``)
+=================== ========== ================================ ===========================
+
+Both keep release 1.2's outline, pads, pad order and pins, every interface
+clock and port budget, the four modes, and the power goals of their clock on
+the workload run's steady traffic. Software tells the clocks apart by
+``CORE_CLOCK`` (interface specification, Core clock), not by ``ID``, which
+reads 0x4E514D24 at either clock.
+
+Function
+~~~~~~~~
+
+The patch adds the clock meter ``qm_clock_meter``. A 10-bit counter on
+``arr_clk`` toggles a flag at the end of every 1,024 cycles, a two-flop
+synchronizer takes the flag into the core, and a core counter is stored at
+each change with its valid bit. The stored count and the valid bit load
+through a clock gate once a window. The ``arr_clk`` counter takes the
+interface's pin reset alone, because an interface hold would restart it while
+the core side goes on counting (runs/die-bench.rst). The crossing is listed
+with the others in both sign-off configurations.
+
+``scan_out[3:0]`` is held low outside test mode by an ``sg13g2_and2_1`` with
+``test_mode`` in front of each pad. The RTL ties the pads to zero and the scan
+stitch connects each chain's tail to its pad after synthesis, so a gate in the
+RTL would be gone by then. The stitch places the gates itself
+(``SCAN_OUT_GATE = 1`` in ``flow/die/config.mk``) and checks, as it traces each
+chain, that the pad is driven through its gate by ``test_mode``. In the
+respin the tails switched the four pads in operation.
+
+Layout
+~~~~~~
+
+The layout is built from the die's synthesis by release 1.0's flow with the
+settings and scripts of ``flow/die``:
+
+- release 1.0's floorplan, pad ring, power grid, keep-out, fill and scan plan,
+  because the die replaces release 1.2 in the same package;
+- the grade's constraints for synthesis, placement, tree, repair and routing,
+  because the die must meet the shorter period, and 106 MHz then holds with
+  1.1 ns to spare;
+- the respin's gates, gate placement (``flow/cts.tcl``) and power recovery
+  after the tree's repair, for the power goals of both clocks;
+- the grade's early SRAM clocks (``flow/die/cts.tcl``,
+  ``flow/die/post_cts.tcl``) with two changes below;
+- no chain tail rule (below);
+- the spare groups of the Spare cells section, placed by the spare stage on
+  the routed database, as in the grade and the respin.
+
+SRAM clocks
+~~~~~~~~~~~
+
+At 8.33 ns the widest SRAM's read leaves 0.04 ns for wire, skew and derate
+(120 MHz grade, SRAM reads), so each SRAM is again clocked early on purpose.
+The register that takes an SRAM's read data is now behind a clock gate. A tap
+below that gate would stop the SRAM's clock whenever the gate is shut, so the
+tap net lies at least four levels above the register's leaf and above every
+gate on its path. On the die every such gate sat three or four levels up, so
+the taps stand four levels up.
+
+The grade placed each tap buffer at its SRAM's clock pins. On the die's first
+layout two taps hung on one trunk net, and their wires to ``u_link0`` and
+``u_link1`` slowed every sink below that net: the output registers of those
+two SRAMs arrived 0.2 to 0.25 ns after the rest, and made up the register
+skew. Each tap buffer now stands beside the driver of the net that it taps
+and drives the wire to its SRAM itself.
+
+============================ =============================== =============================================
+SRAM clock, slow corner      planned                         routed, layout tool's extraction
+============================ =============================== =============================================
+taps                         four levels up, above the gates four levels up, gates three or four levels up
+latency against registers    about 0.6 ns early              0.53 ns early (1.415 to 1.542 ns against a
+                                                             mean of 2.036 ns)
+============================ =============================== =============================================
+
+Register skew
+~~~~~~~~~~~~~
+
+The respin's register skew at the slow corner rose to 0.308 ns from release
+1.2's 0.190 ns. On the die it is a result of the tree builder, which balances
+the gated branches against the free ones, and of the taps:
+
+================================================= ================= =================
+Layout (own clock report, final database)         Slow              Fast
+================================================= ================= =================
+first layout, taps at the SRAM pins               0.452 ns          0.186 ns
+same placement, taps beside the tapped net        0.290 ns          0.121 ns
+final RTL and layout                              0.208 ns          0.092 ns
+release 1.4 (respin)                              0.308 ns          0.124 ns
+release 1.2                                       0.190 ns          0.078 ns
+================================================= ================= =================
+
+The tree builder's own skew limit did not move the tree: a run with
+``-max_skew`` at 0.15 ns built the same tree as at 0.3 ns. The final layout's
+spread depends on its placement as well: on the second layout's placement
+the ``u_link0`` and ``u_link1`` output registers were still 0.05 ns behind the
+rest. The final figures are from runs/die-closure.rst.
+
+Chain tails
+~~~~~~~~~~~
+
+The tail rule of the grade (``SCAN_TAIL_KNOWN_CONE = 1``) exists for the
+four-state reset check, which found a ``scan_out`` pad unknown once traffic
+ran, because the pad followed its tail flop. On the die the pad follows
+``test_mode`` low in operation, so the reset check no longer needs the rule,
+and ``flow/die`` leaves it off. The grade and the respin keep it, since their
+pads still follow their tails. The stitch's other tail rules (a flop that the
+reset clears, no synchronizer's first stage) hold on every level.
+
+Utilization
+~~~~~~~~~~~
+
+As in the respin, the outline is release 1.0's and utilization is a result,
+held to the window's upper bound of 54.5% by the routed floorplan check.
