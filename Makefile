@@ -108,6 +108,7 @@ LEVEL_DESIGN := $(if $(filter 120,$(DIE_CLOCK)),$(SOURCE_DIR)/design_120.json,$(
 CHECK_DIR := $(SOURCE_DIR)/checks_$(DIE_CLOCK)
 HANDOFF_DIR := $(LEVEL_DIR)/handoff_$(DIE_CLOCK)
 HANDOFF_WORK := $(LEVEL_DIR)/handoff_work_$(DIE_CLOCK)
+PAD_OUT := $(LEVEL_DIR)/pad_margins_$(DIE_CLOCK)
 ROUTE_PICTURE := doc/layout_die.png
 endif
 endif
@@ -405,8 +406,8 @@ $(FLOW_DIR)/nelson_qm.gds: $(FLOW_RESULTS)/6_final.odb flow/metal_fill.py flow/a
 # each of sign-off's corners. The sealed GDS and every mode's constraints join them, so that the folder stands alone.
 # Each view is rebuilt when the content of its inputs changes.
 .PHONY: handoff handoff-check handoff-check-broken pads
-HANDOFF_DIR := $(LEVEL_DIR)/handoff
-HANDOFF_WORK := $(LEVEL_DIR)/handoff_work
+HANDOFF_DIR ?= $(LEVEL_DIR)/handoff
+HANDOFF_WORK ?= $(LEVEL_DIR)/handoff_work
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift capture

@@ -428,3 +428,28 @@ The pad margins of the section above were measured on release 1.0's layout
 and were not measured again on the respin's. Its port paths are part of its
 slack figures, which pass in every mode and corner.
 
+
+
+One die for both clocks
+-----------------------
+
+The die of release 1.5 drops into the same package, board and footprint as
+release 1.2: its outline, pads, pad order and pins are release 1.2's, and
+every interface budget above holds for it unchanged. The board supplies
+``core_clk`` at 106 MHz (9.43 ns) or at 120 MHz (8.33 ns). At 120 MHz the
+uncertainty is 0.25 ns for setup, and ``port_ready``, ``rst_n`` and
+``scan_in`` are bounded by 8.33 ns from the pad in operation, as in the
+120 MHz grade.
+
+Software reads ``ID`` 0x4E514D24, waits until bit 31 of ``CORE_CLOCK`` is
+set (about 20.5 us after a pin reset), and takes the clock from its count
+(interface specification, Core clock). At 120 MHz it writes ``AVG_INTERVAL``
+13,339, ``PACE_INTERVAL`` 21,743 for the OC-12 rate and ``LINK_CELLS`` from
+``LINK_RATE * AVG_INTERVAL * 9 / 120e6``. At 106 MHz the values are those of
+release 1.2, and ``AVG_INTERVAL`` may keep its reset value. Software that
+takes the clock from bit 4 of the version, as the 120 MHz grade allowed, must
+not run on this die: at 120 MHz it would program the 106 MHz values, and the
+ports would be paced 13% above the OC-12 rate.
+
+``scan_out[3:0]`` are held low outside test mode by a gate in front of each
+pad, so they no longer follow the chains' last flops in operation.

@@ -48,6 +48,25 @@ nelson_qm_lp,setup_slack_ns,0.354561
 nelson_qm_lp,synth_cells,20202
 nelson_qm_lp,timed_endpoints,63634
 nelson_qm_lp,wire_length_um,1.85562e+06
+nelson_qm_lp120,bench_bist_cycles,10277
+nelson_qm_lp120,bench_mcells_per_s,13.339
+nelson_qm_lp120,bench_paced_mcells_per_s,11.3078
+nelson_qm_lp120,bench_steady_from_ns,333744
+nelson_qm_lp120,bench_steady_to_ns,483684
+nelson_qm_lp120,cell_area_um2,582070
+nelson_qm_lp120,core_area_um2,2.10482e+06
+nelson_qm_lp120,core_power_mw,13.0744
+nelson_qm_lp120,die_area_um2,5.1984e+06
+nelson_qm_lp120,excepted_endpoints,5402
+nelson_qm_lp120,exceptions,19
+nelson_qm_lp120,hold_slack_ns,0.088921
+nelson_qm_lp120,max_delays_ns,8.33
+nelson_qm_lp120,period_ns,8.33
+nelson_qm_lp120,power_mw,63.3195
+nelson_qm_lp120,setup_slack_ns,0.55509
+nelson_qm_lp120,synth_cells,20217
+nelson_qm_lp120,timed_endpoints,64104
+nelson_qm_lp120,wire_length_um,1.83638e+06
 nelson_qm_pool_empty,bench_bist_cycles,10277
 nelson_qm_pool_empty,bench_mcells_per_s,11.783
 nelson_qm_pool_empty,bench_paced_mcells_per_s,11.3089

@@ -52,7 +52,7 @@ a row names another run.
 | paced throughput | at least 11.30 Mcells/s | 11.309 Mcells/s (paced run) | release run |
 | BIST | under 40,000 cycles, pass or fail per macro over SPI | 10,277 cycles; each of the seven macros' faults read as its own fail bit | release run, runs/bist-fault.rst |
 | RM departure word | in the departure FIFO within 8 core cycles of the pick | 8 cycles at worst (bist, drops, rm_rewrite runs) | runs/rm-latency.rst |
-| size | about 31,000 cells (estimate) | 25,795 synthesized; 30,998 placed and routed without fill, `DESC_FIFO_DEPTH` = 16 | release run |
+| size | about 31,000 cells (estimate) | 25,795 synthesized; 30,998 placed (sign-off's count: no fill, decap or tap cells), `DESC_FIFO_DEPTH` = 16 | release run |
 | utilization | 53% of core less macros, halos and keep-out, within 1.5 points | 51.6% routed | release run (routed floorplan check) |
 | die | square, 80 pads, at most 5,198,400 um2 | 2.28 x 2.28 mm (5,198,400 um2), core 1.450 x 1.452 mm | release run |
 | layers | signals on Metal1 to Metal5 | 0 nets above Metal5 | release run |
@@ -333,7 +333,7 @@ Figures of the grade's sign-off (the release run gave the same figures as its wh
 | throughput | at least 13.2 Mcells/s | 13.339 Mcells/s | 11.783 |
 | paced throughput | 11.30 to 11.35 Mcells/s | 11.308 Mcells/s (21,743 a port) | 11.309 |
 | BIST | under 40,000 cycles | 10,277 cycles (85.6 us) | 10,277 |
-| cells | about 31,000 (estimate) | 25,942 synthesized; 31,585 routed with 570 spare cells | 26,019; 31,784 |
+| cells (synthesized; placed, as sign-off counts them) | about 31,000 (estimate) | 25,942; 31,585 with 570 spare cells | 26,019; 31,784 |
 | utilization | 53% within 1.5 points | 52.4% routed | 52.5% |
 | scan chains | four within 5% | 1,486 / 1,487 / 1,487 / 1,487 | 1,479 / 1,480 / 1,508 / 1,480 |
 | outline, pads, pin order | as release 1.2 | unchanged (frozen check) | |
@@ -413,7 +413,7 @@ over the whole workload run, 42% of which is connection setup, and are another b
 | throughput | at least 11.7 Mcells/s | 11.783 Mcells/s | 11.783 |
 | paced throughput | 11.30 to 11.35 Mcells/s | 11.309 Mcells/s | 11.309 |
 | BIST | under 40,000 cycles | 10,277 cycles | 10,277 |
-| cells | about 31,000 (estimate) | 20,202 synthesized; 26,371 routed with 630 spare cells | 26,019; 31,784 |
+| cells (synthesized; placed, as sign-off counts them) | about 31,000 (estimate) | 20,202; 26,382 with 630 spare cells | 26,019; 31,784 |
 | utilization | at most 54.5% (a result in the frozen outline) | 49.3% routed | 52.5% |
 | scan chains | four within 5% | 1,486 / 1,487 / 1,487 / 1,487 | 1,479 / 1,480 / 1,508 / 1,480 |
 | outline, pads, pin order | as release 1.2 | unchanged (frozen check) | |
