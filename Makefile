@@ -817,6 +817,20 @@ scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/scan \
 	  --name $(basename $(notdir $(SCAN_NETLIST))) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
 
+# On the die, the trace must fail when the other input of a scan_out gate is not test_mode's pad net: the copy of
+# the netlist ties scan_out_gate_1's B to its own chain input.
+.PHONY: scan-shift-gate-broken
+scan-shift-gate-broken: $(SCAN_NETLIST)
+	mkdir -p $(CHECK_DIR)/scan_gate_broken
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  new, count = re.subn(r"(scan_out_gate_1 \(\.A\(([^)]*)\),\s*\.B\()[^)]*", lambda m: m.group(1) + m.group(2), text); \
+	  assert count == 1, "no scan_out_gate_1 in the netlist"; open(sys.argv[2], "w").write(new)' \
+	  $(SCAN_NETLIST) $(CHECK_DIR)/scan_gate_broken/broken.v
+	if python3 scripts/scan_shift.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/scan_gate_broken --name broken \
+	  --netlist $(CHECK_DIR)/scan_gate_broken/broken.v --chains $(SCAN_CHAINS) 2>&1 | tee $(CHECK_DIR)/scan_gate_broken/broken.out; \
+	  then echo "scan_shift passed a scan_out gate without test_mode"; exit 1; fi
+	grep "FAIL: scan_out_gate_1: input B is" $(CHECK_DIR)/scan_gate_broken/broken.out
+
 # The faults swap two links of chain 1, open chain 2 and invert a link of chain 3, while chain 0 must still shift.
 scan-shift-broken: $(SCAN_NETLIST)
 	mkdir -p $(CHECK_DIR)/scan

@@ -449,6 +449,13 @@ proc scan_links {net depth inverted} {
       lappend links {*}[scan_links [[$inst findITerm X] getNet] [expr {$depth + 1}] $inverted]
     } elseif {[string match sg13g2_inv_* $master] && $pin == "A" && $depth < 16} {
       lappend links {*}[scan_links [[$inst findITerm Y] getNet] [expr {$depth + 1}] [expr {!$inverted}]]
+    } elseif {[string match scan_out_gate_* [$inst getName]] && [string match sg13g2_and2_* $master] && $pin == "A" &&
+              $depth < 16} {
+      # the die's AND with test_mode in front of a scan_out pad; followed only when its B input is test_mode's pad net
+      set test_mode [[[[$inst getBlock] findInst u_pad_test_mode] findITerm p2c] getNet]
+      if {[[$inst findITerm B] getNet] == $test_mode} {
+        lappend links {*}[scan_links [[$inst findITerm X] getNet] [expr {$depth + 1}] $inverted]
+      }
     }
   }
   return $links

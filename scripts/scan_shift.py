@@ -166,7 +166,8 @@ def trace_chains(instances):
             if not net:
                 continue
             if (pin == "SCD" and master.startswith("sg13g2_sdf")) or (pin == "D" and master.startswith("sg13g2_dl")) \
-                    or (pin == "A" and re.match(r"sg13g2_(buf|dly|inv)", master)) or (pin == "c2p" and "scan_out" in name):
+                    or (pin == "A" and re.match(r"sg13g2_(buf|dly|inv)", master)) or (pin == "c2p" and "scan_out" in name) \
+                    or (pin == "A" and master.startswith("sg13g2_and2") and name.startswith("scan_out_gate_")):
                 loads.setdefault(net, []).append((name, pin))
     for name, (master, pins, _) in instances.items():
         for pin in ("Q", "X", "Y"):
@@ -188,6 +189,11 @@ def trace_chains(instances):
 
     traced = {}
     problems = []
+    # The die's stitch puts an AND with test_mode in front of each scan_out pad: its other input must be that pad's net.
+    test_mode = instances.get("u_pad_test_mode", (None, {}, None))[1].get("p2c")
+    for name, (master, pins, _) in instances.items():
+        if name.startswith("scan_out_gate_") and (test_mode is None or pins.get("B") != test_mode):
+            problems.append(f"{name}: input B is {pins.get('B')}, not test_mode's pad net {test_mode}")
     for chain in range(CHAINS):
         pad_in = instances.get(f"u_pad_scan_in_{chain}")
         pad_out = instances.get(f"u_pad_scan_out_{chain}")
