@@ -69,7 +69,7 @@ sum of the runs             72 s                74 s
 =========================== =================== ===================
 
 The windows equal the locked ones (341,074.1 to 510,814.1 ns and 333,744.1 to 483,684.1 ns). The runs take 72 to
-74 s in all, against 75 s for release 1.4's bench on the same RTL (runs/bench-time.rst).
+74 s in all. Release 1.4's bench was not timed beside them on the same machine, so no comparison is given.
 
 Seen failing
 ------------

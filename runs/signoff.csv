@@ -48,6 +48,25 @@ nelson_qm_lp,setup_slack_ns,0.354561
 nelson_qm_lp,synth_cells,20202
 nelson_qm_lp,timed_endpoints,63634
 nelson_qm_lp,wire_length_um,1.85562e+06
+nelson_qm_lp106,bench_bist_cycles,10277
+nelson_qm_lp106,bench_mcells_per_s,11.783
+nelson_qm_lp106,bench_paced_mcells_per_s,11.3089
+nelson_qm_lp106,bench_steady_from_ns,341074
+nelson_qm_lp106,bench_steady_to_ns,510814
+nelson_qm_lp106,cell_area_um2,582070
+nelson_qm_lp106,core_area_um2,2.10482e+06
+nelson_qm_lp106,core_power_mw,11.693
+nelson_qm_lp106,die_area_um2,5.1984e+06
+nelson_qm_lp106,excepted_endpoints,5400
+nelson_qm_lp106,exceptions,18
+nelson_qm_lp106,hold_slack_ns,0.088921
+nelson_qm_lp106,max_delays_ns,9.43
+nelson_qm_lp106,period_ns,9.43
+nelson_qm_lp106,power_mw,57.1337
+nelson_qm_lp106,setup_slack_ns,1.04474
+nelson_qm_lp106,synth_cells,20217
+nelson_qm_lp106,timed_endpoints,64104
+nelson_qm_lp106,wire_length_um,1.83638e+06
 nelson_qm_lp120,bench_bist_cycles,10277
 nelson_qm_lp120,bench_mcells_per_s,13.339
 nelson_qm_lp120,bench_paced_mcells_per_s,11.3078
