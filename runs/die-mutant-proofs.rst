@@ -18,13 +18,13 @@ Proof                  Bound   Result                                       Time
 mutant_10              30      no difference found (SUCCESS)                8 s and 10 s
 mutant_10_broken       30      difference found (FAIL), as expected         1 s
 mutant_29              6       undecided: stopped by the 3,000 s time-out   3,000 s
-mutant_29              3       not finished before this record was written  (run beside it)
+mutant_29              3       undecided: stopped by the 1,500 s time-out   1,500 s           
 mutant_29_broken       6       difference found (FAIL), as expected         23 s
 =====================  ======  ===========================================  ==================
 
 Mutant 10 (die 11): the link3 wrapper's output register loads in every BIST cycle. No output of the wrapper
 differs within 30 cycles from reset.
 
-Mutant 29 (die 31): the rate scaling saturates from exponent 34 for the first candidate. The proof at 6 cycles
-did not finish within its time-out, so it is not a result: the mutant's equivalence rests on the argument in
+Mutant 29 (die 31): the rate scaling saturates from exponent 34 for the first candidate. The proofs at 6 and at 3
+cycles did not finish within their time-outs, so it is not a result: the mutant's equivalence rests on the argument in
 runs/lp-mutants.rst alone, and stays a listed weakness.

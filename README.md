@@ -34,6 +34,12 @@ it in the core, against release 1.2's 76.78 and 31.35 mW. Release 1.4 (commit 92
 **signed off**: its release run gave SIGNOFF PASS for the respin and for releases 1.0 to 1.3,
 the five released levels rebuilt to their released final DEFs, and every own check passed on
 all six (runs/signoff-release-1.4.rst).
+Release 1.5 is one die for both board clocks: release 1.4's gated design with a `CORE_CLOCK`
+meter, a new `ID` and `scan_out` held low outside test mode, laid out once at 8.33 ns and
+signed off on the same final DEF, GDS and netlists as `nelson_qm_lp106` (9.43 ns) and
+`nelson_qm_lp120` (8.33 ns). Both levels passed every check of the sign-off command on the
+build of a clean-checkout release run of ee5eebb, and their own checks passed there with the
+scan chain trace of 0e4e7e3; it is **not yet released** (Release 1.5, below).
 
 ## Targets and results of release 1.0
 
@@ -84,8 +90,11 @@ window, the clock gate probes and the RM latency and BIST fault checks on its RT
 metal-only stage (`make ECO=NAME eco-slack-check`, runs/eco-slack-check.rst) is closed;
 release 1.2 fails it, which is that release's known result (below).
 
-Open: nothing is listed as open for any release (there is no signoff/pending). The release
-state of each level is given in its own section below.
+Open: nothing is listed in signoff/pending. Release 1.5 is open: a clean-checkout release run
+of the final commit with all eight levels passing in one run, the comparison of the released
+levels' rebuilt final DEFs with release 1.4's, and the pad margins of the die at each clock
+have not been made (Release 1.5, below). The release state of each level is given in its own
+section below.
 
 Known weaknesses, not failures of any check:
 
@@ -446,6 +455,70 @@ gds` its GDS, `make RESPIN=lp handoff handoff-check` its hand-off views in
 `build/respin/lp/handoff` (GDS, LEF, netlist, SPEF and Liberty at three corners, the SDC of
 each mode) with their read-back, `make RESPIN=lp gate-probes` the probes, and `make RESPIN=lp
 signoff` signs it off alone.
+
+## Release 1.5: one die for both clocks
+
+The die is `RESPIN=die`: release 1.4's RTL and bench (release 1.2 with `eco/lp/lp.patch`)
+with `eco/die/die.patch`, which adds the `CORE_CLOCK` register (core clock cycles in 1,024
+cycles of the 100 MHz `arr_clk`, with a valid bit), the `ID` 0x4E514D24, certain discards in
+the reset_soft run, the workload's `FIGURE steady_from_ns` and `steady_to_ns` lines and the
+grade's period rules in the bench (runs/die-bench.rst). The scan stitch places an AND with
+`test_mode` in front of each `scan_out` pad. The layout is release 1.0's floorplan, ring, grid,
+keep-out, fill and scan plan, with the grade's constraints, the respin's gated tree, SRAM
+clock taps above every clock gate and the spare groups; each choice is in doc/plan.rst ("One
+die for both clocks") and the attempts in runs/die-closure.rst. `make RESPIN=die
+DIE_CLOCK=106|120 final-def`, `gds`, `handoff handoff-check` and `signoff` build and check it.
+
+Figures of the two sign-offs on the one layout (`signoff run` on the build of the release run
+of ee5eebb; lp106's `--record` run on the same build gave SIGNOFF PASS with 30 checks):
+
+| item | `nelson_qm_lp106` (9.43 ns) | `nelson_qm_lp120` (8.33 ns) |
+|---|---|---|
+| verdict | SIGNOFF PASS in the `--record` run; the release run's failed only its record check, for want of the rows | SIGNOFF PASS, 31 checks |
+| power, workload window, typ, func | 57.13 mW (at most 67.5): pads 45.44, core 11.69 (at most 22.0); macros 4.86, clock 2.92, sequential 2.92, combinational 1.00, leakage 0.009 | 63.32 mW (at most 76.4): pads 50.25, core 13.07 (at most 24.9); macros 5.49, clock 3.24, sequential 3.22, combinational 1.12, leakage 0.009 |
+| window printed by the bench | 341,074.1 to 510,814.1 ns | 333,744.1 to 483,684.1 ns |
+| setup slack, func and bist | +1.622 ns slow (SRAM read of u_rm), +1.045 ns to `dep_data`; typ +1.305, fast +1.419 | +0.555 ns slow (SRAM read of u_rm), +1.045 ns to `dep_data`; typ +1.305, fast +1.419 |
+| setup slack, shift and capture (40 ns) | +1.331 ns slow (`dep_clk` output) | +1.331 ns slow |
+| hold slack, every mode | +0.089 ns fast, +0.178 typ, +0.303 slow | same |
+| throughput | 11.783 Mcells/s (at least 11.7) | 13.339 Mcells/s (at least 13.2) |
+| paced throughput | 11.309 Mcells/s | 11.308 Mcells/s |
+| BIST | 10,277 cycles | 10,277 cycles |
+| `CORE_CLOCK` read by the bench | 1,086 | 1,229 to 1,230 |
+| cells | 20,217 synthesized; 26,323 placed | same |
+| utilization | 49.4% routed (at most 54.5%) | same |
+| scan chains | 1,496 / 1,497 / 1,497 / 1,497 | same |
+| IR drop | 0.087% | 0.098% |
+| coverage, mutants | 99.5% lines, 99.2% branches; 26 of 30, 18 of 20 | same |
+
+Against release 1.4 (56.90 mW, core 11.43 mW at 9.43 ns) the die draws 0.23 mW more at
+106 MHz; against release 1.3's limits at 8.33 ns it keeps 13.1 mW of margin. The clock tree
+(slow corner register skew 0.208 ns against release 1.4's 0.308 and release 1.2's 0.190) is
+recorded in runs/die-closure.rst from a layout of the same scripts; the release run's build
+gave the same slack and power figures as that layout's sign-off.
+
+Own checks on the release run's build, at each clock (`make RESPIN=die DIE_CLOCK=106|120`):
+the reset check on the synthesis and the final netlist at the level's period, scan shift
+zero-delay and with SDF at the slow and fast corners, the routed floorplan check, the hand-off
+views with their read-back (into `build/respin/die/handoff_106` and `handoff_120`), and
+`scan-out-low` (scan_out 0 in the workload, reset_pin and tail-drive runs) passed. The scan
+shift and floorplan checks first failed on the die, since their chain trace stopped at the new
+`scan_out` gate; 0e4e7e3 follows the gate when its other input is `test_mode`, and `make
+RESPIN=die scan-shift-gate-broken` shows the trace failing on a copy with that input tied to
+the chain.
+
+Open for release 1.5:
+- a clean-checkout `make signoff SIGNOFF_OPTIONS=--release` of the final commit with all eight
+  levels passing in one run (the run of ee5eebb, 64 minutes, gave SIGNOFF PASS on the six
+  released levels and on `nelson_qm_lp120`, and failed `nelson_qm_lp106` on its missing record
+  rows and both die levels on the scan chain trace, both fixed since);
+- the comparison of the released levels' rebuilt final DEFs with release 1.4's;
+- `make pad-margins RESPIN=die DIE_CLOCK=106|120` for doc/integration.rst;
+- the floorplan check's gate branch has not been seen failing on a bad input (the scan
+  shift's has);
+- mutant 29 (die 31) has no finished bounded proof on the die's RTL, while mutant 10's 30-cycle
+  proof passed there (runs/die-mutant-proofs.rst);
+- the probe of every elaborated clock gate (168) on the die's RTL caught 166: the bench does
+  not catch the gates `u_rate.g_port[1].u_gate_active` and `u_gate_input` held shut.
 
 ## Building and testing
 
