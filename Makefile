@@ -33,7 +33,7 @@ GRADE ?=
 # copy of the RTL and bench with its patches applied in turn, and its results stand under build/respin/NAME.
 RESPINS := lp die
 RESPIN_PATCHES_lp := eco/watermarks/watermarks.patch eco/pool_empty/pool_empty.patch eco/lp/lp.patch
-RESPIN_PATCHES_die := $(RESPIN_PATCHES_lp) eco/die/die.patch
+RESPIN_PATCHES_die := $(RESPIN_PATCHES_lp) eco/die/die.patch eco/die/list_link_bench.patch eco/die/list_link.patch
 RESPIN_FILES_die := rtl/qm_clock_meter.sv
 RESPIN ?=
 
@@ -775,7 +775,7 @@ ci: tools-present bench-check ci-place ci-place-broken
 	$(MAKE) --no-print-directory constraints-copies constraints-copies-broken
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory rm-latency bist-fault GRADE=$(grade);)
 	$(foreach respin,$(filter-out die,$(RESPINS)),$(MAKE) --no-print-directory rm-latency bist-fault RESPIN=$(respin);)
-	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory rm-latency bist-fault RESPIN=die DIE_CLOCK=$(clock);)
+	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory rm-latency bist-fault list-links-unmended RESPIN=die DIE_CLOCK=$(clock);)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
@@ -786,7 +786,7 @@ ci: tools-present bench-check ci-place ci-place-broken
 # The reset check runs the RTL and the synthesized netlist from X in four states, and the scan check shifts a pattern
 # through every chain of the stitched netlist. Each broken case must fail on the fault that it plants.
 .PHONY: reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken scan-shift-timed scan-shift-timed-broken \
-	rm-latency rm-latency-broken bist-fault bist-fault-broken check-floorplan-routed
+	rm-latency rm-latency-broken bist-fault bist-fault-broken list-links-unmended check-floorplan-routed
 CHECK_DIR ?= build/checks
 RESET_NETLISTS ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(FLOW_DIR)/nelson_qm.placed.v
@@ -912,6 +912,20 @@ bist-fault-broken:
 	  grep -qF "$$fault" $(BIST_FAULT_DIR)_broken/broken.out || { echo "missed: $$fault"; exit 1; }; \
 	done
 	grep -qx "BENCH PASS" $(BIST_FAULT_DIR)_broken/broken_conn.log || { echo "the bench failed on the broken RTL"; exit 1; }
+
+# The patch takes the die's mend of the list link write out again. The same_slot run must then fail in its list rounds
+# after the power-up reset and after an engine hold, with connections sent on a port that they are not on.
+ifeq ($(RESPIN),die)
+LIST_LINK_NS := $(if $(filter 120,$(DIE_CLOCK)),61898.5 157478.5,65676.4 165896.4)
+list-links-unmended: $(LEVEL_DESIGN)
+	python3 scripts/bench_probe.py --simulator $(SIMULATOR) --work $(CHECK_DIR)/list_links --name unmended \
+	  --design $(LEVEL_DESIGN) --patch tests/cases/list_link_unmended.patch --runs same_slot --fail same_slot \
+	  --line same_slot "ERROR $(word 1,$(LIST_LINK_NS)) ns: power-up: buffer 6 of connection 896 left on port 4, the connection is on port 0 (3 of 6 departures wrong)" \
+	  --line same_slot "ERROR $(word 2,$(LIST_LINK_NS)) ns: engine hold: buffer 7 of connection 3 left on port 5, the connection is on port 2 (3 of 6 departures wrong)"
+else
+list-links-unmended:
+	@echo "$@: the list rounds are in the die's bench only (make $@ RESPIN=die)"; exit 1
+endif
 
 
 # bench probes of the 120 MHz grade
