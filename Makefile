@@ -603,7 +603,7 @@ $(FLOW_DIR)/nelson_qm.global_place.v: $(FLOW_RESULTS)/3_3_place_gp.odb
 	DB_IN=$< VERILOG_OUT=$@ $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(FLOW_LOGS)/global_place_netlist.log
 
 early: $(FLOW_DIR)/nelson_qm.placed.def
-	signoff run signoff/nelson_qm.toml -j $(LAYOUT_THREADS) --early $< --out build/signoff/nelson_qm.early
+	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) --early $< --out build/signoff/$(SIGNOFF_NAME).early
 
 # placed timing, slow corner for setup and fast for hold
 place-timing: $(FLOW_DIR)/place_timing.rpt
@@ -676,7 +676,7 @@ ci-place-broken: $(FLOW_RESULTS)/3_3_place_gp.odb
 	  CHECK_LOGS=tests/cases/ci_place_unmatched.log CHECK_PATCH=tests/cases/ci_place_broken.tcl \
 	  $(LAYOUT_SCRIPT) scripts/ci_place.tcl > $(FLOW_LOGS)/ci_place_broken.log 2>&1; then \
 	  echo "ci_place passed a broken placement"; exit 1; fi
-	for fault in "irq" "lies off the manufacturing grid" "overlap" "supply pins on no net" "STA-0366" "STA-0471"; do \
+	for fault in "unconstrained: spi_miso" "lies off the manufacturing grid" "overlap" "supply pins on no net" "STA-0366" "STA-0471"; do \
 	  grep -F "$$fault" $(FLOW_LOGS)/ci_place_broken.log || { echo "missed: $$fault"; exit 1; }; \
 	done
 
@@ -780,7 +780,17 @@ ci: tools-present bench-check ci-place ci-place-broken
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
 	  bist-fault bist-fault-broken
+	$(MAKE) --no-print-directory ci-die RESPIN=die
 	@echo "ci: all steps passed"
+
+# The die to be released goes through placement with its own constraints and settings, its placed netlist is proved
+# equal to its RTL, and the placed DEF gets the early sign-off run at each clock.
+.PHONY: ci-die
+ci-die:
+	$(MAKE) --no-print-directory ci-place ci-place-broken RESPIN=die
+	$(MAKE) --no-print-directory equivalence RESPIN=die NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
+	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory early RESPIN=die DIE_CLOCK=$(clock);)
+	$(MAKE) --no-print-directory check-floorplan RESPIN=die
 
 # reset and scan checks
 # The reset check runs the RTL and the synthesized netlist from X in four states, and the scan check shifts a pattern

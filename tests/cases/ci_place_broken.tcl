@@ -22,4 +22,4 @@ foreach inst [$block getInsts] {
 }
 
 # an output with no constraint
-unset_output_delay -clock core_clk [get_ports irq]
+unset_output_delay -clock spi_sclk [get_ports spi_miso]
