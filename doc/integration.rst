@@ -49,8 +49,8 @@ in the Nelson-QM interface, in the section that the table names.
 Nelson-QM interface             Rule
 =============================== ========================================================================
 Descriptor buses, Arrival bus   After ``arr_hold`` is seen high at a rising edge of ``arr_clk``, at most
-                                two more arrival descriptors may begin, and only within the next four
-                                ``arr_clk`` cycles.
+                                two more arrival descriptors may begin, their first words sampled at the
+                                first to fourth rising edges of ``arr_clk`` after that edge.
 Descriptor buses, Arrival bus   Only buffers that were granted and not yet returned are used.
 Descriptor buses, Departure bus Departure descriptors are handled in order, and a departing cell's
                                 payload is sent before a later grant of the same buffer is written.
@@ -243,8 +243,10 @@ A start-up from power-on runs as follows.
    tables in 128 slots (1,152 core cycles, 10.9 us) and then sends a grant
    reset descriptor that starts epoch 1.
 4. The cell-memory chip answers with a marker of that epoch. ``arr_hold``
-   falls 32 ``arr_clk`` cycles after the last word of the grant reset has left
-   the bus, so that marker is the first descriptor that Nelson-QM receives.
+   falls 34 ``arr_clk`` cycles after the last word of the grant reset has left
+   the bus, so the cell-memory chip first sees it low at the 36th rising edge
+   of ``arr_clk`` after the edge that launched that word, and that marker is
+   the first descriptor that Nelson-QM receives.
    The marker sets ``IRQ_STATUS.engine_running``, and the engine queues
    arrivals from then on. With no cells queued, each slot sends a grant-only
    descriptor until ``POOL_SIZE`` buffers (64 after reset) are outstanding.
@@ -453,3 +455,21 @@ ports would be paced 13% above the OC-12 rate.
 
 ``scan_out[3:0]`` are held low outside test mode by a gate in front of each
 pad, so they no longer follow the chains' last flops in operation.
+
+The margins at the pads of the die's final layout (``make pad-margins
+RESPIN=die DIE_CLOCK=106|120`` on the parasitics of the ``--record`` sign-off
+runs of d821519) are the same at both core clocks, since every bus is timed
+on its own clock:
+
+============= ====== ============================ ============================ ============ ===========
+Bus           Corner Setup slack                  Hold slack                   Valid before Valid after
+============= ====== ============================ ============================ ============ ===========
+departure bus slow   +1.158 ns (``dep_data[3]``)  +2.267 ns (``dep_data[13]``) 4.16 ns      3.77 ns
+departure bus fast   +1.450 ns (``dep_data[3]``)  +2.704 ns (``dep_data[13]``) 4.45 ns      4.20 ns
+arrival bus   slow   +1.898 ns (``arr_data[0]``)  +0.798 ns (``arr_data[6]``)
+arrival bus   fast   +2.374 ns (``arr_data[0]``)  +1.212 ns (``arr_data[11]``)
+``spi_miso``  slow   +6.925 ns                    +28.500 ns
+``spi_miso``  fast   +10.873 ns                   +24.974 ns
+``arr_hold``  slow   +1.288 ns                    +4.502 ns
+``arr_hold``  fast   +5.090 ns                    +0.998 ns
+============= ====== ============================ ============================ ============ ===========

@@ -75,8 +75,9 @@ the pads. A frame that falls before its sixth word is discarded.
 
 ``arr_hold`` asks the cell-memory chip to stop sending descriptors. After
 ``arr_hold`` is seen high at a rising edge of ``arr_clk``, the sender may
-begin at most two more descriptors, and only within the next four
-``arr_clk`` cycles, so the allowance covers the sender's own synchronizer. Nelson-QM asserts ``arr_hold`` while three or fewer entries of
+begin at most two more descriptors, their first words sampled at the first to
+fourth rising edges of ``arr_clk`` after that edge, so the allowance covers the
+sender's own synchronizer. Nelson-QM asserts ``arr_hold`` while three or fewer entries of
 the arrival FIFO are free, so the descriptor being received and two more
 always fit, at every allowed FIFO depth. ``arr_hold`` is also asserted while
 any reset or hold is in force and while the engine sweeps its tables (see
@@ -130,8 +131,8 @@ Word Bits    Field
 1    11:0    granted buffer (zero without a grant)
 2    15:13   output port of the departing cell
 2    12      EFCI of the departing cell (as arrived, or marked)
-2    11      CI, for a backward RM cell
-2    10      NI, for a backward RM cell
+2    11      CI, for a backward RM cell (zero otherwise)
+2    10      NI, for a backward RM cell (zero otherwise)
 2    9:0     connection of the departing cell
 3    15:0    ER for a backward RM cell, ATM rate format (zero otherwise)
 4    15:14   kind of the departing cell (as in the arrival descriptor)
@@ -198,6 +199,8 @@ ports after the port it served last, a port that
 - has at least one cell queued,
 - and finds room in the departure FIFO.
 
+After a sweep the search starts at port 0.
+
 A port whose ``port_ready`` falls is picked no more than 12 core cycles
 after the fall (three for the synchronizer and one slot), so at most one of
 its cells leaves after that; descriptors already in the departure FIFO are
@@ -211,19 +214,30 @@ When a connection's arrival and departure fall in the same slot, the
 departure is taken first and the arrival sees its result. A queue of one cell
 can thus depart and receive a new cell in the same slot.
 
+Releases 1.0 to 1.4 break this rule after a reset and after a port move. A
+connection that becomes active on a port with no active connection also has
+its number written as the successor of the connection last added to that
+port's list, which is connection 0 after ``rst_n`` and can be a connection
+that has since moved to another port. If that connection is active on
+another port, that port's list then runs into the new connection, and its
+later connections and cells are lost or leave on the wrong port. The die of
+release 1.5 writes the link only into a list that has connections.
+
 Pacing
 ~~~~~~
 
 Each port has a pacing interval ``PACE_INTERVAL`` in units of 1/256 core
 cycle. For the OC-12 cell rate of 1.4128 Mcells/s software programs 19,207
 (75.03 cycles) at 106 MHz and 21,743 (84.93 cycles) in the 120 MHz grade,
-which read ``ID`` version 0x13 (see ID). Both values pace a port 0.04% above
-the OC-12 rate. The port keeps a due time. A port is due when
+which read ``ID`` version 0x13 (see ID). Both values pace a port within 0.01%
+of the OC-12 rate. The port keeps a due time. A port is due when
 the current time is at or after its due time. At each departure from the
 port the due time becomes ``max(due, now - interval) + interval``. Lateness
 is thus carried forward by at most one interval, so the rounding of
 departures to whole slots averages out while a port that was held off does
-not send a burst afterwards. An interval of zero turns pacing off.
+not send a burst afterwards. An interval of zero turns pacing off. A new
+interval applies from the port's next departure; the due time already set is
+kept.
 
 Explicit rate
 ~~~~~~~~~~~~~
@@ -248,8 +262,8 @@ starting when a sweep ends) the rate unit computes for each port p:
 
 ``TR``, ``FS`` and ``LR`` take effect together for each port as soon as the
 port is computed, and all eight ports are computed within 1,000 core cycles
-of the interval's end. A round also runs right after every sweep, with
-``A`` and ``I`` zero, so a port starts with a fair share equal to its target
+of the interval's end. A round also runs right after every sweep, within
+1,000 core cycles of its end, with ``A`` and ``I`` zero, so a port starts with a fair share equal to its target
 rate.
 
 A backward RM cell departing on connection c is paired with the forward
@@ -322,7 +336,7 @@ address is complete, and the register is sampled during the turnaround. A
 request of either kind reaches the core through the same synchronizer, so a
 read whose eighth rising edge coincides with a write's 48th is sampled in the
 core cycle in which that write takes effect. ``spi_cs_n`` must be high for at least 100 ns between
-frames.
+frames. ``spi_miso`` is low except in bits 31:0 of a read.
 
 
 Registers
@@ -338,7 +352,7 @@ Global registers
 ======= ================ ==== =========== ====================================================
 Address Name             Type Reset       Fields
 ======= ================ ==== =========== ====================================================
-0x00    ID               RO   0x4E514D03  [31:8] chip identity 0x4E514D, [7:0] version (see ID)
+0x00    ID               RO   see ID      [31:8] chip identity 0x4E514D, [7:0] version (see ID)
 0x01    CONTROL          RW   0           [0] engine_hold, [1] interface_hold
 0x02    BIST_CONTROL     WO   0           [0] start: writing 1 starts the memory BIST; reads zero
 0x03    STATUS           RO   -           see below
@@ -346,7 +360,7 @@ Address Name             Type Reset       Fields
 0x05    IRQ_ENABLE       RW   0           same bits as IRQ_STATUS
 0x06    BIST_CYCLES      RO   0           [16:0] core cycles of the last march, start to done
 0x07    POOL_SIZE        RW   64          [12:0] granted but unreturned buffers allowed (0 to 4,096)
-0x08    AVG_INTERVAL     RW   see ID      [19:0] averaging interval in slots; values below 1,024 act as 1,024
+0x08    AVG_INTERVAL     RW   see ID      [19:0] averaging interval in slots; values below 1,024 act as 1,024; a new value applies to the interval under way
 0x09    DEPTH_TH1        RW   4,095       [12:0] first target-rate threshold
 0x0A    DEPTH_TH2        RW   4,095       [12:0] second target-rate threshold
 0x0B    DEPTH_TH3        RW   4,095       [12:0] third target-rate threshold
@@ -357,7 +371,7 @@ Address Name             Type Reset       Fields
 0x10    MEM_ADDR         RW   0           [9:0] row, [18:16] table (see Memory access)
 0x11    MEM_WDATA0       RW   0           write data bits 31:0
 0x12    MEM_WDATA1       RW   0           write data bits 63:32
-0x13    MEM_CMD          RW   0           write: [0] read, [1] write (both or neither: ignored); read: [0] busy, [1] refused
+0x13    MEM_CMD          RW   0           write: [0] read, [1] write (both or neither: ignored); read: [0] busy, [1] refused: the last command was refused
 0x14    MEM_RDATA0       RO   0           read data bits 31:0
 0x15    MEM_RDATA1       RO   0           read data bits 63:32
 0x16    FREE_LOW         RS   4,096       [12:0] lowest FREE_COUNT since the last write or pin reset (release 1.1)
@@ -430,6 +444,9 @@ Bits  Name           Meaning
 14:8  bist_fail      one bit per table: 8 to 11 link0 to link3, 12 conn, 13 rm, 14 act; valid while bist_done is set
 ===== ============== ==========================================================
 
+Bits 0 to 3 all read zero while the grant reset is written, for up to one
+slot after the sweep.
+
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is
 registered, so it follows the status and enable bits one core cycle late.
 ``IRQ_STATUS.engine_running`` is set when the marker that ends a grant reset
@@ -474,7 +491,7 @@ behaviour are those of release 1.2, except the reset value of
 Register            106 MHz           120 MHz grade     Time
 =================== ================= ================= ===================
 AVG_INTERVAL reset  11,776 slots      13,339 slots      1.0 ms
-PACE_INTERVAL       19,207            21,743            707.5 ns (OC-12)
+PACE_INTERVAL       19,207            21,743            707.8 ns (OC-12)
 =================== ================= ================= ===================
 
 Release 1.5 is one die for both clocks, the gated design of release 1.4
@@ -614,13 +631,20 @@ overwrites the link and act tables and the head, tail and depth fields of
 the conn table, so writes to them while the engine is held serve only to
 test the tables.
 
+``arr_hold`` rises, and no further descriptor starts on the departure bus,
+within 150 ns of the 48th rising edge of ``spi_sclk`` of the write that sets a
+hold or starts the BIST.
+
 No port accepts a transfer while the logic behind it is in reset:
 
 - ``arr_hold`` is high while ``rst_n`` is low (asynchronously), while the
-  interface or engine is held, and while the engine sweeps. It falls 32
+  interface or engine is held, and while the engine sweeps. It falls 34
   arr_clk cycles after the last word of the grant reset descriptor has left
-  on the departure bus. A grant reset that a new hold flushes before it
-  reaches the bus releases nothing.
+  the departure bus, so the cell-memory chip first sees it low at the 36th
+  rising edge of arr_clk after the edge that launched that word. A grant
+  reset that a new hold flushes before it reaches the bus releases nothing,
+  but uses its epoch: ``EPOCH`` shows it, and the next grant reset starts the
+  epoch after it.
 - The departure bus is idle (frame low) while ``rst_n`` is low and while the
   interface is held. An engine hold lets a descriptor that has started on
   the bus finish; the FIFO behind it is flushed.

@@ -295,9 +295,11 @@ synchronizer), so a depth of 8 does not lower the throughput.
 SPI
 ~~~
 
-The SPI clock runs at 20 MHz at most (50 ns). ``spi_mosi`` and ``spi_cs_n``
-are sampled on the rising edge and have half a period of setup and hold at
-the pins. ``spi_miso`` is launched from a falling-edge register and reaches
+The SPI clock runs at 20 MHz at most (50 ns). ``spi_mosi`` is sampled on the
+rising edge and is valid from 10 ns before to 10 ns after it at the pins.
+``spi_cs_n`` changes only while ``spi_sclk`` is low, no later than 15 ns after
+a falling edge or 10 ns before the first rising edge of a frame, so it is
+timed from the falling edge. ``spi_miso`` is launched from a falling-edge register and reaches
 its pad about 5.4 ns after the falling edge (input pad 0.75 ns, tree about
 0.5 ns, register 0.45 ns and ``sg13g2_IOPadOut16mA`` into 5 pF 3.4 ns, plus
 5%). That leaves about 19.6 ns of the half period for the board and the
@@ -374,8 +376,9 @@ an address in the middle of a write and corrupt the row. The outputs that must
 follow ``rst_n`` at once (``arr_hold``, ``irq`` and the departure bus) are
 forced by the pin directly. The SPI request to the core is held in a register
 that ``spi_cs_n`` does not clear, so a frame that starts right after
-``rst_n`` rises is served. That request reaches the core at least 2 us after
-the frame starts, long after the core leaves reset.
+``rst_n`` rises is served. A read request is passed on at the eighth rising
+edge of ``spi_sclk``, 400 ns after the frame starts at 20 MHz, long after the
+core leaves reset.
 
 The engine hold, the interface hold and the BIST reach the engine as levels
 through synchronizers, and every one of them flushes both FIFOs, sweeps the
@@ -821,8 +824,8 @@ sweep of 128 slots             10.9 us                   9.6 us
 
 Software reads the grade from ``ID`` (version 0x13) and programs the intervals
 of its column. The reset value of ``AVG_INTERVAL`` keeps the averaging
-interval at 1.0 ms in both grades, and a pacing interval of 707.5 ns paces a
-port 0.04% above the OC-12 rate in both.
+interval at 1.0 ms in both grades, and a pacing interval of 707.8 ns paces a
+port within 0.01% of the OC-12 rate in both.
 
 A two-flop synchronizer's first stage has one core period less its own clock
 to output (about 0.45 ns at the slow corner) and the second stage's setup
@@ -1065,8 +1068,8 @@ One die for both clocks
 -----------------------
 
 Release 1.5 is one die for boards that clock the core at 106 MHz and at
-120 MHz. It is the respin's gated design with one patch of its own
-(``eco/die/die.patch``), synthesized as a whole and laid out once, closed at
+120 MHz. It is the respin's gated design with two patches of its own
+(``eco/die/die.patch`` and ``eco/die/list_link.patch``), synthesized as a whole and laid out once, closed at
 8.33 ns at the slow corner, and signed off twice on the same final DEF, GDS
 and netlists:
 
@@ -1103,6 +1106,13 @@ RTL would be gone by then. The stitch places the gates itself
 (``SCAN_OUT_GATE = 1`` in ``flow/die/config.mk``) and checks, as it traces each
 chain, that the pad is driven through its gate by ``test_mode``. In the
 respin the tails switched the four pads in operation.
+
+The scheduler writes the link from a port's tail register to a newly active
+connection only while that port's list has connections
+(``eco/die/list_link.patch``). Releases 1.0 to 1.4 wrote it into an empty
+list too, through a tail register that after ``rst_n`` names connection 0
+and after a port move can name a connection in another port's list
+(interface specification, Departures).
 
 Layout
 ~~~~~~
