@@ -67,5 +67,8 @@ global route overflow, route violations      0, 0                       0, 0
 ============================================ ========================== ==========================
 
 The clock figures are from ``make clock-report RESPIN=die STAGE=6_final`` (layout tool's extraction). The slack and
-power figures are from the partial sign-off runs named above on the final layout. The whole sign-off runs and their
-figures are in runs/signoff-release-1.5.rst.
+power figures are from the partial sign-off runs named above on the final layout.
+
+The scheduler's list link mend changed the netlist after these runs, and the die was laid out again from synthesis
+by the same scripts. That layout and its figures are in runs/die-list-link.rst, and its release run in
+runs/signoff-release-1.5.rst.

@@ -37,3 +37,12 @@ route,eaefa3c,0.944,0.00,0.074,,,,,"respin run 2: power recovery after the tree'
 route,eaefa3c+,0.945,0.00,0.063,,,,,"respin run 3: tree buffers without sg13g2_buf_16, final netlist; trunk 268 buffers; clock network 2.727 mW against 2.683; core 11.395 mW; not kept"
 signoff,nelson_qm_lp,0.355,0.00,0.059,0,0,580528,26371,"whole sign-off of the respin with --record (layout inputs of e8cc0d5, bench of d424c66): SIGNOFF PASS (30 checks); power 56.896 mW, core 11.426 mW; worst setup in shift (func +1.013); every own check passes; utilization 49.3%"
 signoff,92180ac,0.355,0.00,0.059,0,0,580528,26371,"release run of make signoff from a clean clone over six levels, three at a time (138 min): SIGNOFF PASS for nelson_qm_lp (31 checks), nelson_qm_120 (31), nelson_qm (30), nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 each); every own check passes on all six; the five released final DEFs equal release 1.3's run"
+global_route,1217953,0.597,0.00,0.100,0,,,,"die first layout at 8.33 ns (runs/die-closure.rst): SRAM taps at their pins above every clock gate; register skew 0.390 ns at global route, 0.452 routed; routed setup +0.457 ns at 8.33 ns, hold +0.060 (partial sign-off); not kept"
+global_route,1217953+,0.543,0.00,0.100,0,,,,"die, each SRAM tap beside the driver of the net that it taps: register skew 0.243 ns at global route, 0.290 routed; not kept (the meter fix changed the RTL)"
+route,1c74e59,0.530,0.00,0.100,0,0,,,"die final layout before the scheduler mend (meter fix, taps moved): register skew 0.208 ns routed; setup +0.555 ns at 8.33 ns and +1.045 at 9.43, hold +0.089 (partial sign-off at each clock)"
+signoff,ee5eebb,0.555,0.00,0.089,0,0,582070,26323,"release run of make signoff from a clean clone over eight levels (64 min): SIGNOFF PASS on the six released levels and nelson_qm_lp120 (31 checks); nelson_qm_lp106 failed its record check alone (no rows yet); on both die levels the scan shift and routed floorplan checks failed at the chain tails (runs/signoff-release-1.5.rst)"
+signoff,nelson_qm_lp106,1.045,0.00,0.089,0,0,582070,26323,"whole sign-off of nelson_qm_lp106 with --record on the release build of ee5eebb: SIGNOFF PASS (30 checks); power 57.13 mW, core 11.69 mW; rows written in 37f562c"
+route,d821519,,,,0,0,,,"die after the scheduler's list link mend (runs/die-list-link.rst), laid out again from synthesis to GDS in 3 min 13 s (four threads, routing eight): 20,303 synthesized cells, no route violation"
+signoff,nelson_qm_lp120,0.521,0.00,0.091,0,0,582636,26417,"whole sign-off at 8.33 ns on the layout of d821519 before the bench's list rounds: 29 checks passed, frozen failed for want of release 1.2's DEF on this machine and record on the new figures; every own check passed"
+signoff,nelson_qm_lp120,0.521,0.00,0.091,0,0,582636,26417,"whole sign-off with --record on the layout of d821519 and the bench with the list rounds: SIGNOFF PASS (30 checks); power 63.20 mW, core 12.96 mW; IR 0.086%; every own check passed"
+signoff,nelson_qm_lp106,1.158,0.00,0.091,0,0,582636,26417,"whole sign-off with --record on the layout of d821519 and the bench with the list rounds: SIGNOFF PASS (30 checks); power 57.04 mW, core 11.61 mW; IR 0.078%; every own check passed"

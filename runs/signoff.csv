@@ -53,39 +53,39 @@ nelson_qm_lp106,bench_mcells_per_s,11.783
 nelson_qm_lp106,bench_paced_mcells_per_s,11.3089
 nelson_qm_lp106,bench_steady_from_ns,341074
 nelson_qm_lp106,bench_steady_to_ns,510814
-nelson_qm_lp106,cell_area_um2,582070
+nelson_qm_lp106,cell_area_um2,582636
 nelson_qm_lp106,core_area_um2,2.10482e+06
-nelson_qm_lp106,core_power_mw,11.693
+nelson_qm_lp106,core_power_mw,11.6053
 nelson_qm_lp106,die_area_um2,5.1984e+06
-nelson_qm_lp106,excepted_endpoints,5400
+nelson_qm_lp106,excepted_endpoints,5404
 nelson_qm_lp106,exceptions,18
-nelson_qm_lp106,hold_slack_ns,0.088921
+nelson_qm_lp106,hold_slack_ns,0.091433
 nelson_qm_lp106,max_delays_ns,9.43
 nelson_qm_lp106,period_ns,9.43
-nelson_qm_lp106,power_mw,57.1337
-nelson_qm_lp106,setup_slack_ns,1.04474
-nelson_qm_lp106,synth_cells,20217
-nelson_qm_lp106,timed_endpoints,64104
-nelson_qm_lp106,wire_length_um,1.83638e+06
+nelson_qm_lp106,power_mw,57.0442
+nelson_qm_lp106,setup_slack_ns,1.15753
+nelson_qm_lp106,synth_cells,20303
+nelson_qm_lp106,timed_endpoints,64106
+nelson_qm_lp106,wire_length_um,1.86639e+06
 nelson_qm_lp120,bench_bist_cycles,10277
 nelson_qm_lp120,bench_mcells_per_s,13.339
 nelson_qm_lp120,bench_paced_mcells_per_s,11.3078
 nelson_qm_lp120,bench_steady_from_ns,333744
 nelson_qm_lp120,bench_steady_to_ns,483684
-nelson_qm_lp120,cell_area_um2,582070
+nelson_qm_lp120,cell_area_um2,582636
 nelson_qm_lp120,core_area_um2,2.10482e+06
-nelson_qm_lp120,core_power_mw,13.0744
+nelson_qm_lp120,core_power_mw,12.9567
 nelson_qm_lp120,die_area_um2,5.1984e+06
-nelson_qm_lp120,excepted_endpoints,5402
+nelson_qm_lp120,excepted_endpoints,5406
 nelson_qm_lp120,exceptions,19
-nelson_qm_lp120,hold_slack_ns,0.088921
+nelson_qm_lp120,hold_slack_ns,0.091433
 nelson_qm_lp120,max_delays_ns,8.33
 nelson_qm_lp120,period_ns,8.33
-nelson_qm_lp120,power_mw,63.3195
-nelson_qm_lp120,setup_slack_ns,0.55509
-nelson_qm_lp120,synth_cells,20217
-nelson_qm_lp120,timed_endpoints,64104
-nelson_qm_lp120,wire_length_um,1.83638e+06
+nelson_qm_lp120,power_mw,63.2001
+nelson_qm_lp120,setup_slack_ns,0.521102
+nelson_qm_lp120,synth_cells,20303
+nelson_qm_lp120,timed_endpoints,64106
+nelson_qm_lp120,wire_length_um,1.86639e+06
 nelson_qm_pool_empty,bench_bist_cycles,10277
 nelson_qm_pool_empty,bench_mcells_per_s,11.783
 nelson_qm_pool_empty,bench_paced_mcells_per_s,11.3089
