@@ -703,6 +703,15 @@ check-floorplan-broken: $(FLOW_RESULTS)/3_place.odb
 	  echo "check_floorplan passed a utilization above its upper bound"; exit 1; fi
 	grep -E "utilization [0-9.]+% is above 43.0%" $(FLOW_LOGS)/check_floorplan_broken_upper.log
 
+# On the die, a scan_out gate whose other input is not test_mode's pad net must end its chain's trace.
+.PHONY: check-floorplan-gate-broken
+check-floorplan-gate-broken: $(FLOW_RESULTS)/3_place.odb
+	if CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk CHECK_PATCH=tests/cases/floorplan_gate_broken.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_gate_broken.log 2>&1; then \
+	  echo "check_floorplan passed a scan_out gate without test_mode"; exit 1; fi
+	grep -E "^FAIL: chain 1: net .* has 0 scan loads$$" $(FLOW_LOGS)/check_floorplan_gate_broken.log
+	grep -x "check_floorplan: 1 failures" $(FLOW_LOGS)/check_floorplan_gate_broken.log
+
 # copies of release 1.0's constraints
 # The grade's mode files source their neighbours from their own folder, so six of its files are byte copies of release
 # 1.0's (constraints/grade_120/README.rst). Each listed copy must equal its original. The broken case compares a copy
@@ -784,13 +793,14 @@ ci: tools-present bench-check ci-place ci-place-broken
 	@echo "ci: all steps passed"
 
 # The die to be released goes through placement with its own constraints and settings, its placed netlist is proved
-# equal to its RTL, and the placed DEF gets the early sign-off run at each clock.
+# equal to its RTL, the placed DEF gets the early sign-off run at each clock, and the floorplan check runs on it with
+# the broken case of the scan_out gates.
 .PHONY: ci-die
 ci-die:
 	$(MAKE) --no-print-directory ci-place ci-place-broken RESPIN=die
 	$(MAKE) --no-print-directory equivalence RESPIN=die NETLIST=$(FLOW_DIR)/nelson_qm.global_place.v SCAN=1
 	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory early RESPIN=die DIE_CLOCK=$(clock);)
-	$(MAKE) --no-print-directory check-floorplan RESPIN=die
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-gate-broken RESPIN=die
 
 # reset and scan checks
 # The reset check runs the RTL and the synthesized netlist from X in four states, and the scan check shifts a pattern
