@@ -291,8 +291,8 @@ before its layout. G6 and G7 were found by the grade's own runs.
        is paced 13% over the OC-12 rate. The paced run measures 12.80
        Mcells/s and passes its lower bound of 11.30 alone.
      - serious
-     - The interval is derived from the 707.5 ns of the specification
-       (21,743 at 8.33 ns), and the paced run also fails above 11.35
+     - The interval is derived from the OC-12 cell time of the
+       specification (21,743 at 8.33 ns), and the paced run also fails above 11.35
        Mcells/s, as the limit's goal does.
      - paced run at 11.308 Mcells/s, and the probe that programs 19,207 and fails above 11.35 (runs/grade-120-bench.rst)
      - closed

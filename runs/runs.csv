@@ -46,3 +46,4 @@ route,d821519,,,,0,0,,,"die after the scheduler's list link mend (runs/die-list-
 signoff,nelson_qm_lp120,0.521,0.00,0.091,0,0,582636,26417,"whole sign-off at 8.33 ns on the layout of d821519 before the bench's list rounds: 29 checks passed, frozen failed for want of release 1.2's DEF on this machine and record on the new figures; every own check passed"
 signoff,nelson_qm_lp120,0.521,0.00,0.091,0,0,582636,26417,"whole sign-off with --record on the layout of d821519 and the bench with the list rounds: SIGNOFF PASS (30 checks); power 63.20 mW, core 12.96 mW; IR 0.086%; every own check passed"
 signoff,nelson_qm_lp106,1.158,0.00,0.091,0,0,582636,26417,"whole sign-off with --record on the layout of d821519 and the bench with the list rounds: SIGNOFF PASS (30 checks); power 57.04 mW, core 11.61 mW; IR 0.078%; every own check passed"
+signoff,bf0582f,0.521,0.00,0.091,0,0,582636,26417,"release run of make signoff from a clean clone over eight levels, four at a time (73 min 49 s, exit 0): SIGNOFF PASS for nelson_qm_lp106 / nelson_qm_lp120 / nelson_qm_lp / nelson_qm_120 / nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 checks each) and nelson_qm (30); every own check passes on all eight; the six released final DEFs equal a rebuild of 92180ac and the die's equals its --record layout (runs/signoff-release-1.5.rst)"
