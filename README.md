@@ -35,11 +35,12 @@ it in the core, against release 1.2's 76.78 and 31.35 mW. Release 1.4 (commit 92
 the five released levels rebuilt to their released final DEFs, and every own check passed on
 all six (runs/signoff-release-1.4.rst).
 Release 1.5 is one die for both board clocks: release 1.4's gated design with a `CORE_CLOCK`
-meter, a new `ID` and `scan_out` held low outside test mode, laid out once at 8.33 ns and
-signed off on the same final DEF, GDS and netlists as `nelson_qm_lp106` (9.43 ns) and
-`nelson_qm_lp120` (8.33 ns). Both levels passed every check of the sign-off command on the
-build of a clean-checkout release run of ee5eebb, and their own checks passed there with the
-scan chain trace of 0e4e7e3; it is **not yet released** (Release 1.5, below).
+meter, a new `ID`, `scan_out` held low outside test mode and the scheduler's active-list
+links mended, laid out once at 8.33 ns and signed off on the same final DEF, GDS and netlists
+as `nelson_qm_lp106` (9.43 ns) and `nelson_qm_lp120` (8.33 ns). Release 1.5
+(commit bf0582f) is **signed off**: its release run gave SIGNOFF PASS for both die levels and
+for releases 1.0 to 1.4, the six released levels rebuilt to final DEFs byte for byte those of
+release 1.4's commit, and every own check passed on all eight (runs/signoff-release-1.5.rst).
 
 ## Targets and results of release 1.0
 
@@ -86,15 +87,16 @@ change are closed as given under Release 1.2. The 120 MHz grade (release 1.3) cl
 items as release 1.0 at 8.33 ns on its own level `nelson_qm_120`: its patch, constraints,
 flow settings, layout with spare groups, sign-off and own checks. The low-power respin
 (release 1.4) closes them on `nelson_qm_lp`, with its power goals on the steady-traffic
-window, the clock gate probes and the RM latency and BIST fault checks on its RTL. The slack check of a
+window, the clock gate probes and the RM latency and BIST fault checks on its RTL. The die
+(release 1.5) closes them on `nelson_qm_lp106` and `nelson_qm_lp120`, one layout at both
+clocks, with the power goals of each clock, the check that `scan_out` stays low in operation,
+and CI through placement of the die. The slack check of a
 metal-only stage (`make ECO=NAME eco-slack-check`, runs/eco-slack-check.rst) is closed;
 release 1.2 fails it, which is that release's known result (below).
 
-Open: nothing is listed in signoff/pending. Release 1.5 is open: a clean-checkout release run
-of the final commit with all eight levels passing in one run, the comparison of the released
-levels' rebuilt final DEFs with release 1.4's, and the pad margins of the die at each clock
-have not been made (Release 1.5, below). The release state of each level is given in its own
-section below.
+Open: nothing is listed in signoff/pending. Release 1.5 is signed off, with the items listed
+under Release 1.5 left open. The release state of each level is given in its own section
+below.
 
 Known weaknesses, not failures of any check:
 
@@ -141,7 +143,18 @@ Known weaknesses, not failures of any check:
   chains' tail flops in operation, which cost up to 0.49 mW on one layout (runs/lp-power.rst);
   the pad margins of doc/integration.rst were not measured again on the respin's layout.
 - The RM latency and BIST fault checks ran on the 120 MHz grade's RTL at 8.33 ns and pass
-  (runs/grade-120-bench.rst); CI runs them on the grade and the respin.
+  (runs/grade-120-bench.rst); CI runs them on the grade, the respin and the die.
+- Releases 1.0 to 1.4 write an active-list link through a stale tail register when a port's
+  list is empty: after a reset with connection 0 in use, or after a connection moves to
+  another port across a hold, another port's list can lose connections and send buffers on
+  the wrong port (doc/interface.rst, Departures; runs/die-list-link.rst). Only the die of
+  release 1.5 is mended; the released levels stay as signed off.
+- Release 1.5 (die): hold +0.091 ns at the fast corner is the smallest margin; the sign-off
+  bench allows at most twelve runs, so the list rounds share the same_slot run; six mutants
+  of the die's draw survive (11, 12, 18, 31, 95 and 108), each the same change as a survivor
+  of release 1.4's draw (10, 11, 17, 29, 95 and 108 in runs/lp-mutants.rst: two equivalent by
+  argument, one latency only, one caught by the BIST fault check, two masked), with bounded
+  proofs of two in runs/die-mutant-proofs.rst.
 
 ## Hand-off views
 
@@ -459,66 +472,67 @@ signoff` signs it off alone.
 ## Release 1.5: one die for both clocks
 
 The die is `RESPIN=die`: release 1.4's RTL and bench (release 1.2 with `eco/lp/lp.patch`)
-with `eco/die/die.patch`, which adds the `CORE_CLOCK` register (core clock cycles in 1,024
-cycles of the 100 MHz `arr_clk`, with a valid bit), the `ID` 0x4E514D24, certain discards in
-the reset_soft run, the workload's `FIGURE steady_from_ns` and `steady_to_ns` lines and the
-grade's period rules in the bench (runs/die-bench.rst). The scan stitch places an AND with
-`test_mode` in front of each `scan_out` pad. The layout is release 1.0's floorplan, ring, grid,
-keep-out, fill and scan plan, with the grade's constraints, the respin's gated tree, SRAM
-clock taps above every clock gate and the spare groups; each choice is in doc/plan.rst ("One
-die for both clocks") and the attempts in runs/die-closure.rst. `make RESPIN=die
-DIE_CLOCK=106|120 final-def`, `gds`, `handoff handoff-check` and `signoff` build and check it.
+with three patches of its own. `eco/die/die.patch` adds the `CORE_CLOCK` register (core clock
+cycles in 1,024 cycles of the 100 MHz `arr_clk`, with a valid bit) and the `ID` 0x4E514D24,
+and gives the bench certain discards in the reset_soft run, the workload's `FIGURE
+steady_from_ns` and `steady_to_ns` lines and the grade's period rules (runs/die-bench.rst).
+`eco/die/list_link.patch` makes the scheduler write an active-list link only into a port's
+list that has connections, and `eco/die/list_link_bench.patch` puts list rounds after a reset
+and across port moves at the start of the same_slot run (runs/die-list-link.rst). The scan
+stitch places an AND with `test_mode` in front of each `scan_out` pad. The layout is release
+1.0's floorplan, ring, grid, keep-out, fill and scan plan, with the grade's constraints, the
+respin's gated tree, SRAM clock taps above every clock gate and the spare groups; each choice
+is in doc/plan.rst ("One die for both clocks") and the attempts in runs/die-closure.rst. `make
+RESPIN=die DIE_CLOCK=106|120 final-def`, `gds`, `handoff handoff-check`, `pad-margins` and
+`signoff` build and check it.
 
-Figures of the two sign-offs on the one layout (`signoff run` on the build of the release run
-of ee5eebb; lp106's `--record` run on the same build gave SIGNOFF PASS with 30 checks):
+Figures of the two sign-offs on the one layout of d821519 (`signoff run --record` at each
+clock); the release run of bf0582f rebuilt the same final DEF byte for byte and gave the same
+figures:
 
 | item | `nelson_qm_lp106` (9.43 ns) | `nelson_qm_lp120` (8.33 ns) |
 |---|---|---|
-| verdict | SIGNOFF PASS in the `--record` run; the release run's failed only its record check, for want of the rows | SIGNOFF PASS, 31 checks |
-| power, workload window, typ, func | 57.13 mW (at most 67.5): pads 45.44, core 11.69 (at most 22.0); macros 4.86, clock 2.92, sequential 2.92, combinational 1.00, leakage 0.009 | 63.32 mW (at most 76.4): pads 50.25, core 13.07 (at most 24.9); macros 5.49, clock 3.24, sequential 3.22, combinational 1.12, leakage 0.009 |
+| verdict | SIGNOFF PASS | SIGNOFF PASS |
+| power, workload window, typ, func | 57.04 mW (at most 67.5): pads 45.44, core 11.61 (at most 22.0); macros 4.86, clock 2.83, sequential 2.94, combinational 0.98, leakage 0.009 | 63.20 mW (at most 76.4): pads 50.24, core 12.96 (at most 24.9); macros 5.49, clock 3.13, sequential 3.23, combinational 1.10, leakage 0.009 |
 | window printed by the bench | 341,074.1 to 510,814.1 ns | 333,744.1 to 483,684.1 ns |
-| setup slack, func and bist | +1.622 ns slow (SRAM read of u_rm), +1.045 ns to `dep_data`; typ +1.305, fast +1.419 | +0.555 ns slow (SRAM read of u_rm), +1.045 ns to `dep_data`; typ +1.305, fast +1.419 |
-| setup slack, shift and capture (40 ns) | +1.331 ns slow (`dep_clk` output) | +1.331 ns slow |
-| hold slack, every mode | +0.089 ns fast, +0.178 typ, +0.303 slow | same |
+| setup slack, func and bist | +1.588 ns slow (SRAM read of u_rm), +1.158 ns to `dep_data[3]`; typ +1.365, fast +1.450 | +0.521 ns slow (SRAM read of u_rm), +1.158 ns to `dep_data[3]`; typ +1.365, fast +1.450 |
+| setup slack, shift and capture (40 ns) | +1.174 ns slow (`dep_clk` output) | +1.174 ns slow |
+| hold slack, every mode | +0.091 ns fast, +0.169 typ, +0.301 slow | same |
 | throughput | 11.783 Mcells/s (at least 11.7) | 13.339 Mcells/s (at least 13.2) |
 | paced throughput | 11.309 Mcells/s | 11.308 Mcells/s |
 | BIST | 10,277 cycles | 10,277 cycles |
-| `CORE_CLOCK` read by the bench | 1,086 | 1,229 to 1,230 |
-| cells | 20,217 synthesized; 26,323 placed | same |
-| utilization | 49.4% routed (at most 54.5%) | same |
+| cells | 20,303 synthesized; 26,417 placed | same |
+| utilization | 49.5% routed (at most 54.5%) | same |
 | scan chains | 1,496 / 1,497 / 1,497 / 1,497 | same |
-| IR drop | 0.087% | 0.098% |
+| IR drop | 0.078% | 0.086% |
 | coverage, mutants | 99.5% lines, 99.2% branches; 26 of 30, 18 of 20 | same |
 
-Against release 1.4 (56.90 mW, core 11.43 mW at 9.43 ns) the die draws 0.23 mW more at
-106 MHz; against release 1.3's limits at 8.33 ns it keeps 13.1 mW of margin. The clock tree
-(slow corner register skew 0.208 ns against release 1.4's 0.308 and release 1.2's 0.190) is
-recorded in runs/die-closure.rst from a layout of the same scripts; the release run's build
-gave the same slack and power figures as that layout's sign-off.
+Against release 1.4 (56.90 mW, core 11.43 mW at 9.43 ns) the die draws 0.14 mW more at
+106 MHz; against release 1.3's limits at 8.33 ns it keeps 13.2 mW of margin. The margins at
+the pads are the same at both clocks (doc/integration.rst, One die for both clocks).
 
-Own checks on the release run's build, at each clock (`make RESPIN=die DIE_CLOCK=106|120`):
-the reset check on the synthesis and the final netlist at the level's period, scan shift
+Own checks at each clock (`make RESPIN=die DIE_CLOCK=106|120`), in both `--record` runs: the
+reset check on the RTL, the synthesis and the final netlist at the level's period, scan shift
 zero-delay and with SDF at the slow and fast corners, the routed floorplan check, the hand-off
 views with their read-back (into `build/respin/die/handoff_106` and `handoff_120`), and
-`scan-out-low` (scan_out 0 in the workload, reset_pin and tail-drive runs) passed. The scan
-shift and floorplan checks first failed on the die, since their chain trace stopped at the new
-`scan_out` gate; 0e4e7e3 follows the gate when its other input is `test_mode`, and `make
-RESPIN=die scan-shift-gate-broken` shows the trace failing on a copy with that input tied to
-the chain.
+`scan-out-low` (scan_out 0 in the workload, reset_pin and tail-drive runs) passed. `make
+RESPIN=die list-links-unmended` shows the same_slot run failing on the die's RTL with the list
+link mend taken out, `scan-shift-gate-broken` and `check-floorplan-gate-broken` show the chain
+traces failing on a `scan_out` gate whose other input is not `test_mode`.
+
+Release 1.5 (commit bf0582f) is **signed off**: `make signoff SIGNOFF_OPTIONS=--release` from
+a clean checkout gave SIGNOFF PASS on all eight levels with the release bars (31 checks on
+each level but release 1.0's 30) and every own check passed on every level, in 73 minutes
+49 seconds (runs/signoff-release-1.5.rst). The first release run, of ee5eebb, had failed
+`nelson_qm_lp106` on its missing record rows and both die levels on the scan chain trace at
+the `scan_out` gates; both were fixed in 37f562c and 0e4e7e3, before the list link mend.
 
 Open for release 1.5:
-- a clean-checkout `make signoff SIGNOFF_OPTIONS=--release` of the final commit with all eight
-  levels passing in one run (the run of ee5eebb, 64 minutes, gave SIGNOFF PASS on the six
-  released levels and on `nelson_qm_lp120`, and failed `nelson_qm_lp106` on its missing record
-  rows and both die levels on the scan chain trace, both fixed since);
-- the comparison of the released levels' rebuilt final DEFs with release 1.4's;
-- `make pad-margins RESPIN=die DIE_CLOCK=106|120` for doc/integration.rst;
-- the floorplan check's gate branch has not been seen failing on a bad input (the scan
-  shift's has);
 - mutant 29 (die 31) has no finished bounded proof on the die's RTL, while mutant 10's 30-cycle
-  proof passed there (runs/die-mutant-proofs.rst);
-- the probe of every elaborated clock gate (168) on the die's RTL caught 166: the bench does
-  not catch the gates `u_rate.g_port[1].u_gate_active` and `u_gate_input` held shut.
+  proof passed there (runs/die-mutant-proofs.rst, on the RTL before the list link mend);
+- the probe of every elaborated clock gate (168) on the die's RTL before the list link mend
+  caught 166: the bench does not catch the gates `u_rate.g_port[1].u_gate_active` and
+  `u_gate_input` held shut; the probe was not repeated after the mend.
 
 ## Building and testing
 
@@ -528,32 +542,39 @@ The test command, run by CI, is:
 
 It checks that the tools are present, runs the testbench, its coverage and its mutants
 under the sign-off command, the patched bench of each ECO that has a patch (releases 1.1 and
-1.2) on its patched RTL, the 120 MHz grade's bench at 8.33 ns and the respin's bench, the
-check that the grade's copies of release 1.0's constraints are unchanged, the RM latency and
-BIST fault checks on the grade's and the respin's RTL, then the flow through placement with
-the placement checks and their deliberately broken cases, the equivalence check of the globally placed netlist, the
-early sign-off run on the placed DEF, the floorplan check, the four-state reset check, the
-scan shift simulation, the RM latency check and the BIST fault check, each with its broken
-case. Two runs from clean clones with an empty home folder took 18.6 and 25.2 minutes, each
-beside the builds and sign-off runs of a release run.
+1.2) on its patched RTL, the 120 MHz grade's bench at 8.33 ns, the respin's bench and the
+die's bench at 9.43 and 8.33 ns, the check that the grade's copies of release 1.0's
+constraints are unchanged, the RM latency and BIST fault checks on the grade's, the respin's
+and the die's RTL, and the die's list rounds on its RTL with the list link mend taken out
+(which must fail). Then release 1.0's flow runs through placement with the placement checks
+and their deliberately broken cases, the equivalence check of the globally placed netlist,
+the early sign-off run on the placed DEF, the floorplan check, the four-state reset check,
+the scan shift simulation, the RM latency check and the BIST fault check, each with its broken
+case. Last, the die that is to be released runs through placement with its own constraints
+and settings (`make ci-die`): the placement checks and their broken case, the equivalence
+check of its globally placed netlist against the die's RTL, the early sign-off runs of
+`nelson_qm_lp106` and `nelson_qm_lp120` on its placed DEF, and the floorplan and scan check
+with the broken case of the `scan_out` gates. A run from a clean clone with an empty home
+folder took 18.2 minutes at 524e252 on the machine's 15 cores, beside a four-core simulation
+run, against 15.7 minutes at ee5eebb before the die's placement steps were added.
 
 `make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
-from committed files to the GDS, each from the level before it, and the 120 MHz grade and
-the low-power respin from their own synthesis beside them. It then signs off the six levels,
-three at a time side by side with five cores each, the next as soon as one ends, since four
-runs held up to 39 GB of the machine's 47 GB and the levels take about the same time: the
-whole sign-off command, then the reset check on the
-RTL, synthesized and final netlists, the scan shift simulation of the final netlist
-(zero-delay and with SDF at the slow and fast corners), the routed floorplan check and the
-hand-off views with their read-back. It fails unless every verdict is SIGNOFF PASS and
-every own check passes, and prints one line a level. `make signoff
-SIGNOFF_OPTIONS=--release` applies the release bars and took 138 minutes from an empty
-`build/`. `make ECO=NAME ...` runs any target on one level (`watermarks`, `spares`,
-`pool_empty`), `make GRADE=120 ...` on the grade, `make RESPIN=lp ...` on the respin, and
-`make ECO=NAME signoff`, `make GRADE=120 signoff` or `make RESPIN=lp signoff` signs off that
-level alone. `make GRADE=120 bench-probes` repeats the probes of the grade's bench
-(runs/grade-120-bench.rst). `make ECO=NAME eco-slack-check` times a
-metal-only stage's level against the level before it.
+from committed files to the GDS, each from the level before it, and the 120 MHz grade, the
+low-power respin and the die from their own synthesis beside them. It then signs off eight
+levels (the die at each clock), four at a time side by side with four cores each, the next as
+soon as one ends, since four runs held up to 39 GB of the machine's 47 GB: the whole sign-off
+command, then the reset check on the RTL, synthesized and final netlists, the scan shift
+simulation of the final netlist (zero-delay and with SDF at the slow and fast corners), the
+routed floorplan check and the hand-off views with their read-back, and on the die the check
+that `scan_out` stays low in operation. It fails unless every verdict is SIGNOFF PASS and
+every own check passes, and prints one line a level. `make signoff SIGNOFF_OPTIONS=--release`
+applies the release bars and took 74 minutes from an empty `build/` (release run of bf0582f). `make ECO=NAME ...`
+runs any target on one level (`watermarks`, `spares`, `pool_empty`), `make GRADE=120 ...` on
+the grade, `make RESPIN=lp ...` on the respin, `make RESPIN=die DIE_CLOCK=106|120 ...` on the
+die, and `make ECO=NAME signoff`, `make GRADE=120 signoff`, `make RESPIN=lp signoff` or `make
+RESPIN=die DIE_CLOCK=106|120 signoff` signs off that level alone. `make GRADE=120
+bench-probes` repeats the probes of the grade's bench (runs/grade-120-bench.rst). `make
+ECO=NAME eco-slack-check` times a metal-only stage's level against the level before it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make final-def`,
 `make stage-timing STAGE=...`, `make clock-report STAGE=...`, `make equivalence NETLIST=...
@@ -572,10 +593,10 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `nelson_qm` is the chip top (release 1.0, locked) |
-| eco/ | the RTL and bench patch of each functional ECO (`watermarks` for 1.1, `pool_empty` for 1.2, applied after it), of the 120 MHz grade (`grade_120`, applied after both) and of the low-power respin (`lp`, applied after both) |
+| eco/ | the RTL and bench patch of each functional ECO (`watermarks` for 1.1, `pool_empty` for 1.2, applied after it), of the 120 MHz grade (`grade_120`, applied after both) of the low-power respin (`lp`, applied after both) and of the die (`die`: `die.patch`, `list_link_bench.patch` and `list_link.patch`, applied after the respin's) |
 | tb/ | top-level testbench and reference model (release 1.0, locked); monitors of the own checks |
-| constraints/ | SDC by mode; `grade_120/` those of the 120 MHz grade (the respin reads release 1.0's) |
-| flow/ | layout configuration, hook scripts, ECO stages, fill and hand-off scripts; `grade_120/` the grade's settings and hooks, `lp/` the respin's |
+| constraints/ | SDC by mode; `grade_120/` those of the 120 MHz grade (the respin reads release 1.0's; the die is laid out with the grade's and signed off with each) |
+| flow/ | layout configuration, hook scripts, ECO stages, fill and hand-off scripts; `grade_120/` the grade's settings and hooks, `lp/` the respin's, `die/` the die's |
 | scripts/ | the project's own checks |
 | tools/ | everything that names the tools |
 | model/ | Murphi models of the grant protocol and the slot pipeline |
