@@ -47,3 +47,4 @@ signoff,nelson_qm_lp120,0.521,0.00,0.091,0,0,582636,26417,"whole sign-off at 8.3
 signoff,nelson_qm_lp120,0.521,0.00,0.091,0,0,582636,26417,"whole sign-off with --record on the layout of d821519 and the bench with the list rounds: SIGNOFF PASS (30 checks); power 63.20 mW, core 12.96 mW; IR 0.086%; every own check passed"
 signoff,nelson_qm_lp106,1.158,0.00,0.091,0,0,582636,26417,"whole sign-off with --record on the layout of d821519 and the bench with the list rounds: SIGNOFF PASS (30 checks); power 57.04 mW, core 11.61 mW; IR 0.078%; every own check passed"
 signoff,bf0582f,0.521,0.00,0.091,0,0,582636,26417,"release run of make signoff from a clean clone over eight levels, four at a time (73 min 49 s, exit 0): SIGNOFF PASS for nelson_qm_lp106 / nelson_qm_lp120 / nelson_qm_lp / nelson_qm_120 / nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 checks each) and nelson_qm (30); every own check passes on all eight; the six released final DEFs equal a rebuild of 92180ac and the die's equals its --record layout (runs/signoff-release-1.5.rst)"
+probe,d821519,,,,,,,,"make gate-probes-all RESPIN=die DIE_CLOCK=120 (35 min 34 s on four cores): 166 of 168 clock gates caught by the die bench with the list rounds; missed u_rate.g_port[1].u_gate_active and u_gate_input, as before the mend (runs/die-gate-probes.rst)"

@@ -530,9 +530,9 @@ the `scan_out` gates; both were fixed in 37f562c and 0e4e7e3, before the list li
 Open for release 1.5:
 - mutant 29 (die 31) has no finished bounded proof on the die's RTL, while mutant 10's 30-cycle
   proof passed there (runs/die-mutant-proofs.rst, on the RTL before the list link mend);
-- the probe of every elaborated clock gate (168) on the die's RTL before the list link mend
-  caught 166: the bench does not catch the gates `u_rate.g_port[1].u_gate_active` and
-  `u_gate_input` held shut; the probe was not repeated after the mend.
+- the probe of every elaborated clock gate (168) on the die's RTL and bench of d821519 caught
+  166 (runs/die-gate-probes.rst): the bench does not catch the gates
+  `u_rate.g_port[1].u_gate_active` and `u_gate_input` held shut, as before the mend.
 
 ## Building and testing
 
