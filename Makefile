@@ -770,7 +770,7 @@ clean-flow:
 
 # continuous integration
 # The bench, its coverage and its mutants run under sign-off, then the flow goes through placement with its checks, the placed netlist is proved
-# equal to the RTL, and the placed DEF gets the early sign-off run.
+# equal to the RTL, and every level gets the early sign-off run.
 bench-check:
 	signoff run signoff/nelson_qm.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/nelson_qm.bench
 
@@ -789,8 +789,29 @@ ci: tools-present bench-check ci-place ci-place-broken
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken rm-latency rm-latency-broken \
 	  bist-fault bist-fault-broken
+	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory ci-die RESPIN=die
 	@echo "ci: all steps passed"
+
+# early sign-off of the levels that CI doesn't place
+# Release 1.0 and the die get the early run on the DEFs that CI places. The ECO levels, the grade and the respin lp get
+# it on the synthesized netlist that their configuration names, so their taps are not judged. The five runs go side
+# by side on three cores each, and CI fails if any of them fails.
+CI_EARLY_LEVELS := $(ECOS) $(addprefix grade_,$(GRADES)) $(addprefix respin_,$(filter-out die,$(RESPINS)))
+CI_EARLY_THREADS := 3
+.PHONY: early-netlist ci-early
+early-netlist: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) --early $< --out build/signoff/$(SIGNOFF_NAME).early
+
+ci-early:
+	mkdir -p build/signoff
+	rm -f build/signoff/ci-early.failed
+	for level in $(CI_EARLY_LEVELS); do $(level_args); $(MAKE) --no-print-directory synth $$args; done
+	printf '%s\n' $(CI_EARLY_LEVELS) | xargs -P $(words $(CI_EARLY_LEVELS)) -I '{}' bash -c 'level={}; $(level_args); $(level_name); \
+	  $(MAKE) --no-print-directory early-netlist $$args LAYOUT_THREADS=$(CI_EARLY_THREADS) > build/signoff/$$name.early.log 2>&1 \
+	  || echo $$name >> build/signoff/ci-early.failed; echo "$$name: $$(grep -h "^SIGNOFF" build/signoff/$$name.early.log || tail -1 build/signoff/$$name.early.log)"'
+	if [ -f build/signoff/ci-early.failed ]; then \
+	  for name in $$(cat build/signoff/ci-early.failed); do tail -20 build/signoff/$$name.early.log; done; exit 1; fi
 
 # The die to be released goes through placement with its own constraints and settings, its placed netlist is proved
 # equal to its RTL, the placed DEF gets the early sign-off run at each clock, and the floorplan check runs on it with
