@@ -90,8 +90,9 @@ flow settings, layout with spare groups, sign-off and own checks. The low-power 
 window, the clock gate probes and the RM latency and BIST fault checks on its RTL. The die
 (release 1.5) closes them on `nelson_qm_lp106` and `nelson_qm_lp120`, one layout at both
 clocks, with the power goals of each clock, the check that `scan_out` stays low in operation,
-and CI through placement of the die. The slack check of a
-metal-only stage (`make ECO=NAME eco-slack-check`, runs/eco-slack-check.rst) is closed;
+and CI through placement of the die. CI runs the early sign-off on every level, on the
+placed DEF for release 1.0 and the die and on the synthesized netlist for the other five
+levels. The slack check of a metal-only stage (`make ECO=NAME eco-slack-check`, runs/eco-slack-check.rst) is closed;
 release 1.2 fails it, which is that release's known result (below).
 
 Open: nothing is listed in signoff/pending. Release 1.5 is signed off, with the items listed
@@ -550,13 +551,18 @@ and the die's RTL, and the die's list rounds on its RTL with the list link mend 
 and their deliberately broken cases, the equivalence check of the globally placed netlist,
 the early sign-off run on the placed DEF, the floorplan check, the four-state reset check,
 the scan shift simulation, the RM latency check and the BIST fault check, each with its broken
-case. Last, the die that is to be released runs through placement with its own constraints
-and settings (`make ci-die`): the placement checks and their broken case, the equivalence
-check of its globally placed netlist against the die's RTL, the early sign-off runs of
-`nelson_qm_lp106` and `nelson_qm_lp120` on its placed DEF, and the floorplan and scan check
-with the broken case of the `scan_out` gates. A run from a clean clone with an empty home
-folder took 18.2 minutes at 524e252 on the machine's 15 cores, beside a four-core simulation
-run, against 15.7 minutes at ee5eebb before the die's placement steps were added.
+case. `make ci-early` then runs the early sign-off on the five levels that CI doesn't place
+(`nelson_qm_watermarks`, `nelson_qm_spares`, `nelson_qm_pool_empty`, `nelson_qm_120` and
+`nelson_qm_lp`), each with its own configuration on the synthesized netlist that the
+configuration names, five side by side on three cores each. On a netlist the early run judges
+no taps, nor the items that need stitched scan chains, so those five levels are held to them
+by the whole sign-off alone (runs/ci-early.rst). Last, the die that is to be released runs
+through placement with its own constraints and settings (`make ci-die`): the placement checks
+and their broken case, the equivalence check of its globally placed netlist against the die's
+RTL, the early sign-off runs of `nelson_qm_lp106` and `nelson_qm_lp120` on its placed DEF, and
+the floorplan and scan check with the broken case of the `scan_out` gates. A run from a clean
+clone with an empty home folder took 17.4 minutes at 03591b1 on the machine's 15 cores, with
+nothing else running.
 
 `make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
 from committed files to the GDS, each from the level before it, and the 120 MHz grade, the
