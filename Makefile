@@ -370,7 +370,8 @@ $(FLOW_DIR)/nelson_qm.final.def: $(FLOW_RESULTS)/6_final.odb
 # The merged layout gets the kit's seal ring at the die edge and the kit's TopMetal fill inside it. The kit's Metal1 to
 # Metal5 fill leaves the logic band's windows under the density minimum, so those layers get fill sized to the gaps
 # between the wires. The kit's Activ and GatPoly fill takes most of an hour at this die size, so those two are filled
-# in tiles outside the cells instead.
+# outside the cells by flow/activ_fill.py instead, as one pattern in which each GatPoly strip crosses Activ squares
+# with the end cap of rule GFil.j.
 # From release 1.1, and in every grade, the kit's TopMetal fill is taken out of the process-monitor keep-out before the Metal1 to Metal5
 # fill, and the merged layout is checked for fill in the keep-out. Release 1.0 is built without either step, so that
 # its GDS stays as it was released.
@@ -782,6 +783,7 @@ ci: tools-present bench-check ci-place ci-place-broken
 	$(foreach respin,$(filter-out die,$(RESPINS)),$(MAKE) --no-print-directory eco-bench-check RESPIN=$(respin);)
 	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory eco-bench-check RESPIN=die DIE_CLOCK=$(clock);)
 	$(MAKE) --no-print-directory constraints-copies constraints-copies-broken
+	$(MAKE) --no-print-directory fill-rules
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory rm-latency bist-fault GRADE=$(grade);)
 	$(foreach respin,$(filter-out die,$(RESPINS)),$(MAKE) --no-print-directory rm-latency bist-fault RESPIN=$(respin);)
 	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory rm-latency bist-fault list-links-unmended RESPIN=die DIE_CLOCK=$(clock);)
@@ -1118,6 +1120,32 @@ check-floorplan-routed: $(ROUTED_DB)
 	CHECK_DEF=$(ROUTED_DEF) CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION_WINDOW=$(UTILIZATION_WINDOW) \
 	  CHECK_UTILIZATION_UPPER=$(if $(RESPIN),1,0) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_routed.log
+
+# extra layout rules
+# The sign-off command runs the kit's main rule deck on every level's GDS, and leaves the kit's extra rules out of a
+# release of over 10,000 cells and out of runs with extra_rules = false. extra-rules runs that deck unchanged on the
+# whole GDS and fails on any marker. fill-rules runs it on a small layout that flow/activ_fill.py fills
+# (tests/cases/fill_case.py), which must pass, and on the same layout with every GatPoly:filler strip moved 0.4 um, so
+# that each ends 0.1 um past an Activ:filler square, where the check must fail on rule GFil.j.
+EXTRA_RULES_THREADS ?= 4
+EXTRA_RULES_DIR = $(FLOW_DIR)/extra_rules
+FILL_RULES_DIR := build/checks/fill_rules
+.PHONY: extra-rules fill-rules
+extra-rules: $(FLOW_DIR)/nelson_qm.gds
+	python3 scripts/extra_rules_check.py --gds $< --top nelson_qm --out $(EXTRA_RULES_DIR) --threads $(EXTRA_RULES_THREADS)
+
+fill-rules: flow/activ_fill.py tests/cases/fill_case.py scripts/extra_rules_check.py
+	rm -rf $(FILL_RULES_DIR)
+	python3 tests/cases/fill_case.py $(FILL_RULES_DIR)
+	python3 flow/activ_fill.py $(FILL_RULES_DIR)/case.gds $(FILL_RULES_DIR)/filled.gds $(FILL_RULES_DIR)/case.def
+	python3 scripts/extra_rules_check.py --gds $(FILL_RULES_DIR)/filled.gds --top fill_case --out $(FILL_RULES_DIR)/filled
+	python3 $(FILL_RULES_DIR)/shifted.py $(FILL_RULES_DIR)/filled.gds $(FILL_RULES_DIR)/shifted.gds
+	if python3 scripts/extra_rules_check.py --gds $(FILL_RULES_DIR)/shifted.gds --top fill_case \
+	  --out $(FILL_RULES_DIR)/shifted; then echo "the extra rules check passed shifted GatPoly fill"; exit 1; fi
+	python3 scripts/extra_rules_check.py --gds $(FILL_RULES_DIR)/shifted.gds --top fill_case \
+	  --out $(FILL_RULES_DIR)/shifted_expect --expect GFil.j
+	if python3 scripts/extra_rules_check.py --gds $(FILL_RULES_DIR)/filled.gds --top fill_case \
+	  --out $(FILL_RULES_DIR)/filled_expect --expect GFil.j; then echo "the check found GFil.j in passing fill"; exit 1; fi
 
 # slack of a metal change
 # The released paths through every net whose pins a stage changed, as its report names them, are timed in func on the

@@ -53,33 +53,40 @@ inside.size(-microns(2.0))
 free = inside - keepout
 
 # tiles
-# Activ and GatPoly tiles may overlap, since the fill rules space them only
-# from drawn shapes. They are laid out in a scratch cell and copied into the top
-# cell as plain shapes, so that no device layer lies in a cell of its own over
-# the design.
+# Activ and GatPoly fill are laid as one pattern on one grid, so that where they
+# meet, GatPoly crosses Activ as a gate would. Each 4.4 um square of the grid
+# holds a 3.4 um Activ:filler square, 1.0 um from its neighbours (AFil.a1, AFil.b),
+# and a 2.2 um GatPoly:filler band that runs across the whole square. The bands of
+# squares side by side in a row join into one strip of 2.2 um width (GFil.a,
+# GFil.b), 2.2 um from the next row's (GFil.c); a strip ends 0.5 um past the last
+# Activ square that it crosses, beyond the 0.18 um end cap of GatPoly:filler
+# over Activ:filler (GFil.j), and the Activ squares reach 0.6 um above and below
+# it. No edge of one layer runs inside the other by less than the end cap, and
+# no square's shapes lie outside its footprint, which the free area holds 1.2 um
+# from every cell. The pattern is laid out in a scratch cell and copied into the
+# top cell as plain merged shapes, so that no device layer lies in a cell of its
+# own over the design.
+pitch = 4.4
+activ_size = 3.4
+band = 2.2
+activ_layer = layout.layer(1, 22)
+gatpoly_layer = layout.layer(5, 22)
+unit = layout.create_cell("activ_gatpoly_fill_unit")
+activ_margin = (pitch - activ_size) / 2
+unit.shapes(activ_layer).insert(db.Box(microns(activ_margin), microns(activ_margin),
+                                       microns(activ_margin + activ_size), microns(activ_margin + activ_size)))
+band_margin = (pitch - band) / 2
+unit.shapes(gatpoly_layer).insert(db.Box(0, microns(band_margin), microns(pitch), microns(band_margin + band)))
 scratch = layout.create_cell("fill_scratch")
-tiles = [
-    ("activ_fill_tile", (1, 22), 3.4, 3.4, 4.4, 4.4),
-    ("gatpoly_fill_tile", (5, 22), 5.0, 1.4, 6.0, 2.4),
-]
-tile_cells = []
-for name, (layer, datatype), width, height, pitch_x, pitch_y in tiles:
-    cell = layout.create_cell(name)
-    tile_cells.append(cell)
-    margin_x = (pitch_x - width) / 2
-    margin_y = (pitch_y - height) / 2
-    index = layout.layer(layer, datatype)
-    cell.shapes(index).insert(
-        db.Box(microns(margin_x), microns(margin_y), microns(margin_x + width), microns(margin_y + height)))
-    footprint = db.Box(0, 0, microns(pitch_x), microns(pitch_y))
-    scratch.fill_region(free, cell.cell_index(), footprint, db.Vector(microns(pitch_x), 0),
-                        db.Vector(0, microns(pitch_y)), db.Point(0, 0), None, db.Vector(0, 0), None)
-    shapes = db.Region(scratch.begin_shapes_rec(index))
+scratch.fill_region(free, unit.cell_index(), db.Box(0, 0, microns(pitch), microns(pitch)),
+                    db.Vector(microns(pitch), 0), db.Vector(0, microns(pitch)), db.Point(0, 0), None,
+                    db.Vector(0, 0), None)
+for name, index in (("activ_fill", activ_layer), ("gatpoly_fill", gatpoly_layer)):
+    shapes = db.Region(scratch.begin_shapes_rec(index)).merged()
     top.shapes(index).insert(shapes)
-    print(f"{name}: {shapes.count()} tiles, {shapes.area() * layout.dbu ** 2:.0f} um2")
+    print(f"{name}: {shapes.count()} shapes, {shapes.area() * layout.dbu ** 2:.0f} um2")
 layout.delete_cell(scratch.cell_index())
-for cell in tile_cells:
-    layout.delete_cell(cell.cell_index())
+layout.delete_cell(unit.cell_index())
 
 # seal ring
 for instance in list(top.each_inst()):

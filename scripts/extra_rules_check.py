@@ -1,0 +1,123 @@
+"""Runs the kit's extra layout rules (its maximal rule deck) on a GDS and fails on any marker.
+
+    python3 scripts/extra_rules_check.py --gds FILE --top CELL --out DIR [--threads N] [--timeout S]
+                                         [--expect RULE]
+
+The sign-off command's layout check runs the kit's main rule deck at every run
+but leaves the extra rules out of a release of over 10,000 cells, and out of
+any run that sets extra_rules = false. This check runs that deck unchanged, in
+KLayout's batch mode, on the whole top cell, and reads its marker database.
+
+It passes only when the deck ran to its end (its log says so, KLayout exited 0,
+the report opens and holds the filler rules' categories, among the deck's rule
+categories) and no category holds a marker. DIR/summary.txt lists every rule
+with markers, with up to five places each, and the run's time. A deck that
+cannot start, a time-out, a missing or unreadable report and a missing category
+each fail.
+
+With --expect RULE it passes only when RULE has markers: the check's own test
+runs it so on a layout known to break RULE.
+"""
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+import klayout.db  # noqa: F401  (binds the geometry types that the report holds)
+import klayout.rdb as rdb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--threads", type=int, default=1)
+parser.add_argument("--timeout", type=float, default=4 * 3600)
+parser.add_argument("--expect")
+args = parser.parse_args()
+
+# categories that the deck writes only when its filler rules ran
+REQUIRED = ["AFil.a", "AFil.a1", "AFil.b", "GFil.a", "GFil.b", "GFil.c", "GFil.j"]
+
+deck = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc",
+                    "rule_decks", "sg13g2_maximal.drc")
+os.makedirs(args.out, exist_ok=True)
+report = os.path.abspath(os.path.join(args.out, "extra_rules.lyrdb"))
+log = os.path.abspath(os.path.join(args.out, "extra_rules.log"))
+summary_path = os.path.join(args.out, "summary.txt")
+for stale in (report, log, summary_path):
+    if os.path.exists(stale):
+        os.remove(stale)
+
+
+def fail(message):
+    with open(summary_path, "a") as summary:
+        summary.write(f"FAIL: {message}\n")
+    sys.exit(f"extra_rules_check: FAIL, {message}")
+
+
+if not os.path.isfile(deck):
+    fail(f"the kit's deck {deck} is missing")
+if not os.path.isfile(args.gds):
+    fail(f"{args.gds} is missing")
+
+command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
+           "-rd", f"report={report}", "-rd", f"log={log}", "-rd", f"threads={args.threads}", "-rd", "run_mode=deep"]
+start = time.time()
+try:
+    with open(os.path.join(args.out, "klayout.out"), "w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout,
+                                cwd=args.out)
+except subprocess.TimeoutExpired:
+    fail(f"the deck did not end within {args.timeout:.0f} s")
+except OSError as error:
+    fail(f"KLayout could not start: {error}")
+elapsed = time.time() - start
+if result.returncode != 0:
+    fail(f"KLayout exited {result.returncode}; see {args.out}/klayout.out")
+if not os.path.isfile(log) or "KLayout DRC run for maximum ruleSet completed" not in open(log).read():
+    fail(f"the deck's log {log} does not say that it ran to its end")
+if not os.path.isfile(report):
+    fail(f"the deck wrote no report {report}")
+
+database = rdb.ReportDatabase()
+try:
+    database.load(report)
+except Exception as error:
+    fail(f"the report {report} cannot be read: {error}")
+categories = {category.rdb_id(): category.name() for category in database.each_category()}
+missing = [name for name in REQUIRED if name not in categories.values()]
+if missing:
+    fail(f"the report has no category for {', '.join(missing)}, so the filler rules did not run")
+
+markers = {}
+for item in database.each_item():
+    name = categories.get(item.category_id(), f"category {item.category_id()}")
+    place = None
+    for value in item.each_value():
+        for kind in ("edge_pair", "polygon", "box", "edge"):
+            if getattr(value, f"is_{kind}")():
+                center = getattr(value, kind)().bbox().center()
+                place = f"({center.x:.3f}, {center.y:.3f})"
+                break
+        if place:
+            break
+    markers.setdefault(name, []).append(place or "(no place)")
+
+total = sum(len(places) for places in markers.values())
+with open(summary_path, "w") as summary:
+    summary.write(f"extra rules of the kit (sg13g2_maximal.drc) on {args.gds}, top cell {args.top}\n")
+    summary.write(f"{len(categories)} rule categories, {total} markers, {elapsed:.0f} s on {args.threads} threads\n")
+    for name in sorted(markers):
+        places = markers[name]
+        summary.write(f"{name}: {len(places)} markers, at {'; '.join(places[:5])}\n")
+print(open(summary_path).read(), end="")
+
+if args.expect:
+    if args.expect not in markers:
+        fail(f"{args.expect} has no marker, where the layout breaks it")
+    print(f"extra_rules_check: {args.expect} found, as expected")
+elif total:
+    fail(f"{total} markers in {len(markers)} rules")
+else:
+    print("extra_rules_check: pass")
