@@ -1124,28 +1124,38 @@ check-floorplan-routed: $(ROUTED_DB)
 # extra layout rules
 # The sign-off command runs the kit's main rule deck on every level's GDS, and leaves the kit's extra rules out of a
 # release of over 10,000 cells and out of runs with extra_rules = false. extra-rules runs that deck unchanged on the
-# whole GDS and fails on any marker. fill-rules runs it on a small layout that flow/activ_fill.py fills
-# (tests/cases/fill_case.py), which must pass, and on the same layout with every GatPoly:filler strip moved 0.4 um, so
-# that each ends 0.1 um past an Activ:filler square, where the check must fail on rule GFil.j.
+# layers of the level's GDS that its filler rules read, flattened, so that those rules judge the whole die in seconds
+# (EXTRA_RULES_SCOPE=whole runs the whole deck on the whole GDS, which takes hours). fill-rules runs it on a small
+# layout that flow/activ_fill.py fills (tests/cases/fill_case.py), which must pass, and on the same layout with every
+# GatPoly:filler strip moved 0.4 um, so that each ends 0.1 um past an Activ:filler square, where the check must fail
+# on rule GFil.j, with the whole deck and on the filler rules' layers alone.
 EXTRA_RULES_THREADS ?= 4
-EXTRA_RULES_DIR = $(FLOW_DIR)/extra_rules
+EXTRA_RULES_SCOPE ?= fill
+EXTRA_RULES_DIR = $(FLOW_DIR)/extra_rules_$(EXTRA_RULES_SCOPE)
 FILL_RULES_DIR := build/checks/fill_rules
+EXTRA_RULES = python3 scripts/extra_rules_check.py
 .PHONY: extra-rules fill-rules
 extra-rules: $(FLOW_DIR)/nelson_qm.gds
-	python3 scripts/extra_rules_check.py --gds $< --top nelson_qm --out $(EXTRA_RULES_DIR) --threads $(EXTRA_RULES_THREADS)
+	$(EXTRA_RULES) --gds $< --top nelson_qm --out $(EXTRA_RULES_DIR) --scope $(EXTRA_RULES_SCOPE) \
+	  --threads $(EXTRA_RULES_THREADS)
 
 fill-rules: flow/activ_fill.py tests/cases/fill_case.py scripts/extra_rules_check.py
 	rm -rf $(FILL_RULES_DIR)
 	python3 tests/cases/fill_case.py $(FILL_RULES_DIR)
 	python3 flow/activ_fill.py $(FILL_RULES_DIR)/case.gds $(FILL_RULES_DIR)/filled.gds $(FILL_RULES_DIR)/case.def
-	python3 scripts/extra_rules_check.py --gds $(FILL_RULES_DIR)/filled.gds --top fill_case --out $(FILL_RULES_DIR)/filled
 	python3 $(FILL_RULES_DIR)/shifted.py $(FILL_RULES_DIR)/filled.gds $(FILL_RULES_DIR)/shifted.gds
-	if python3 scripts/extra_rules_check.py --gds $(FILL_RULES_DIR)/shifted.gds --top fill_case \
-	  --out $(FILL_RULES_DIR)/shifted; then echo "the extra rules check passed shifted GatPoly fill"; exit 1; fi
-	python3 scripts/extra_rules_check.py --gds $(FILL_RULES_DIR)/shifted.gds --top fill_case \
-	  --out $(FILL_RULES_DIR)/shifted_expect --expect GFil.j
-	if python3 scripts/extra_rules_check.py --gds $(FILL_RULES_DIR)/filled.gds --top fill_case \
-	  --out $(FILL_RULES_DIR)/filled_expect --expect GFil.j; then echo "the check found GFil.j in passing fill"; exit 1; fi
+	for scope in whole fill; do \
+	  $(EXTRA_RULES) --gds $(FILL_RULES_DIR)/filled.gds --top fill_case --scope $$scope \
+	    --out $(FILL_RULES_DIR)/filled_$$scope || exit 1; \
+	  if $(EXTRA_RULES) --gds $(FILL_RULES_DIR)/shifted.gds --top fill_case --scope $$scope \
+	    --out $(FILL_RULES_DIR)/shifted_$$scope; then echo "the $$scope check passed shifted GatPoly fill"; exit 1; fi; \
+	  $(EXTRA_RULES) --gds $(FILL_RULES_DIR)/shifted.gds --top fill_case --scope $$scope \
+	    --out $(FILL_RULES_DIR)/shifted_expect_$$scope --expect GFil.j || exit 1; \
+	  if $(EXTRA_RULES) --gds $(FILL_RULES_DIR)/filled.gds --top fill_case --scope $$scope \
+	    --out $(FILL_RULES_DIR)/filled_expect_$$scope --expect GFil.j; then \
+	    echo "the $$scope check found GFil.j in passing fill"; exit 1; fi; \
+	done
+	@echo "fill-rules: pass"
 
 # slack of a metal change
 # The released paths through every net whose pins a stage changed, as its report names them, are timed in func on the
@@ -1263,6 +1273,7 @@ signoff-level: gds final-def $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-shift-timed
 	$(MAKE) --no-print-directory check-floorplan-routed
+	$(MAKE) --no-print-directory extra-rules
 	$(MAKE) --no-print-directory handoff handoff-check
 	$(if $(filter $(ECO),$(ECO_SLACK_LEVELS)),$(MAKE) --no-print-directory eco-slack-check)
 	$(if $(filter die,$(RESPIN)),$(MAKE) --no-print-directory scan-out-low SCAN_OUT_NETLIST=$(FLOW_RESULTS)/6_final.v)

@@ -1,43 +1,52 @@
 """Runs the kit's extra layout rules (its maximal rule deck) on a GDS and fails on any marker.
 
-    python3 scripts/extra_rules_check.py --gds FILE --top CELL --out DIR [--threads N] [--timeout S]
-                                         [--expect RULE]
+    python3 scripts/extra_rules_check.py --gds FILE --top CELL --out DIR [--scope fill|whole] [--threads N]
+                                         [--timeout S] [--expect RULE]
 
 The sign-off command's layout check runs the kit's main rule deck at every run
 but leaves the extra rules out of a release of over 10,000 cells, and out of
 any run that sets extra_rules = false. This check runs that deck unchanged, in
-KLayout's batch mode, on the whole top cell, and reads its marker database.
+KLayout's batch mode, and reads its marker database.
+
+--scope whole (the default) runs the deck on the whole top cell. On a whole die
+that takes hours. --scope fill runs it on a copy of the top cell that holds,
+flattened, only the layers that the deck's filler rules read: the check reads
+the deck's `if $fillerRules` blocks and its layer table at run time and takes
+every layer that those blocks name. The filler rules see the same shapes as on
+the whole GDS, so they judge the whole die; every other rule of the deck sees
+only those layers and judges nothing of the design. A name in those blocks
+that is not a layer of the table fails the check, since its shapes could not
+be copied.
 
 It passes only when the deck ran to its end (its log says so, KLayout exited 0,
-the report opens and holds the filler rules' categories, among the deck's rule
-categories) and no category holds a marker. DIR/summary.txt lists every rule
-with markers, with up to five places each, and the run's time. A deck that
-cannot start, a time-out, a missing or unreadable report and a missing category
-each fail.
+the report opens and holds a category for every filler rule of the deck) and no
+category holds a marker. DIR/summary.txt lists every rule with markers, with up
+to five places each (the cell that the deck reports it in, with coordinates in
+that cell), and the run's time. A deck that cannot start, a time-out, a missing
+or unreadable report and a missing category each fail.
 
 With --expect RULE it passes only when RULE has markers: the check's own test
 runs it so on a layout known to break RULE.
 """
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
 
-import klayout.db  # noqa: F401  (binds the geometry types that the report holds)
+import klayout.db as db
 import klayout.rdb as rdb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--scope", choices=("fill", "whole"), default="whole")
 parser.add_argument("--threads", type=int, default=1)
 parser.add_argument("--timeout", type=float, default=4 * 3600)
 parser.add_argument("--expect")
 args = parser.parse_args()
-
-# categories that the deck writes only when its filler rules ran
-REQUIRED = ["AFil.a", "AFil.a1", "AFil.b", "GFil.a", "GFil.b", "GFil.c", "GFil.j"]
 
 deck = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc",
                     "rule_decks", "sg13g2_maximal.drc")
@@ -61,7 +70,46 @@ if not os.path.isfile(deck):
 if not os.path.isfile(args.gds):
     fail(f"{args.gds} is missing")
 
-command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
+# the deck's filler rules: their categories, and the layers that they read
+text = open(deck).read()
+table = {name: (int(layer), int(datatype))
+         for name, layer, datatype in re.findall(r'^(\w+) = source\.polygons\("(\d+)/(\d+)"\)', text, re.M)}
+blocks = re.findall(r'^if \$fillerRules\n(.*?)^end$', text, re.M | re.S)
+if not table or not blocks:
+    fail(f"the deck {deck} has no layer table or no filler rules")
+REQUIRED = sorted({name for block in blocks for name in re.findall(r'\.output\("([^"]+)"', block)})
+code = [re.sub(r'"[^"]*"', '""', block) for block in blocks]
+names = {name for block in code for name in re.findall(r'\b([A-Z][A-Za-z0-9_]*)\b', block)}
+unknown = sorted(names - set(table))
+if unknown:
+    fail(f"the deck's filler rules read {', '.join(unknown)}, which its layer table does not hold")
+fill_layers = sorted({table[name] for name in names})
+
+checked = os.path.abspath(args.gds)
+if args.scope == "fill":
+    source = db.Layout()
+    source.read(args.gds)
+    top = source.cell(args.top)
+    if top is None:
+        fail(f"{args.gds} has no cell {args.top}")
+    copy = db.Layout()
+    copy.dbu = source.dbu
+    copy_top = copy.create_cell(args.top)
+    shapes = 0
+    for layer, datatype in fill_layers:
+        index = source.find_layer(layer, datatype)
+        if index is None:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        shapes += region.count()
+        copy_top.shapes(copy.layer(layer, datatype)).insert(region)
+    if not shapes:
+        fail(f"{args.gds} holds no shape on the layers of the filler rules")
+    checked = os.path.abspath(os.path.join(args.out, "fill_layers.gds"))
+    copy.write(checked)
+    del source, copy
+
+command = ["klayout", "-b", "-r", deck, "-rd", f"input={checked}", "-rd", f"topcell={args.top}",
            "-rd", f"report={report}", "-rd", f"log={log}", "-rd", f"threads={args.threads}", "-rd", "run_mode=deep"]
 start = time.time()
 try:
@@ -86,9 +134,10 @@ try:
 except Exception as error:
     fail(f"the report {report} cannot be read: {error}")
 categories = {category.rdb_id(): category.name() for category in database.each_category()}
+cells = {cell.rdb_id(): cell.name() for cell in database.each_cell()}
 missing = [name for name in REQUIRED if name not in categories.values()]
 if missing:
-    fail(f"the report has no category for {', '.join(missing)}, so the filler rules did not run")
+    fail(f"the report has no category for {', '.join(missing)}, so the filler rules did not all run")
 
 markers = {}
 for item in database.each_item():
@@ -98,7 +147,7 @@ for item in database.each_item():
         for kind in ("edge_pair", "polygon", "box", "edge"):
             if getattr(value, f"is_{kind}")():
                 center = getattr(value, kind)().bbox().center()
-                place = f"({center.x:.3f}, {center.y:.3f})"
+                place = f"{cells.get(item.cell_id(), '?')} ({center.x:.3f}, {center.y:.3f})"
                 break
         if place:
             break
@@ -106,7 +155,10 @@ for item in database.each_item():
 
 total = sum(len(places) for places in markers.values())
 with open(summary_path, "w") as summary:
-    summary.write(f"extra rules of the kit (sg13g2_maximal.drc) on {args.gds}, top cell {args.top}\n")
+    summary.write(f"extra rules of the kit (sg13g2_maximal.drc) on {args.gds}, top cell {args.top}, scope {args.scope}\n")
+    if args.scope == "fill":
+        summary.write(f"layers {', '.join(f'{layer}/{datatype}' for layer, datatype in fill_layers)}; "
+                      f"filler rules judged: {', '.join(REQUIRED)}\n")
     summary.write(f"{len(categories)} rule categories, {total} markers, {elapsed:.0f} s on {args.threads} threads\n")
     for name in sorted(markers):
         places = markers[name]
