@@ -1131,13 +1131,16 @@ check-floorplan-routed: $(ROUTED_DB)
 # on rule GFil.j, with the whole deck and on the filler rules' layers alone.
 EXTRA_RULES_THREADS ?= 4
 EXTRA_RULES_SCOPE ?= fill
-EXTRA_RULES_DIR = $(FLOW_DIR)/extra_rules_$(EXTRA_RULES_SCOPE)
+# EXTRA_RULES_WINDOW="X0 Y0 X1 Y1" (um) runs the deck on that window of the die alone; markers within 3 um of the
+# window's edges are the window's cuts and are listed apart
+EXTRA_RULES_WINDOW ?=
+EXTRA_RULES_DIR = $(FLOW_DIR)/extra_rules_$(EXTRA_RULES_SCOPE)$(if $(EXTRA_RULES_WINDOW),_$(subst $(eval) ,_,$(strip $(EXTRA_RULES_WINDOW))))
 FILL_RULES_DIR := build/checks/fill_rules
 EXTRA_RULES = python3 scripts/extra_rules_check.py
 .PHONY: extra-rules fill-rules
 extra-rules: $(FLOW_DIR)/nelson_qm.gds
 	$(EXTRA_RULES) --gds $< --top nelson_qm --out $(EXTRA_RULES_DIR) --scope $(EXTRA_RULES_SCOPE) \
-	  --threads $(EXTRA_RULES_THREADS)
+	  --threads $(EXTRA_RULES_THREADS) $(if $(EXTRA_RULES_WINDOW),--window $(EXTRA_RULES_WINDOW))
 
 fill-rules: flow/activ_fill.py tests/cases/fill_case.py scripts/extra_rules_check.py
 	rm -rf $(FILL_RULES_DIR)

@@ -1,7 +1,7 @@
 """Runs the kit's extra layout rules (its maximal rule deck) on a GDS and fails on any marker.
 
     python3 scripts/extra_rules_check.py --gds FILE --top CELL --out DIR [--scope fill|whole] [--threads N]
-                                         [--timeout S] [--expect RULE]
+                                         [--timeout S] [--expect RULE] [--window X0 Y0 X1 Y1 [--edge UM]]
 
 The sign-off command's layout check runs the kit's main rule deck at every run
 but leaves the extra rules out of a release of over 10,000 cells, and out of
@@ -25,6 +25,14 @@ to five places each (the cell that the deck reports it in, with coordinates in
 that cell), and the run's time. A deck that cannot start, a time-out, a missing
 or unreadable report and a missing category each fail.
 
+With --window (um, in the top cell) the deck runs on that window alone, cut out
+of the GDS with KLayout's clip, with the scope that --scope gives. The clip cuts
+cells, wires and fill at the window's edge, and the deck marks those cuts, so
+a marker counts only when its place lies more than --edge um (default 3) inside
+every edge of the window. A marker found in a cell is taken to the top through
+the sample instance that the report gives for that cell; markers at the edge
+are listed apart and do not fail the check.
+
 With --expect RULE it passes only when RULE has markers: the check's own test
 runs it so on a layout known to break RULE.
 """
@@ -46,6 +54,8 @@ parser.add_argument("--scope", choices=("fill", "whole"), default="whole")
 parser.add_argument("--threads", type=int, default=1)
 parser.add_argument("--timeout", type=float, default=4 * 3600)
 parser.add_argument("--expect")
+parser.add_argument("--window", type=float, nargs=4)
+parser.add_argument("--edge", type=float, default=3.0)
 args = parser.parse_args()
 
 deck = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc",
@@ -86,12 +96,29 @@ if unknown:
 fill_layers = sorted({table[name] for name in names})
 
 checked = os.path.abspath(args.gds)
-if args.scope == "fill":
+if args.window:
     source = db.Layout()
     source.read(args.gds)
     top = source.cell(args.top)
     if top is None:
         fail(f"{args.gds} has no cell {args.top}")
+    window = db.DBox(*args.window)
+    if window.empty() or not window.inside(top.dbbox()):
+        fail(f"the window {window} is not inside the top cell {top.dbbox()}")
+    clipped = source.cell(source.clip(top.cell_index(), window.to_itype(source.dbu)))
+    top.name = args.top + "_whole"
+    clipped.name = args.top
+    checked = os.path.abspath(os.path.join(args.out, "window.gds"))
+    options = db.SaveLayoutOptions()
+    options.add_cell(clipped.cell_index())
+    source.write(checked, options)
+    del source
+if args.scope == "fill":
+    source = db.Layout()
+    source.read(checked)
+    top = source.cell(args.top)
+    if top is None:
+        fail(f"{checked} has no cell {args.top}")
     copy = db.Layout()
     copy.dbu = source.dbu
     copy_top = copy.create_cell(args.top)
@@ -139,10 +166,30 @@ missing = [name for name in REQUIRED if name not in categories.values()]
 if missing:
     fail(f"the report has no category for {', '.join(missing)}, so the filler rules did not all run")
 
+report_cells = {cell.rdb_id(): cell for cell in database.each_cell()}
+
+
+def to_top(cell_id, point, depth=0):
+    """The point in the top cell, through the sample instance of each cell on the way up."""
+    cell = report_cells.get(cell_id)
+    if cell is None or depth > 50:
+        return None
+    references = list(cell.each_reference())
+    if not references:
+        return point if cell.name() == args.top else None
+    return to_top(references[0].parent_cell_id, references[0].trans * point, depth + 1)
+
+
+inner = None
+if args.window:
+    inner = db.DBox(args.window[0] + args.edge, args.window[1] + args.edge,
+                    args.window[2] - args.edge, args.window[3] - args.edge)
 markers = {}
+at_edge = {}
 for item in database.each_item():
     name = categories.get(item.category_id(), f"category {item.category_id()}")
     place = None
+    center = None
     for value in item.each_value():
         for kind in ("edge_pair", "polygon", "box", "edge"):
             if getattr(value, f"is_{kind}")():
@@ -151,6 +198,14 @@ for item in database.each_item():
                 break
         if place:
             break
+    if inner is not None:
+        top_point = to_top(item.cell_id(), center) if center is not None else None
+        if top_point is None:
+            fail(f"a {name} marker in {cells.get(item.cell_id(), '?')} cannot be placed in the window")
+        if not inner.contains(top_point):
+            at_edge.setdefault(name, []).append(place)
+            continue
+        place += f" at ({top_point.x:.3f}, {top_point.y:.3f}) in the top cell"
     markers.setdefault(name, []).append(place or "(no place)")
 
 total = sum(len(places) for places in markers.values())
@@ -160,6 +215,10 @@ with open(summary_path, "w") as summary:
         summary.write(f"layers {', '.join(f'{layer}/{datatype}' for layer, datatype in fill_layers)}; "
                       f"filler rules judged: {', '.join(REQUIRED)}\n")
     summary.write(f"{len(categories)} rule categories, {total} markers, {elapsed:.0f} s on {args.threads} threads\n")
+    if args.window:
+        summary.write(f"window {args.window} um: {sum(len(places) for places in at_edge.values())} markers within "
+                      f"{args.edge} um of its edges, not counted: "
+                      f"{', '.join(f'{name} {len(places)}' for name, places in sorted(at_edge.items()))}\n")
     for name in sorted(markers):
         places = markers[name]
         summary.write(f"{name}: {len(places)} markers, at {'; '.join(places[:5])}\n")
