@@ -48,3 +48,7 @@ signoff,nelson_qm_lp120,0.521,0.00,0.091,0,0,582636,26417,"whole sign-off with -
 signoff,nelson_qm_lp106,1.158,0.00,0.091,0,0,582636,26417,"whole sign-off with --record on the layout of d821519 and the bench with the list rounds: SIGNOFF PASS (30 checks); power 57.04 mW, core 11.61 mW; IR 0.078%; every own check passed"
 signoff,bf0582f,0.521,0.00,0.091,0,0,582636,26417,"release run of make signoff from a clean clone over eight levels, four at a time (73 min 49 s, exit 0): SIGNOFF PASS for nelson_qm_lp106 / nelson_qm_lp120 / nelson_qm_lp / nelson_qm_120 / nelson_qm_watermarks / nelson_qm_spares / nelson_qm_pool_empty (31 checks each) and nelson_qm (30); every own check passes on all eight; the six released final DEFs equal a rebuild of 92180ac and the die's equals its --record layout (runs/signoff-release-1.5.rst)"
 probe,d821519,,,,,,,,"make gate-probes-all RESPIN=die DIE_CLOCK=120 (35 min 34 s on four cores): 166 of 168 clock gates caught by the die bench with the list rounds; missed u_rate.g_port[1].u_gate_active and u_gate_input, as before the mend (runs/die-gate-probes.rst)"
+fill,d781c40,,,,,0,,,"Activ and GatPoly fill as one pattern on release 1.0's layout: the kit's extra deck on the filler rules' layers of the whole die 0 markers (former fill of 991f8d6: 35,857 GFil.j); density deck Activ 40.14%, GatPoly 18.62%, no violation; extra-rules (fill scope) 0 markers on all seven layouts (runs/fill-activ-gatpoly.rst)"
+fill,b1a6012,,,,,0,,,"whole extra deck on the 250 um window (300,1550)-(550,1800) of release 1.0's layout: none more than 3 um inside, 558 at the edges (245 s, two threads); former fill 1,024 GFil.j inside (runs/fill-activ-gatpoly.rst)"
+fill,b1a6012,,,,,0,,,"whole extra deck on the 770 um window (700,700)-(1470,1470) of release 1.0's layout: none more than 3 um inside, 3,092 at the edges (2,750 s, two threads) (runs/fill-activ-gatpoly.rst)"
+signoff,cd907d9,,,,,0,,,"release run of make signoff from a clean clone over eight levels with the fill of d781c40 (92 min 42 s, exit 0): SIGNOFF PASS on all eight (30 checks, nelson_qm 29; lock N/A in a clone without a lock folder beside it), every own check passes, extra-rules 0 markers on every level (runs/signoff-fill.rst)"

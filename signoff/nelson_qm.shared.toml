@@ -1,4 +1,7 @@
-# the extra rules run on one core for over an hour on this die; a release leaves them out above 10,000 cells
+# the kit's extra rules: a release leaves them out above 10,000 cells, and they are off in every run here, since
+# the whole deck ran on one core for over an hour on this die, and unfinished after 1 h 46 min in KLayout alone
+# (runs/fill-activ-gatpoly.rst); their filler rules are judged on the whole die by the project's own check
+# (make extra-rules), one of the own checks of every level's whole sign-off
 [decks]
 extra_rules = false
 

@@ -41,6 +41,11 @@ as `nelson_qm_lp106` (9.43 ns) and `nelson_qm_lp120` (8.33 ns). Release 1.5
 (commit bf0582f) is **signed off**: its release run gave SIGNOFF PASS for both die levels and
 for releases 1.0 to 1.4, the six released levels rebuilt to final DEFs byte for byte those of
 release 1.4's commit, and every own check passed on all eight (runs/signoff-release-1.5.rst).
+The GDS files of those release commits break the kit's rule GFil.j in their Activ and
+GatPoly fill. Every level's GDS is now built with the fill of commit d781c40 from the same
+final DEFs, and the release run of commit cd907d9 gave SIGNOFF PASS on all eight levels with
+every own check passing, the kit's extra filler rules on the whole die among them
+(runs/signoff-fill.rst); the GDS to hand off for any level is one built from cd907d9 or later.
 
 ## Targets and results of release 1.0
 
@@ -79,7 +84,8 @@ their bars); the protocol models (model/README.rst); synthesis and equivalence o
 netlist with the RTL; constraints for the four modes; floorplan, power grid with Metal5
 straps over the rails, scan stitching, clock trees, routing, metal and device fill and a
 GDS with seal ring; every check of the sign-off command; the project's own reset, scan
-shift, floorplan, RM latency, BIST fault and hand-off checks; the hand-off views.
+shift, floorplan, RM latency, BIST fault and hand-off checks; the hand-off views; the kit's
+extra filler rules on the whole die of every level (`make extra-rules`).
 
 Releases 1.1 and 1.2 close the same items on their own levels, with their patches, stages
 and sign-off configurations. For release 1.2 the spare base (540 spare cells) and the metal
@@ -97,7 +103,10 @@ release 1.2 fails it, which is that release's known result (below).
 
 Open: nothing is listed in signoff/pending. Release 1.5 is signed off, with the items listed
 under Release 1.5 left open. The release state of each level is given in its own section
-below.
+below. The kit's extra rules other than its filler rules are judged on two windows of release
+1.0's die (655,400 um2, 12.6% of it), where no marker lies more than 3 um inside a window
+(each placed at the sample instance that the report gives for its cell), and nowhere else: the whole extra deck on the whole die had not ended after 1 h 46 min and
+was stopped (runs/fill-activ-gatpoly.rst).
 
 Known weaknesses, not failures of any check:
 
@@ -170,6 +179,28 @@ doc/integration.rst, with the margin of each bus at the pads at the slow and fas
 (`make pad-margins`, runs/pad-margins.rst). runs/clock-skew-signoff.rst names the sinks
 behind sign-off's clock skew figure of 0.738 ns: a scan lockup latch's falling edge against
 a rising-edge flop, with no timing path between them.
+
+## Fill and the kit's extra rules
+
+Every level's GDS gets its Activ and GatPoly fill from `flow/activ_fill.py` as one pattern:
+3.4 um Activ:filler squares on a 4.4 um grid, crossed by 2.2 um GatPoly:filler strips that
+end 0.5 um past the last square, beyond the 0.18 um end cap of the kit's rule GFil.j. The
+GDS of releases 1.0 to 1.5 as built from their release commits has Activ and GatPoly fill
+from two independent grids and breaks GFil.j (35,857 markers on release 1.0's die); the GDS
+of every level built from commit d781c40 on has the pattern above and none, from the same
+final DEFs. Activ density is 40.14% and GatPoly 18.62% on release 1.0's die (the kit's
+density deck, 35% and 15% at least; runs/fill-activ-gatpoly.rst). The sign-off command's
+layout checks (main rules, density, LVS) passed on every level's new GDS in the release run
+of cd907d9 (runs/signoff-fill.rst).
+
+The sign-off command runs the kit's main rules on every level, and leaves the kit's extra
+rules out of a release of this size. `make extra-rules` (one of every level's own checks in
+`make signoff`) runs the kit's extra deck, unchanged, on the layers of the GDS that the deck's
+filler rules read, flattened, so the filler rules (AFil, GFil, MxFil and TMxFil) judge the
+whole die in about 10 seconds; `EXTRA_RULES_SCOPE=whole` runs the whole deck, and
+`EXTRA_RULES_WINDOW="X0 Y0 X1 Y1"` a window of the die. `make fill-rules`, in CI, shows the
+check passing on a small layout filled by the fill script and failing on GFil.j when its
+GatPoly strips are moved 0.4 um.
 
 ## Release 1.0
 
@@ -545,7 +576,8 @@ It checks that the tools are present, runs the testbench, its coverage and its m
 under the sign-off command, the patched bench of each ECO that has a patch (releases 1.1 and
 1.2) on its patched RTL, the 120 MHz grade's bench at 8.33 ns, the respin's bench and the
 die's bench at 9.43 and 8.33 ns, the check that the grade's copies of release 1.0's
-constraints are unchanged, the RM latency and BIST fault checks on the grade's, the respin's
+constraints are unchanged, the kit's extra rules on a small layout filled by the fill script,
+which must pass, and on its broken case, which must fail (`make fill-rules`), the RM latency and BIST fault checks on the grade's, the respin's
 and the die's RTL, and the die's list rounds on its RTL with the list link mend taken out
 (which must fail). Then release 1.0's flow runs through placement with the placement checks
 and their deliberately broken cases, the equivalence check of the globally placed netlist,
@@ -571,10 +603,11 @@ levels (the die at each clock), four at a time side by side with four cores each
 soon as one ends, since four runs held up to 39 GB of the machine's 47 GB: the whole sign-off
 command, then the reset check on the RTL, synthesized and final netlists, the scan shift
 simulation of the final netlist (zero-delay and with SDF at the slow and fast corners), the
-routed floorplan check and the hand-off views with their read-back, and on the die the check
+routed floorplan check, the kit's extra filler rules on the whole die (`make extra-rules`) and
+the hand-off views with their read-back, and on the die the check
 that `scan_out` stays low in operation. It fails unless every verdict is SIGNOFF PASS and
 every own check passes, and prints one line a level. `make signoff SIGNOFF_OPTIONS=--release`
-applies the release bars and took 74 minutes from an empty `build/` (release run of bf0582f). `make ECO=NAME ...`
+applies the release bars and took 93 minutes from an empty `build/` (release run of cd907d9). `make ECO=NAME ...`
 runs any target on one level (`watermarks`, `spares`, `pool_empty`), `make GRADE=120 ...` on
 the grade, `make RESPIN=lp ...` on the respin, `make RESPIN=die DIE_CLOCK=106|120 ...` on the
 die, and `make ECO=NAME signoff`, `make GRADE=120 signoff`, `make RESPIN=lp signoff` or `make
