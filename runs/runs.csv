@@ -52,3 +52,4 @@ fill,d781c40,,,,,0,,,"Activ and GatPoly fill as one pattern on release 1.0's lay
 fill,b1a6012,,,,,0,,,"whole extra deck on the 250 um window (300,1550)-(550,1800) of release 1.0's layout: none more than 3 um inside, 558 at the edges (245 s, two threads); former fill 1,024 GFil.j inside (runs/fill-activ-gatpoly.rst)"
 fill,b1a6012,,,,,0,,,"whole extra deck on the 770 um window (700,700)-(1470,1470) of release 1.0's layout: none more than 3 um inside, 3,092 at the edges (2,750 s, two threads) (runs/fill-activ-gatpoly.rst)"
 signoff,cd907d9,,,,,0,,,"release run of make signoff from a clean clone over eight levels with the fill of d781c40 (92 min 42 s, exit 0): SIGNOFF PASS on all eight (30 checks, nelson_qm 29; lock N/A in a clone without a lock folder beside it), every own check passes, extra-rules 0 markers on every level (runs/signoff-fill.rst)"
+ci,1e0970a,,,,,,,,"clean-clone CI run with an empty HOME (.ci/run): all steps passed in 26 min 38 s, fill-rules 43 s of it; 17 min 25 s at 03591b1 on an earlier machine"

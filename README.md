@@ -593,8 +593,10 @@ through placement with its own constraints and settings (`make ci-die`): the pla
 and their broken case, the equivalence check of its globally placed netlist against the die's
 RTL, the early sign-off runs of `nelson_qm_lp106` and `nelson_qm_lp120` on its placed DEF, and
 the floorplan and scan check with the broken case of the `scan_out` gates. A run from a clean
-clone with an empty home folder took 17.4 minutes at 03591b1 on the machine's 15 cores, with
-nothing else running.
+clone with an empty home folder took 26.6 minutes at 1e0970a on the machine's 15 cores, with
+nothing else running; `make fill-rules` took 43 s of it. The same run took 17.4 minutes at
+03591b1 on an earlier machine of this kind; the release run was 26% slower here too, and the
+rest of the difference was not traced. CI's 20-minute aim is not met on this machine.
 
 `make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
 from committed files to the GDS, each from the level before it, and the 120 MHz grade, the
