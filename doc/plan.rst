@@ -668,7 +668,11 @@ Power
 -----
 
 The core ring is on TopMetal1 and TopMetal2 and is fed from the ten core
-supply pads. The rows have Metal1 rails, and the core has Metal5 straps and
+supply pads. Its bands are 10 um wide, VSS inside and VDD outside, 20 um from
+the core. The TopMetal1 bands (east and west) are 4 um apart; the TopMetal2
+bands (north and south) are 5 um apart, since the kit's rule TM2.bR wants 5 um
+of space beside a TopMetal2 line wider than 5 um over a run of more than
+50 um. The rows have Metal1 rails, and the core has Metal5 straps and
 TopMetal1 and TopMetal2 straps. Each macro has Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) that run across the macro from its pin edge.
 ``VDDARRAY!`` starts 45.5 um from the pin edge, so a strap must cross the

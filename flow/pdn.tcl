@@ -12,7 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal5 runs along the rails, and a metal5 strap would block the stacked vias
 # of every rail beneath it, so metal5 straps are kept to the macros.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+# The ring's bands are 10 um wide. Beside a TopMetal2 line wider than 5 um over a
+# run of more than 50 um the kit's rule TM2.bR wants 5 um of space, so the
+# TopMetal2 bands (north and south) are 5 um apart. TopMetal1 has no such rule,
+# and its bands (east and west) stay 4 um apart.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {4.0 5.0} \
   -core_offsets 20.0 -connect_to_pads -starts_with GROUND
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
