@@ -783,7 +783,7 @@ ci: tools-present bench-check ci-place ci-place-broken
 	$(foreach respin,$(filter-out die,$(RESPINS)),$(MAKE) --no-print-directory eco-bench-check RESPIN=$(respin);)
 	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory eco-bench-check RESPIN=die DIE_CLOCK=$(clock);)
 	$(MAKE) --no-print-directory constraints-copies constraints-copies-broken
-	$(MAKE) --no-print-directory fill-rules
+	$(MAKE) --no-print-directory fill-rules wide-space-case
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory rm-latency bist-fault GRADE=$(grade);)
 	$(foreach respin,$(filter-out die,$(RESPINS)),$(MAKE) --no-print-directory rm-latency bist-fault RESPIN=$(respin);)
 	$(foreach clock,$(DIE_CLOCKS),$(MAKE) --no-print-directory rm-latency bist-fault list-links-unmended RESPIN=die DIE_CLOCK=$(clock);)
@@ -1160,6 +1160,29 @@ fill-rules: flow/activ_fill.py tests/cases/fill_case.py scripts/extra_rules_chec
 	done
 	@echo "fill-rules: pass"
 
+# space beside wide TopMetal2 (rule TM2.bR)
+# The kit's main deck, as the sign-off's layout check runs it, finds no marker of TM2.bR even where two 10 um lines
+# lie 4 um apart, so scripts/wide_space_check.py measures the rule on the level's GDS by the kit's figures.
+# wide-space-case runs it on tests/cases/wide_space_case.py's layouts: it must pass the good one and fail the bad one.
+WIDE_SPACE_DIR = $(FLOW_DIR)/wide_space
+WIDE_SPACE_CASE_DIR := build/checks/wide_space_case
+WIDE_SPACE = python3 scripts/wide_space_check.py
+.PHONY: wide-space wide-space-case
+wide-space: $(FLOW_DIR)/nelson_qm.gds
+	$(WIDE_SPACE) --gds $< --top nelson_qm --out $(WIDE_SPACE_DIR)
+
+wide-space-case: scripts/wide_space_check.py tests/cases/wide_space_case.py
+	rm -rf $(WIDE_SPACE_CASE_DIR)
+	python3 tests/cases/wide_space_case.py $(WIDE_SPACE_CASE_DIR)
+	$(WIDE_SPACE) --gds $(WIDE_SPACE_CASE_DIR)/good.gds --top wide_case --out $(WIDE_SPACE_CASE_DIR)/good
+	if $(WIDE_SPACE) --gds $(WIDE_SPACE_CASE_DIR)/bad.gds --top wide_case --out $(WIDE_SPACE_CASE_DIR)/bad; then \
+	  echo "the check passed lines 4 um beside a 10 um line"; exit 1; fi
+	grep -q " 4 markers (" $(WIDE_SPACE_CASE_DIR)/bad/summary.txt || { echo "the bad case did not give 4 markers"; exit 1; }
+	$(WIDE_SPACE) --gds $(WIDE_SPACE_CASE_DIR)/bad.gds --top wide_case --out $(WIDE_SPACE_CASE_DIR)/bad_expect --expect TM2.bR
+	if $(WIDE_SPACE) --gds $(WIDE_SPACE_CASE_DIR)/good.gds --top wide_case --out $(WIDE_SPACE_CASE_DIR)/good_expect \
+	  --expect TM2.bR; then echo "the check found TM2.bR in the good case"; exit 1; fi
+	@echo "wide-space-case: pass"
+
 # slack of a metal change
 # The released paths through every net whose pins a stage changed, as its report names them, are timed in func on the
 # start level and on the ECO level with their hand-off parasitics, at the slow corner for setup and at the fast one
@@ -1277,6 +1300,7 @@ signoff-level: gds final-def $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory scan-shift-timed
 	$(MAKE) --no-print-directory check-floorplan-routed
 	$(MAKE) --no-print-directory extra-rules
+	$(MAKE) --no-print-directory wide-space
 	$(MAKE) --no-print-directory handoff handoff-check
 	$(if $(filter $(ECO),$(ECO_SLACK_LEVELS)),$(MAKE) --no-print-directory eco-slack-check)
 	$(if $(filter die,$(RESPIN)),$(MAKE) --no-print-directory scan-out-low SCAN_OUT_NETLIST=$(FLOW_RESULTS)/6_final.v)
