@@ -53,3 +53,6 @@ fill,b1a6012,,,,,0,,,"whole extra deck on the 250 um window (300,1550)-(550,1800
 fill,b1a6012,,,,,0,,,"whole extra deck on the 770 um window (700,700)-(1470,1470) of release 1.0's layout: none more than 3 um inside, 3,092 at the edges (2,750 s, two threads) (runs/fill-activ-gatpoly.rst)"
 signoff,cd907d9,,,,,0,,,"release run of make signoff from a clean clone over eight levels with the fill of d781c40 (92 min 42 s, exit 0): SIGNOFF PASS on all eight (30 checks, nelson_qm 29; lock N/A in a clone without a lock folder beside it), every own check passes, extra-rules 0 markers on every level (runs/signoff-fill.rst)"
 ci,1e0970a,,,,,,,,"clean-clone CI run with an empty HOME (.ci/run): all steps passed in 26 min 38 s, fill-rules 43 s of it; 17 min 25 s at 03591b1 on an earlier machine"
+drc,0dff3fb,,,,,0,,,"core ring's TopMetal2 bands 5 um apart (4 before): make wide-space (TM2.bR on TopMetal2 of the whole die) 2 markers on 616cc28's release 1.0, release 1.1 and 120 MHz grade, 0 on 0dff3fb's release 1.0, grade, respin and die; the kit's main deck (tables topmetal2) 0 markers on 616cc28's release 1.0; final DEFs of release 1.0 and the grade differ from 616cc28's in 64 SPECIALNETS lines on TopMetal1/TopMetal2 only (runs/topmetal2-wide-space.rst)"
+signoff,ec51f7d,0.128,,0.043,,0,,,"release run of make signoff from a clean clone over eight levels with the ring of 0dff3fb (159 min 52 s, exit 0): SIGNOFF PASS on all eight (30 checks, nelson_qm 29; lock N/A in a clone without a lock folder beside it), every own check passes, wide-space 0 and extra-rules 0 markers on every level; worst setup over the levels +0.128 ns (release 1.2), hold +0.043 ns (runs/signoff-topmetal2.rst)"
+ci,ec51f7d,,,,,,,,"clean-clone CI run with an empty HOME (.ci/run): all steps passed in 35 min 27 s, wide-space-case about 1 s of it; 26 min 38 s at 1e0970a on an earlier machine"

@@ -42,10 +42,15 @@ as `nelson_qm_lp106` (9.43 ns) and `nelson_qm_lp120` (8.33 ns). Release 1.5
 for releases 1.0 to 1.4, the six released levels rebuilt to final DEFs byte for byte those of
 release 1.4's commit, and every own check passed on all eight (runs/signoff-release-1.5.rst).
 The GDS files of those release commits break the kit's rule GFil.j in their Activ and
-GatPoly fill. Every level's GDS is now built with the fill of commit d781c40 from the same
-final DEFs, and the release run of commit cd907d9 gave SIGNOFF PASS on all eight levels with
-every own check passing, the kit's extra filler rules on the whole die among them
-(runs/signoff-fill.rst); the GDS to hand off for any level is one built from cd907d9 or later.
+GatPoly fill, and its rule TM2.bR between the core ring's two TopMetal2 bands, which lay
+4 um apart. Every level is now built with the fill of commit d781c40 and with those bands
+5 um apart (commit 0dff3fb). The final DEFs of release 1.0 and the 120 MHz grade built from
+0dff3fb differ from those built from 616cc28 only in supply shapes on TopMetal1 and
+TopMetal2, with cells and signal wires unchanged (the other levels were not compared; the
+ring is laid by the same script on every level). The release run
+of commit ec51f7d gave SIGNOFF PASS on all eight levels with every own check passing, the
+TopMetal2 check among them (runs/signoff-topmetal2.rst); the GDS and final DEF to hand off
+for any level are ones built from ec51f7d or later.
 
 ## Targets and results of release 1.0
 
@@ -85,7 +90,8 @@ netlist with the RTL; constraints for the four modes; floorplan, power grid with
 straps over the rails, scan stitching, clock trees, routing, metal and device fill and a
 GDS with seal ring; every check of the sign-off command; the project's own reset, scan
 shift, floorplan, RM latency, BIST fault and hand-off checks; the hand-off views; the kit's
-extra filler rules on the whole die of every level (`make extra-rules`).
+extra filler rules on the whole die of every level (`make extra-rules`); the space beside
+wide TopMetal2 (rule TM2.bR) on the whole die of every level (`make wide-space`).
 
 Releases 1.1 and 1.2 close the same items on their own levels, with their patches, stages
 and sign-off configurations. For release 1.2 the spare base (540 spare cells) and the metal
@@ -110,6 +116,16 @@ was stopped (runs/fill-activ-gatpoly.rst).
 
 Known weaknesses, not failures of any check:
 
+- The kit's main deck, as the sign-off command runs it, does not find rule TM2.bR between
+  two TopMetal2 lines that are both wider than 5 um (KLayout shields the check, since an
+  edge of the one lies in both of its inputs; runs/topmetal2-wide-space.rst), so the
+  sign-off passed every level with the core ring's bands 4 um apart. `make wide-space`
+  measures that rule on the whole die of every level. The deck states the space beside wide
+  metal on Metal1 to Metal5 (M1.e, M1.f, Mn.e, Mn.f) in the same form; those rules are
+  judged on the database's wires, supply wires included, by the sign-off's routing check
+  with the technology LEF's spacing tables, which carry the same figures, and not on the
+  shapes that only the GDS holds (the kit's cells, pads, macros and seal ring); no check of
+  the project's own measures them.
 - Four mutants of the sign-off draw survive the bench (runs/mutant-tests.rst). Two showed
   no difference at any output in bounded proofs (30 and 6 cycles), which are not full
   proofs. One only delays `arr_hold` by one `arr_clk` cycle when a hold starts, which the
@@ -180,7 +196,7 @@ doc/integration.rst, with the margin of each bus at the pads at the slow and fas
 behind sign-off's clock skew figure of 0.738 ns: a scan lockup latch's falling edge against
 a rising-edge flop, with no timing path between them.
 
-## Fill and the kit's extra rules
+## Fill and layout rules that the sign-off's deck does not judge
 
 Every level's GDS gets its Activ and GatPoly fill from `flow/activ_fill.py` as one pattern:
 3.4 um Activ:filler squares on a 4.4 um grid, crossed by 2.2 um GatPoly:filler strips that
@@ -201,6 +217,16 @@ whole die in about 10 seconds; `EXTRA_RULES_SCOPE=whole` runs the whole deck, an
 `EXTRA_RULES_WINDOW="X0 Y0 X1 Y1"` a window of the die. `make fill-rules`, in CI, shows the
 check passing on a small layout filled by the fill script and failing on GFil.j when its
 GatPoly strips are moved 0.4 um.
+
+The core ring's bands are 10 um wide. The TopMetal2 bands (north and south) are 5 um apart,
+as the kit's rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more than
+50 um; the TopMetal1 bands (east and west) are 4 um apart. The kit's main deck, as the
+sign-off command runs it, does not find TM2.bR between two such wide lines (it passed every
+level with the TopMetal2 bands 4 um apart, two markers a level), so `make wide-space`, one of
+every level's own checks in `make signoff`, measures the rule by the kit's figures on
+TopMetal2 flattened over the whole die in about 3 seconds. `make wide-space-case`, in CI,
+shows it passing on a small good layout and failing with four markers on a bad one
+(runs/topmetal2-wide-space.rst).
 
 ## Release 1.0
 
@@ -577,7 +603,8 @@ under the sign-off command, the patched bench of each ECO that has a patch (rele
 1.2) on its patched RTL, the 120 MHz grade's bench at 8.33 ns, the respin's bench and the
 die's bench at 9.43 and 8.33 ns, the check that the grade's copies of release 1.0's
 constraints are unchanged, the kit's extra rules on a small layout filled by the fill script,
-which must pass, and on its broken case, which must fail (`make fill-rules`), the RM latency and BIST fault checks on the grade's, the respin's
+which must pass, and on its broken case, which must fail (`make fill-rules`), the TopMetal2
+wide-space check on a good and a bad small layout (`make wide-space-case`), the RM latency and BIST fault checks on the grade's, the respin's
 and the die's RTL, and the die's list rounds on its RTL with the list link mend taken out
 (which must fail). Then release 1.0's flow runs through placement with the placement checks
 and their deliberately broken cases, the equivalence check of the globally placed netlist,
@@ -593,10 +620,11 @@ through placement with its own constraints and settings (`make ci-die`): the pla
 and their broken case, the equivalence check of its globally placed netlist against the die's
 RTL, the early sign-off runs of `nelson_qm_lp106` and `nelson_qm_lp120` on its placed DEF, and
 the floorplan and scan check with the broken case of the `scan_out` gates. A run from a clean
-clone with an empty home folder took 26.6 minutes at 1e0970a on the machine's 15 cores, with
-nothing else running; `make fill-rules` took 43 s of it. The same run took 17.4 minutes at
-03591b1 on an earlier machine of this kind; the release run was 26% slower here too, and the
-rest of the difference was not traced. CI's 20-minute aim is not met on this machine.
+clone with an empty home folder took 35.4 minutes at ec51f7d on the machine's 15 cores, with
+nothing else running; `make wide-space-case` took about a second of it. The same run took
+26.6 minutes at 1e0970a and 17.4 minutes at 03591b1 on two earlier machines of this kind; the
+release run was 72% slower here than at cd907d9 too, and the difference was not traced. CI's
+20-minute aim is not met on this machine.
 
 `make signoff` rebuilds release 1.0, release 1.1, the spare base and release 1.2 in turn
 from committed files to the GDS, each from the level before it, and the 120 MHz grade, the
@@ -605,11 +633,13 @@ levels (the die at each clock), four at a time side by side with four cores each
 soon as one ends, since four runs held up to 39 GB of the machine's 47 GB: the whole sign-off
 command, then the reset check on the RTL, synthesized and final netlists, the scan shift
 simulation of the final netlist (zero-delay and with SDF at the slow and fast corners), the
-routed floorplan check, the kit's extra filler rules on the whole die (`make extra-rules`) and
-the hand-off views with their read-back, and on the die the check
+routed floorplan check, the kit's extra filler rules on the whole die (`make extra-rules`), the
+space beside wide TopMetal2 on the whole die (`make wide-space`) and the hand-off views with
+their read-back, and on the die the check
 that `scan_out` stays low in operation. It fails unless every verdict is SIGNOFF PASS and
 every own check passes, and prints one line a level. `make signoff SIGNOFF_OPTIONS=--release`
-applies the release bars and took 93 minutes from an empty `build/` (release run of cd907d9). `make ECO=NAME ...`
+applies the release bars and took 160 minutes from an empty `build/` (release run of ec51f7d;
+93 minutes at cd907d9 on an earlier machine, not traced). `make ECO=NAME ...`
 runs any target on one level (`watermarks`, `spares`, `pool_empty`), `make GRADE=120 ...` on
 the grade, `make RESPIN=lp ...` on the respin, `make RESPIN=die DIE_CLOCK=106|120 ...` on the
 die, and `make ECO=NAME signoff`, `make GRADE=120 signoff`, `make RESPIN=lp signoff` or `make
